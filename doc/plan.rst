@@ -1,0 +1,256 @@
+Awka-DTF plan
+=============
+
+Awka-DTF is the load/store data trace filter in the debug partition of every
+core. It watches four record ports from the load-store unit, keeps the records
+that fall in eight programmed address ranges, codes each kept record as a
+variable-length delta against the last record of its stream, and packs the
+packets into 512-bit rows in a 16 KB store built from eight fakeram_256x64
+macros. Committed rows go to the trace fabric over a 256-bit credit link.
+Records made inside a memory transaction stay speculative until it commits,
+and are dropped if it aborts. The block is hardened once as a flat level on
+ASAP7 at 1.125 GHz and then changed metal-only into revision B0.
+
+What is seen at the ports and registers, with the packet formats, is in the
+Awka-DTF interface. This page explains how the block does it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - registers
+   * - ``clk_core``
+     - 888.888 ps
+     - 10 ns
+     - everything but the ring node and the staged registers, the SRAMs,
+       the spare flops
+   * - ``clk_ring``
+     - 10 ns
+     - 10 ns
+     - ring node, staged registers, the ring side of both handshakes
+
+The two clocks are asynchronous. Every crossing goes through a ``dtf_sync``
+two-flop synchroniser, or is data held stable by a handshake that went
+through one.
+
+Each reset is synchronised by a ``dtf_sync`` in its own domain and then used
+as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+The core domain then holds ``core_ready`` low for 34 more cycles, so lanes and
+events sampled at the first 36 edges after ``rst_core_n`` rises are ignored
+(two for the synchroniser, 34 counted). The quiet time is long enough that the
+ring side always sees the core as unavailable, even for the shortest core
+reset: the core's ``core_alive`` flag is low for at least 40 core cycles
+(35.6 ns), which spans three ring cycles and so always passes a two-flop
+synchroniser in the ring domain.
+
+The minimum reset length is four cycles of its own clock. Two cycles carry the
+reset through the synchroniser and the rest reset every register at once. No
+handshake needs a longer reset, because each side drops its request or
+acknowledge on the other side's reset, as described under Crossings.
+
+Pipeline
+--------
+
+A record is on its lane port in cycle C0. Each stage below is one core cycle,
+and its results are registered at the edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - C0
+     - ``dtf_lane_capture``
+     - record and events on the ports, registered at the west edge
+   * - C1
+     - ``dtf_range_filter``, ``dtf_txn_ctrl``
+     - 16 compares a lane, keep decision, event acceptance, in-transaction bit
+   * - C2
+     - ``dtf_txn_ctrl``
+     - stream index, admission, capture and restore select root
+   * - C3
+     - ``dtf_stream_array``
+     - stream read, state update, checkpoint and restore
+   * - C4
+     - ``dtf_delta_coder``
+     - address difference, data XOR, lengths, packet
+   * - C5
+     - ``dtf_packer``
+     - packet offsets, bundle of up to four packets and a marker
+   * - C6
+     - ``dtf_packer``
+     - bundle written into the row buffer, row complete
+   * - C7
+     - ``dtf_spec_store``
+     - row written to the SRAMs in a write slot (C8 if C7 is a read slot)
+   * - C8
+     - ``dtf_spec_store``
+     - row read in a read slot (C9 at worst)
+   * - C9
+     - ``dtf_trace_out``
+     - beat 0 registered at the east edge (C10 at worst)
+   * - C10
+     - ``dtf_trace_out``
+     - beat 1 registered (C11 at worst)
+
+A record that completes a row is thus on ``trace_data`` in beat 1 during C11,
+or C12 when the row misses its write slot. That meets the 12-cycle latency of
+the requirements with no cycle to spare, so no stage may be added on this path
+without a bypass. The testbench measures the worst slot alignment.
+
+Write and read slots alternate on a free-running phase bit. Since one row is
+64 bytes, the store takes 32 bytes a cycle and gives 32 bytes a cycle, which is
+both the drain rate in the requirements and the largest sustained coded
+intake. A workload of four records a cycle therefore fits only if its packets
+average 8 bytes or less.
+
+Range filter
+------------
+
+Each lane has its own ``dtf_range_filter`` with two 48-bit magnitude
+comparators for each of the eight ranges. The in-transaction bit that the
+``speculative`` flag looks at is the one before the events of the record's own
+cycle, which ``dtf_txn_ctrl`` computes in C1 from its register. The active
+ranges are loaded only by an apply, in one core cycle, through one clock gate.
+
+Transaction control
+-------------------
+
+``dtf_txn_ctrl`` accepts events in C1 by the table in the interface, using its
+in-transaction register, and registers the accepted begin, commit and abort.
+In C2 it forms the two selects that act on the stream array at the end of C3:
+
+* ``restore`` is the accepted abort.
+* ``capture`` is the accepted begin in A0. B0 changes the root gate to the
+  accepted begin and not the accepted abort.
+
+Both selects are computed by one gate at the root and registered in one drive
+flop for each stream, kept from merging, so the fan-out of about 3,600 state
+and shadow flops is split sixteen ways and the root gate keeps its slack. A
+spare island is placed next to the root for the B0 change.
+
+Admission is decided in C2 for all kept records of a cycle together, from
+``admit_ok``, which ``dtf_packer`` registers. A refused record does not update
+its stream. ``dtf_txn_ctrl`` also counts illegal events, commits and aborts,
+and carries the accepted events down the pipeline beside the packets, so that
+the packer sees them after the packets of their own cycle.
+
+Stream array and delta coder
+----------------------------
+
+The stream array holds ``N_STREAMS`` streams of 112 bits (48 bits of address
+and 64 of data) and a shadow bank of the same size. Each lane owns
+``N_STREAMS / 4`` streams, so no two lanes ever update the same stream in one
+cycle and the array needs no arbitration. At the end of C3, for every stream:
+
+* the state takes the shadow when ``restore`` is set, else the record's
+  address and data when an admitted record updates it, else keeps its value;
+* the shadow takes the state's value after this cycle's update (ignoring the
+  restore) when ``capture`` is set.
+
+Each bank has its own clock gate. The state bank is enabled by ``restore`` or
+its update, and the shadow bank by ``capture``. The state before the update is
+registered with the record for ``dtf_delta_coder``, which forms the address
+difference, the data XOR and their lengths in C4 and lays out the packet.
+
+A stream read in C3 sees every earlier update, because reads and updates
+happen in the same stage. A record in the cycle after an abort is read from
+the restored state.
+
+Packer and row buffer
+---------------------
+
+``dtf_packer`` joins the packets of one cycle, and a marker when one is due,
+into a bundle of up to 80 bytes in C5, and writes the bundle into its row
+buffer in C6. The row buffer holds eight rows, kept as a circular byte buffer,
+and serves as the row queue in front of the store. Packets may continue into
+the next row. A row is closed when it is full, when a begin arrives and it
+holds packets, or on idle outside a transaction. Closing a row early writes a
+padding byte after its last packet.
+
+Rows are numbered by a 9-bit sequence. The packer keeps three numbers:
+
+* ``head_seq``, the open row;
+* ``commit_seq``, the first row that is not committed;
+* ``spec_seq``, the first row of the open transaction.
+
+Outside a transaction ``commit_seq`` follows ``head_seq``. A begin sets
+``spec_seq`` to ``head_seq`` after closing the open row. A commit sets
+``commit_seq`` to ``head_seq``, and the open row continues as committed data.
+An abort moves ``head_seq`` back to ``spec_seq``, drops the transaction's rows
+that are still in the buffer, and tells the store to forget the ones it has
+already written. A commit or abort never needs a row of its own, so a full
+store cannot hold up a commit.
+
+Admission keeps room for the worst case. Between the admission decision in C2
+and the row buffer there are three cycles of packets of up to 80 bytes each,
+plus the cycle being decided. ``admit_ok`` is set only when the row buffer and
+the store can both take all of them. Markers use the same room.
+
+Speculative store
+-----------------
+
+``dtf_spec_store`` holds 256 rows of 64 bytes. Row ``s`` lives at address
+``s mod 256`` of all eight ``dtf_sram`` macros, macro ``k`` holding row bytes
+``8k`` to ``8k + 7``. In a write slot it writes the oldest closed row of the
+packer's buffer and advances ``written_seq``. In a read slot it reads the row
+at ``read_seq`` when that row is below both ``commit_seq`` and
+``written_seq`` and two credits are in hand. An abort sets ``written_seq`` to
+``spec_seq`` if it was past it.
+
+The credit counter sits at the read issue and takes two credits at the read.
+The SRAM's read data lasts one cycle, so ``dtf_trace_out`` registers beat 0
+straight into the output flops and beat 1 into a row register, and sends beat 1
+in the next cycle. While ``scan_en`` is high the SRAMs' chip and write enables
+are held low.
+
+Crossings
+---------
+
+Range, control and idle values are written a byte at a time into staged
+registers in the ring domain. A write to ``APPLY`` raises ``apply_req``, which
+reaches the core through a ``dtf_sync``. The core loads the whole staged set
+in the cycle in which the synchronised request is first seen high, and
+returns it as ``apply_ack`` through another ``dtf_sync``. The ring drops the
+request when the acknowledge arrives, and the core drops the acknowledge when
+the request has gone. The staged registers cannot change while the request is
+high, because the ring node refuses writes to them then.
+
+The snapshot works the same way in the other direction: the core copies its
+status counters into snapshot registers on the request, and the ring reads
+them once the acknowledge has arrived.
+
+The resets are handled as follows:
+
+* A core reset sets the core's edge detectors as if the request had already
+  been seen, so a request left high is not taken after the reset. The ring
+  sees ``core_alive`` fall, drops both requests and flags the apply as
+  dropped.
+* A ring reset clears both requests at once. The staged registers have no
+  reset, so the core, if it is loading at that moment, loads a stable and
+  complete set. Otherwise the apply is dropped.
+
+Scan and clock gates
+--------------------
+
+Every flop becomes a scan flop after synthesis. Sixteen chains run on
+``clk_core`` and one on ``clk_ring``, stitched by location after global
+placement, with no chain crossing a clock domain or ending on a synchroniser's
+first stage. ``dtf_clkgate`` wraps the ASAP7 ICG cell with its test enable
+tied to ``scan_en``.
+
+B0 hooks
+--------
+
+* The capture root gate and its two inputs sit beside a spare island.
+* The ``STATE`` register has a bit for B0's transaction-loss flag. In A0 its
+  holding flop, snapshot path and read path exist and are kept, fed by a tie
+  to 0. B0 rewires that flop to a spare that is set by ``refuse_in_txn``, the
+  net that marks a refused record inside a transaction at admission, and
+  cleared only by core reset.
