@@ -1,0 +1,71 @@
+# Awka-DTF on ASAP7, read by the OpenROAD flow scripts
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+CONSTRAINTS_DIR := $(PROJECT_DIR)/constraints
+
+export DESIGN_NAME = awka_dtf
+export DESIGN_NICKNAME = awka_dtf
+export PLATFORM = asap7
+
+# Design and macros
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(CONSTRAINTS_DIR)/awka_dtf_flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Libraries and corners
+# The first Vt named gives the flops, taps, ties and clock buffers.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DONT_USE_CELLS is given on make's command line by the project Makefile,
+# because the platform's config.mk overwrites any value set here.
+
+# Synthesis
+# The stock full and half adders made slow carry chains at this clock, so
+# adders are left to ABC.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# CORE_SIZE (width and height in um) freezes the outline. Left empty, the
+# outline is sized from the synthesised area at FLOORPLAN_UTILIZATION.
+export CORE_SIZE ?=
+export FLOORPLAN_UTILIZATION = 0.53
+export CORE_ASPECT = 1.3
+export DIE_MARGIN = 2.0
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MACRO_HALO = 2.0
+export CHANNEL_WIDTH = 15.0
+
+# Supply layers above the signal stack
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SPARES_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# Run control
+export SKIP_REPORT_METRICS = 1
+export OR_SEED = 1
