@@ -1,0 +1,22 @@
+# Awka-DTF constraints for placement, clock tree and repair
+
+# Clocks
+create_clock -name clk_core -period 888.888 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+
+# Budgets, crossings and margins shared by every mode
+# The flow reads a copy of this file from its results folder, so the shared
+# part is then found beside the flow's design configuration.
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists $constraints_dir/awka_dtf_common.sdc] && [info exists ::env(DESIGN_CONFIG)]} {
+  set constraints_dir [file normalize [file dirname $::env(DESIGN_CONFIG)]/../constraints]
+}
+source $constraints_dir/awka_dtf_common.sdc
+
+# Scan enable
+# Left free here so that the flow sees the shift paths and repairs their hold.
+# It also reaches the SE pins of the clk_ring chain. That path is bounded like
+# a crossing, since the enable is static while clk_ring is shifting.
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+# Same path, hold side of the bound above.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_ring]
