@@ -9,6 +9,7 @@ gds = "build/flow/results/asap7/awka_dtf/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/awka_dtf_func.sdc"]
@@ -16,3 +17,73 @@ sdc = ["constraints/awka_dtf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/awka_dtf_shift.sdc"]
+
+# Port budgets that the limits leave to the implementation
+# Scan ports in func and every port in shift, with the functional budgets
+# as the floor; drivers and loads for all ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Crossings
+# The reset entries apply in func only, and shift gets its own entry.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets at the port, each through a dtf_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the resets are held inactive by the tester while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.apply_req_q", "u_regs.snapshot_req_q"]
+reason = "ring requests of the apply and snapshot handshakes, into u_apply_req_sync and u_snapshot_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.apply_ack_q", "u_regs.snapshot_ack_q"]
+reason = "core acknowledges of the apply and snapshot handshakes, into u_apply_ack_sync and u_snapshot_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_txn_ctrl.core_ready_q"]
+reason = "core availability into u_core_alive_sync in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.staged_*"]
+reason = "staged range and control set, held while the apply request is high and loaded after u_apply_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_q*"]
+reason = "status snapshot, held while the acknowledge is high and read by the ring after u_snapshot_ack_sync"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after global placement; the RTL ties scan_out low"
