@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS after the design's config.mk, so the list
 # goes on the command line. DFFHQx4 is barred because it has no scan twin.
@@ -14,10 +15,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place place-image flow-clean
+.PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean
 
 all: place
 
@@ -31,12 +33,44 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
 # Placed layout picture
 place-image: place
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_RESULTS) IMAGE=$(FLOW_WORK)/awka_dtf_place.png \
 		openroad -no_init -threads $(THREADS) -exit flow/scripts/place_image.tcl \
 		> $(FLOW_LOGS)/place_image.log 2>&1
 	@echo "wrote $(FLOW_WORK)/awka_dtf_place.png"
+
+# Clock insertion delay and skew at every corner, on the tree's database by
+# default or on the final one with CLOCK_STAGE=6_final
+CLOCK_STAGE ?= 4_cts
+CLOCK_SDC ?= $(FLOW_RESULTS)/$(CLOCK_STAGE).sdc
+CLOCK_REPORT = CLOCK_SDC=$(CLOCK_SDC) \
+	CLOCK_SPEF=$(wildcard $(FLOW_RESULTS)/$(CLOCK_STAGE).spef) \
+	openroad -no_init -threads $(THREADS) -exit scripts/clock_tree_report.tcl
+
+clock-report:
+	CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_REPORT) | tee $(FLOW_LOGS)/clock_tree_report.log
+
+# The report must fail once the SRAM clock pins sit on the port net
+clock-report-fault:
+	CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb FAULT_DB=$(FLOW_RESULTS)/clock_fault.odb \
+		openroad -no_init -exit tests/cases/clock_tree_fault.tcl
+	CLOCK_DB=$(FLOW_RESULTS)/clock_fault.odb $(CLOCK_REPORT) > $(FLOW_LOGS)/clock_tree_fault.log 2>&1; \
+		status=$$?; cat $(FLOW_LOGS)/clock_tree_fault.log; \
+		if [ $$status -ne 0 ] && grep -q "skew .* OVER" $(FLOW_LOGS)/clock_tree_fault.log; then \
+			echo "clock report failed on the faulty tree, as it must"; \
+		else \
+			echo "clock report did not fail on the faulty tree"; exit 1; \
+		fi
 
 # Any other stock target, for example make flow-gui_floorplan
 flow-%:

@@ -62,6 +62,20 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SPARES_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Clock tree
+# Timing repair runs in post_cts.tcl, after the SDC is read again against the
+# built tree, so the SDC's path is passed under a name that the stage keeps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_SDC_FILE = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
 # Repair
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
