@@ -326,6 +326,9 @@ records of its own cycle.
    * - commit and abort
      - both counted as illegal
      - abort acts, commit is counted as illegal
+   * - commit, abort and begin
+     - begin acts, commit and abort are counted as illegal
+     - abort and begin act, commit is counted as illegal
 
 With abort and begin in one cycle, revision A0 takes the new checkpoint from
 the stream state before the restore, which still holds the aborted records.
@@ -379,7 +382,8 @@ Register ring
 -------------
 
 The ring is a chain of nodes, one in each block, on ``clk_ring``. Each node
-passes a byte from ``ring_in`` to ``ring_out`` one cycle later. A frame is four
+passes a byte from ``ring_in`` to ``ring_out`` two cycles later, because both
+the input and the output of the node are registered at the ports. A frame is four
 bytes, each with ``ring_in_valid`` high. Gaps with ``ring_in_valid`` low may
 fall between bytes. The node counts valid bytes from 0 to 3, starting at 0
 after a ring reset.
@@ -392,13 +396,13 @@ after a ring reset.
      - response
    * - 0
      - bit 7 clear; bits [6:0] are the hop count
-     - bit 7 set; bit 0 error, bit 1 core unavailable
+     - 0x80
    * - 1
      - command: bit 0 set for a write
      - command, as received
    * - 2
      - register address
-     - register address, as received
+     - status: bit 0 error, bit 1 core unavailable
    * - 3
      - write data, or any value for a read
      - the register's value for a read, the written value for a write
@@ -406,9 +410,13 @@ after a ring reset.
 A node passes a request with a nonzero hop count on with the count one lower.
 A request with a hop count of zero is for this node, which carries it out and
 replaces it with its response in the same four byte slots. Responses pass
-through unchanged. A read returns the register's value when the address byte
-arrives. A write to an unmapped address, or a read of one, is answered with
-the error bit and data 0.
+through unchanged. The status goes in byte 2 rather than byte 0, because byte
+0 has left the node before the address that decides the status has arrived.
+A read returns the register's value when the address byte arrives. An access
+to an unmapped address, a read of a write-only register, a write to a
+read-only one and a refused write are answered with the error bit and data 0.
+Reads of status registers while a snapshot is pending get the error bit, and
+while the core is unavailable the unavailable bit.
 
 Registers
 ---------
@@ -524,8 +532,10 @@ Ranges r run from 0 to 7, so they fill 0x10 to 0x8F. Offsets 13 to 15 of each
 range are unmapped.
 
 An apply is started by a write to ``APPLY`` while the core is available and
-no apply is pending, and ends when the core has loaded the set, which takes
-about three ring cycles. ``HANDSHAKE`` bit 1 is set meanwhile. A snapshot works
+no apply is pending, and ends when the acknowledge from the core has come back
+and gone, which takes six ring cycles after the data byte at the nominal
+clocks. ``HANDSHAKE`` bit 1 is set meanwhile, and bit 2 (apply dropped) is
+cleared by the next accepted apply. A snapshot works
 the same way with bits 3 and 4, and a new snapshot clears bit 4 until it is
 done. Writes to ``APPLY`` or ``SNAPSHOT`` while one of the same kind is
 pending are answered with the error bit and ignored.
@@ -560,4 +570,5 @@ Requests that meet
    * - two lanes on one stream
      - cannot happen, because each lane has its own streams
    * - credit return in the cycle a read takes credits
-     - both count; the returned credit is usable from the next cycle
+     - both count; a credit on ``credit_return`` in cycle u can be spent by
+       a read in cycle u + 2

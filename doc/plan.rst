@@ -188,10 +188,33 @@ that are still in the buffer, and tells the store to forget the ones it has
 already written. A commit or abort never needs a row of its own, so a full
 store cannot hold up a commit.
 
-Admission keeps room for the worst case. Between the admission decision in C2
-and the row buffer there are three cycles of packets of up to 80 bytes each,
-plus the cycle being decided. ``admit_ok`` is set only when the row buffer and
-the store can both take all of them. Markers use the same room.
+Admission keeps room for the worst case. ``admit_ok`` is registered, so the
+value used in C2 was computed a cycle earlier, when the bundle in C5 had a
+known length and four more cycles (those then in C4, C3, C2 and C1) could
+still bring up to 80 bytes each. Each begin among them can also pad up to 63
+bytes. So ``admit_ok`` is set for the next cycle when
+
+``fill + L5 + P5 + 4 * 80 + 63 * B <= room``
+
+holds for both the row buffer (512 bytes) and the store (16,384 bytes counted
+from ``read_seq``). Here ``fill`` is what the buffer or store already holds
+after this edge, ``L5`` is the length of the bundle in C5 with its marker,
+``P5`` is 63 if that cycle has a begin, and ``B`` is the number of accepted
+begins in C2 to C4 (``begins_upstream`` from ``dtf_txn_ctrl``). A cycle in C5
+with no packets counts 71 bytes, for an idle marker and its padding. In
+steady state, four 7-byte packets a cycle with no transactions need at most
+127 + 36 + 320 = 483 bytes of buffer, so admission stays open. A marker is
+written only when ``admit_ok`` is high, and otherwise its counts stay
+pending.
+
+Within one C6 edge the packer applies, in order: the store's take, the
+bundle's bytes (closing rows that fill), the refusal counts, commit, abort,
+begin and the idle close. An abort closes no row and restarts the idle
+counter, and its rollback reaches the store in the very next cycle, before
+any row or ``commit_seq`` move at or past ``rollback_seq`` is visible there.
+Every comparison of sequence numbers is a distance from ``read_seq`` modulo
+512, because ``written_seq`` can be one row past ``head_seq`` for the cycle
+after an abort.
 
 Speculative store
 -----------------
@@ -209,6 +232,29 @@ The SRAM's read data lasts one cycle, so ``dtf_trace_out`` registers beat 0
 straight into the output flops and beat 1 into a row register, and sends beat 1
 in the next cycle. While ``scan_en`` is high the SRAMs' chip and write enables
 are held low.
+
+Protocol models
+---------------
+
+The event and row protocol and the packer-to-output pipeline were
+model-checked in Murphi before the packer and store RTL was written
+(``make model``). The event model passes messages from transaction control to
+the packer, the store and a decoder, with one record a cycle, a four-row store
+and a three-row buffer, and checks that no speculative row is read, that every
+refusal is reported exactly once, that rows arrive in order without loss or
+repeats, and that a commit never waits for room. The pipeline model steps the
+row buffer, store slots, pointers, rollback, credit counter and a fabric with
+any return delay cycle by cycle, with a four-row buffer, a six-row store and
+two units a row. It leaves out C3 and C4 (pure delays), sequence-number wrap
+and exact marker counts, which the event model covers.
+
+The models found four faults in the first version of these rules, each now
+fixed above and replayed by the testbench: a rollback that arrived late moved
+``written_seq`` back over a new row, a ``commit_seq`` that passed
+``rollback_seq`` before the rollback let the store read a stale aborted row, an
+idle marker row closed on the abort edge was written and then rolled back,
+and idle markers with the store full made marker-only rows that overflowed
+it.
 
 Crossings
 ---------
@@ -228,10 +274,10 @@ them once the acknowledge has arrived.
 
 The resets are handled as follows:
 
-* A core reset sets the core's edge detectors as if the request had already
-  been seen, so a request left high is not taken after the reset. The ring
-  sees ``core_alive`` fall, drops both requests and flags the apply as
-  dropped.
+* The core takes a request only while ``core_ready`` is high, so a request
+  left high across a core reset is not taken in the quiet time. The ring sees
+  ``core_alive`` fall, drops both requests and flags the apply as dropped,
+  and the core's synchronisers and edge detectors restart from 0.
 * A ring reset clears both requests at once. The staged registers have no
   reset, so the core, if it is loading at that moment, loads a stable and
   complete set. Otherwise the apply is dropped.
