@@ -176,10 +176,13 @@ The link is credit based. One credit allows one beat, and the fabric returns a
 credit by holding ``credit_return`` high for one cycle. The block starts a row
 only with two credits in hand and takes both at once. It counts up to 127
 credits, and the fabric must never have more than 127 granted and unused. To
-keep one beat in every cycle, the fabric must grant at least
-``CREDIT_LOOP + F`` credits, where ``F`` is the number of cycles from a beat
-leaving ``trace_data`` to the fabric raising ``credit_return`` for it, and
-``CREDIT_LOOP`` is 8.
+keep one beat in every cycle, the fabric must grant at least ``5 + F``
+credits, where ``F`` is the number of cycles from the cycle in which a beat is
+on ``trace_data`` to the cycle in which ``credit_return`` is high for it (0
+for the same cycle). The five cycles are the read, the SRAM access, beat 0,
+and the two flops that a returned credit passes before a read can spend it:
+a row read in cycle r puts beat 0 on ``trace_data`` in r + 2 and beat 1 in
+r + 3, and a credit returned in cycle u can be spent by a read in u + 2.
 
 Record stream
 -------------
