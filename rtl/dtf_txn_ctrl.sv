@@ -30,6 +30,7 @@ module dtf_txn_ctrl #(
   output logic                 pk_commit,
   output logic                 pk_abort,
   output logic                 pk_begin,
+  output logic [1:0]           begins_upstream,
   output logic [31:0]          stat_kept,
   output logic [15:0]          stat_refused_out,
   output logic [15:0]          stat_refused_in,
@@ -189,6 +190,9 @@ module dtf_txn_ctrl #(
   assign pk_commit = pipe_commit_q[PIPE_DEPTH-1];
   assign pk_abort = pipe_abort_q[PIPE_DEPTH-1];
   assign pk_begin = pipe_begin_q[PIPE_DEPTH-1];
+
+  // Begins in C2, C3 and C4, whose row padding the packer must reserve
+  assign begins_upstream = 2'(begin_accepted_q) + 2'(pipe_begin_q[0]) + 2'(pipe_begin_q[1]);
 
   // Status counters
   logic [31:0] kept_total_q;
