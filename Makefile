@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean
+.PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean \
+	model model-test vectors bench early check-floorplan check-floorplan-faults ci
 
 all: place
 
@@ -78,3 +79,38 @@ flow-%:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Protocol models, outside CI (Debian package rumur)
+model:
+	bash model/run_models.sh
+
+# Reference model tests and the floorplan check's own tests
+PYTHON ?= /usr/bin/python3
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+# Sign-off groups that need only the sources
+SIGNOFF_OUT := build/signoff
+
+bench:
+	signoff run signoff/awka_dtf.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/awka_dtf.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# Floorplan and scan targets on the placed database
+check-floorplan: place
+	openroad -python scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan-faults: place
+	openroad -python tests/cases/check_floorplan_faults.py flow/config.mk \
+		$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/faults
+
+# What CI runs on every landing
+ci: model-test bench place check-floorplan check-floorplan-faults early

@@ -13,6 +13,19 @@ if {![file exists $constraints_dir/awka_dtf_common.sdc] && [info exists ::env(DE
 }
 source $constraints_dir/awka_dtf_common.sdc
 
+# Crossings
+# The flow replaces every flop by its scan twin after synthesis, which drops
+# exceptions that name registers. Here the crossings are bounded clock to
+# clock instead, which covers the same paths, because only the handshake
+# synchronisers and their held data cross. The mode constraints name each
+# register.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Same paths, hold side of the bound above.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Same paths, hold side of the bound above.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
 # Scan enable
 # Left free here so that the flow sees the shift paths and repairs their hold.
 # It also reaches the SE pins of the clk_ring chain. That path is bounded like

@@ -16,3 +16,4 @@ if {![file exists $constraints_dir/awka_dtf_common.sdc] && [info exists ::env(DE
   set constraints_dir [file normalize [file dirname $::env(DESIGN_CONFIG)]/../constraints]
 }
 source $constraints_dir/awka_dtf_common.sdc
+source $constraints_dir/awka_dtf_crossings.sdc

@@ -121,45 +121,52 @@ module dtf_packer (
   // edge that ends its C5, so a marker always carries everything from the
   // cycles before its own. Refusals inside a transaction are held until it
   // ends. The idle marker and a C5 marker never fall on one edge.
+  localparam logic [15:0] COUNT_MAX = 16'hffff;
+
   logic [15:0] aborts_q;
   logic [15:0] lost_q;
   logic [15:0] aborted_refused_q;
   logic [15:0] held_q;
+  logic [15:0] lost_held_q;
+  logic [15:0] aborted_held_q;
   logic        pending_q;
   logic        taken;
-  logic [16:0] held_sum;
-  logic [15:0] held_total;
   logic [2:0]  refused_out;
   logic [2:0]  refused_in;
-  logic [17:0] lost_sum;
-  logic [17:0] lost_added;
-  logic [16:0] aborts_sum;
-  logic [17:0] aborted_refused_sum;
-  logic [15:0] aborted_refused_added;
-  logic [15:0] lost_all;
-  logic [15:0] aborts_all;
-  logic [15:0] aborted_refused_all;
+  logic        commit_only;
+  logic        abort_only;
+  logic [15:0] held_plus;
+  logic [15:0] held_total;
+  logic [15:0] lost_out;
+  logic [15:0] lost_held_add;
+  logic [15:0] aborted_held_add;
+  logic [15:0] aborts_add;
   logic        adds_count;
+
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [2:0] step);
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'(step);
+    return sum[16] ? COUNT_MAX : sum[15:0];
+  endfunction
 
   assign marker_now = pending_q && any_packet && !pk_in_txn && !idle_marker;
   assign taken = marker_now || idle_marker;
 
-  // Each count saturates once, at the end of a three-input sum, which gives
-  // the same result as saturating the held count first
-  assign held_sum = {1'b0, held_q} + (pk_in_txn ? 17'(pk_refused) : 17'd0);
-  assign held_total = held_sum[16] ? 16'hffff : held_sum[15:0];
   assign refused_out = pk_in_txn ? 3'd0 : pk_refused;
   assign refused_in = pk_in_txn ? pk_refused : 3'd0;
+  assign commit_only = pk_commit && !pk_abort;
+  assign abort_only = pk_abort && !pk_commit;
 
-  assign lost_added = (pk_commit ? {2'b00, held_q} + 18'(refused_in) : 18'd0) + 18'(refused_out);
-  assign lost_sum = {2'b00, lost_q} + (pk_commit ? {2'b00, held_q} : 18'd0) + 18'(pk_commit ? refused_in : refused_out);
-  assign aborts_sum = {1'b0, aborts_q} + 17'(pk_abort);
-  assign aborted_refused_sum = {2'b00, aborted_refused_q} + (pk_abort ? {2'b00, held_q} + 18'(refused_in) : 18'd0);
-  assign aborted_refused_added = pk_abort ? held_total : 16'd0;
-
-  assign lost_all = lost_sum[17:16] != 2'b00 ? 16'hffff : lost_sum[15:0];
-  assign aborts_all = aborts_sum[16] ? 16'hffff : aborts_sum[15:0];
-  assign aborted_refused_all = aborted_refused_sum[17:16] != 2'b00 ? 16'hffff : aborted_refused_sum[15:0];
+  // Besides each count we keep its sum with the held count, so that a commit
+  // or an abort adds the held refusals with one short saturating increment
+  // instead of a three-input sum. Saturating adds of counts commute, so the
+  // counts come out as if summed in full.
+  assign held_plus = saturating_add(held_q, pk_refused);
+  assign held_total = pk_in_txn ? held_plus : held_q;
+  assign lost_out = saturating_add(lost_q, refused_out);
+  assign lost_held_add = saturating_add(lost_held_q, pk_commit ? refused_in : pk_refused);
+  assign aborted_held_add = saturating_add(aborted_held_q, refused_in);
+  assign aborts_add = saturating_add(aborts_q, 3'(pk_abort));
   assign adds_count = refused_out != 3'd0 || (pk_commit && (held_q != 16'd0 || refused_in != 3'd0)) || pk_abort;
 
   // A marker carries the counts as they stand. A cycle with packets adds
@@ -172,17 +179,23 @@ module dtf_packer (
       lost_q <= '0;
       aborted_refused_q <= '0;
       held_q <= '0;
+      lost_held_q <= '0;
+      aborted_held_q <= '0;
       pending_q <= 1'b0;
     end else begin
       if (taken) begin
         aborts_q <= 16'(pk_abort);
-        lost_q <= lost_added[17:16] != 2'b00 ? 16'hffff : lost_added[15:0];
-        aborted_refused_q <= aborted_refused_added;
+        lost_q <= pk_commit ? held_plus : 16'(refused_out);
+        aborted_refused_q <= pk_abort ? held_total : 16'd0;
+        lost_held_q <= abort_only ? 16'(refused_out) : held_plus;
+        aborted_held_q <= commit_only ? 16'd0 : held_total;
         pending_q <= adds_count;
       end else begin
-        aborts_q <= aborts_all;
-        lost_q <= lost_all;
-        aborted_refused_q <= aborted_refused_all;
+        aborts_q <= aborts_add;
+        lost_q <= pk_commit ? lost_held_add : lost_out;
+        aborted_refused_q <= pk_abort ? aborted_held_add : aborted_refused_q;
+        lost_held_q <= abort_only ? lost_out : lost_held_add;
+        aborted_held_q <= commit_only ? aborted_refused_q : aborted_held_add;
         pending_q <= pending_q || adds_count;
       end
       held_q <= (pk_commit || pk_abort) ? 16'd0 : held_total;
@@ -191,7 +204,6 @@ module dtf_packer (
 
   // Bundle register
   logic [8*BUNDLE_BYTES-1:0] bundle_q;
-  logic [BUNDLE_BYTES-1:0]   bundle_mask_q;
   logic [6:0]                bundle_len_q;
   logic                      begin6_q;
   logic                      commit6_q;
@@ -200,29 +212,6 @@ module dtf_packer (
 
   always_ff @(posedge clk) begin
     bundle_q <= bundle_next;
-  end
-
-  // Byte mask of the bundle, built beside the data and rotated with it in C6
-  logic [PAIR_BYTES-1:0]   high_mask;
-  logic [BUNDLE_BYTES-1:0] high_mask_shifted;
-  logic [BUNDLE_BYTES-1:0] bundle_mask;
-
-  always_comb begin
-    for (int j = 0; j < PAIR_BYTES; j++) begin
-      high_mask[j] = 7'(j) < high_len;
-    end
-  end
-
-  assign high_mask_shifted = {{(BUNDLE_BYTES-PAIR_BYTES){1'b0}}, high_mask} << low_len[5:0];
-
-  always_comb begin
-    for (int j = 0; j < BUNDLE_BYTES; j++) begin
-      bundle_mask[j] = (j < LOW_BYTES && 7'(j) < low_len) || high_mask_shifted[j];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    bundle_mask_q <= rst_n ? bundle_mask : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -251,7 +240,7 @@ module dtf_packer (
   logic [ROWS-1:0] open_q;
 
   logic [FILL_COPIES-1:0][5:0] fill_copy_q;
-  logic [TAIL_COPIES-1:0][2:0] tail_copy_q;
+  logic [TAIL_COPIES-1:0][ROWS-1:0] tail_select_q;
   logic [ROWS-1:0]             row_write_q;
 
   logic [6:0]  length6;
@@ -259,6 +248,7 @@ module dtf_packer (
   logic        written;
   logic [1:0]  full_rows;
   logic        close_early;
+  logic [1:0]  head_advance;
   logic [8:0]  head_after;
   logic [5:0]  fill_after;
 
@@ -268,29 +258,20 @@ module dtf_packer (
   assign end_pos = {2'b00, fill_q} + {1'b0, length6};
   assign written = !abort6_q;
 
-  // Bundle bytes 0 to 63 and 64 to 79, each with its byte mask, rotated by
-  // the fill offset
+  // Bundle bytes 0 to 63 and 64 to 79, rotated by the fill offset
   logic [8*ROW_BYTES-1:0] rotate_low [7];
   logic [8*ROW_BYTES-1:0] rotate_high [7];
-  logic [ROW_BYTES-1:0]   mask_low [7];
-  logic [ROW_BYTES-1:0]   mask_high [7];
 
   assign rotate_low[0] = {bundle_q[8*ROW_BYTES-1:8*MARKER_BYTES], idle_due_q ? marker_content : bundle_q[8*MARKER_BYTES-1:0]};
   assign rotate_high[0] = {{(8*(ROW_BYTES-HIGH_BYTES)){1'b0}}, bundle_q[8*BUNDLE_BYTES-1:8*ROW_BYTES]};
-  assign mask_low[0] = bundle_mask_q[ROW_BYTES-1:0] | {{(ROW_BYTES-MARKER_BYTES){1'b0}}, {MARKER_BYTES{idle_marker}}};
-  assign mask_high[0] = {{(ROW_BYTES-HIGH_BYTES){1'b0}}, bundle_mask_q[BUNDLE_BYTES-1:ROW_BYTES]};
 
   for (genvar b = 0; b < 6; b++) begin : g_rotate
     localparam int STEP = 1 << b;
     logic [8*ROW_BYTES-1:0] low_turned;
     logic [8*ROW_BYTES-1:0] high_turned;
-    logic [ROW_BYTES-1:0]   low_mask_turned;
-    logic [ROW_BYTES-1:0]   high_mask_turned;
 
     assign low_turned = {rotate_low[b][8*(ROW_BYTES-STEP)-1:0], rotate_low[b][8*ROW_BYTES-1 -: 8*STEP]};
     assign high_turned = {rotate_high[b][8*(ROW_BYTES-STEP)-1:0], rotate_high[b][8*ROW_BYTES-1 -: 8*STEP]};
-    assign low_mask_turned = {mask_low[b][ROW_BYTES-STEP-1:0], mask_low[b][ROW_BYTES-1 -: STEP]};
-    assign high_mask_turned = {mask_high[b][ROW_BYTES-STEP-1:0], mask_high[b][ROW_BYTES-1 -: STEP]};
 
     // Each group of four columns has its own copy of the fill offset
     for (genvar g = 0; g < FILL_COPIES; g++) begin : g_group
@@ -300,18 +281,27 @@ module dtf_packer (
                                                                     : rotate_low[b][8*LO +: 8*COLUMNS];
       assign rotate_high[b+1][8*LO +: 8*COLUMNS] = fill_copy_q[g][b] ? high_turned[8*LO +: 8*COLUMNS]
                                                                      : rotate_high[b][8*LO +: 8*COLUMNS];
-      assign mask_low[b+1][LO +: COLUMNS] = fill_copy_q[g][b] ? low_mask_turned[LO +: COLUMNS]
-                                                              : mask_low[b][LO +: COLUMNS];
-      assign mask_high[b+1][LO +: COLUMNS] = fill_copy_q[g][b] ? high_mask_turned[LO +: COLUMNS]
-                                                               : mask_high[b][LO +: COLUMNS];
     end
   end
 
-  // A low byte lands in the open row at or after the fill offset and in the
-  // next row before it. A high byte lands one row further on.
-  logic [ROW_BYTES-1:0] at_fill;
-  logic [ROW_BYTES-1:0] at_fill_after;
-  logic [5:0]           fill_next;
+  // The bundle covers the bytes from the fill offset up to end_pos, counted
+  // from the start of the open row. A low byte lands in the open row at or
+  // after the fill offset and in the next row before it. A high byte lands
+  // one row further on.
+  logic [ROW_BYTES-1:0]   at_fill;
+  logic [5:0]             fill_next;
+  logic [3*ROW_BYTES-1:0] before_end;
+
+  for (genvar g = 0; g < FILL_COPIES; g++) begin : g_at_fill
+    localparam int COLUMNS = ROW_BYTES / FILL_COPIES;
+    for (genvar i = 0; i < COLUMNS; i++) begin : g_column
+      assign at_fill[COLUMNS*g+i] = {1'b0, fill_copy_q[g]} <= 7'(COLUMNS*g+i);
+    end
+  end
+
+  for (genvar k = 0; k < 3 * ROW_BYTES; k++) begin : g_before_end
+    assign before_end[k] = 8'(k) < end_pos;
+  end
 
   // Row buffer. Every byte has its own clock gate, opened when the byte is
   // written or its row is cleared, so a byte's next value is just the merge
@@ -334,8 +324,8 @@ module dtf_packer (
       logic       byte_clk;
       logic [7:0] byte_q;
 
-      assign from_low[c] = row_write_q[r] && mask_low[6][c] && (at_fill[c] ? is_open : is_next);
-      assign from_high[c] = row_write_q[r] && mask_high[6][c] && (at_fill[c] ? is_next : is_third);
+      assign from_low[c] = row_write_q[r] && (at_fill[c] ? is_open && before_end[c] : is_next && before_end[ROW_BYTES+c]);
+      assign from_high[c] = row_write_q[r] && (at_fill[c] ? is_next && before_end[ROW_BYTES+c] : is_third && before_end[2*ROW_BYTES+c]);
 
       dtf_clkgate byte_gate (
         .clk        (clk),
@@ -355,26 +345,9 @@ module dtf_packer (
   // Row closing
   assign full_rows = end_pos[7:6];
   assign close_early = written && end_pos[5:0] != 6'd0 && (begin6_q || idle_marker || idle_close);
-  assign head_after = head_q + 9'(full_rows) + 9'(close_early);
+  assign head_advance = full_rows + 2'(close_early);
+  assign head_after = head_q + 9'(head_advance);
   assign fill_after = close_early ? 6'd0 : end_pos[5:0];
-
-  // Columns at or after the next fill offset, taken from the bytes written
-  // into the row that stays open rather than from a compare on the sum
-  always_comb begin
-    case (full_rows)
-      2'd0: at_fill_after = at_fill & ~mask_low[6];
-      2'd1: at_fill_after = ~((~at_fill & mask_low[6]) | (at_fill & mask_high[6]));
-      default: at_fill_after = ~(~at_fill & mask_high[6]);
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || close_early || !written) begin
-      at_fill <= '1;
-    end else begin
-      at_fill <= at_fill_after;
-    end
-  end
 
   // Sequence numbers. An abort moves the open row back to the first row of
   // the transaction, drops the cycle's own packets and clears every buffer
@@ -387,17 +360,24 @@ module dtf_packer (
   logic [8:0] commit_q;
   logic       rollback_q;
   logic [8:0] rollback_seq_q;
-  logic [8:0] tail_distance;
-  logic [8:0] spec_distance;
+  logic [8:0] tail_behind;
+  logic [8:0] spec_behind;
+  logic       tail_past_spec;
   logic [8:0] txn_span;
   logic [3:0] txn_rows;
 
   assign tail_taken = tail_q + 9'(row_take);
-  assign tail_distance = tail_taken - read_seq;
-  assign spec_distance = spec_q - read_seq;
   assign head_next = abort6_q ? spec_q : head_after;
   assign fill_next = abort6_q ? 6'd0 : fill_after;
-  assign tail_next = (abort6_q && tail_distance > spec_distance) ? spec_q : tail_taken;
+
+  // Inside a transaction read_seq <= spec_seq <= head_seq and
+  // read_seq <= tail_seq <= head_seq, so distances back from the open row
+  // order the tail and spec_seq exactly as distances from read_seq do. They
+  // need only registers, and the store's take picks one of two results.
+  assign tail_behind = head_q - tail_q;
+  assign spec_behind = head_q - spec_q;
+  assign tail_past_spec = row_take ? tail_behind <= spec_behind : tail_behind < spec_behind;
+  assign tail_next = (abort6_q && tail_past_spec) ? spec_q : tail_taken;
 
   // Rows of the transaction in the buffer: spec_seq up to the open row, and
   // the open row only if it holds bytes, since an empty open row may share
@@ -487,29 +467,77 @@ module dtf_packer (
   // cover the C6 bundle, the C5 bundle, 80 bytes for each of C4, C3, C2 and
   // the cycle in C1, and 63 bytes of padding for every begin among them. A
   // cycle without packets may still bring an idle marker and its padding.
-  // Padding is counted as 63 bytes wherever it may fall, so the whole need
-  // is one sum compared against a constant.
+  // Padding is counted as 63 bytes wherever it may fall.
   localparam int RESERVE = 4 * BUNDLE_BYTES;
   localparam int PAD = ROW_BYTES - 1;
   localparam int IDLE_NEED = MARKER_BYTES + PAD;
+  localparam int BUFFER_ROOM = ROWS * ROW_BYTES - RESERVE;
+  localparam int STORE_ROOM = 256 * ROW_BYTES - RESERVE;
 
-  logic [7:0]  c6_need;
-  logic [7:0]  c5_need;
-  logic [7:0]  begin_pad;
-  logic [8:0]  buffer_rows;
-  logic [8:0]  store_rows;
-  logic [15:0] buffer_need;
-  logic [15:0] store_need;
+  // Room left after the part of the need that registers already give. Each
+  // side is formed twice, for the two values that row_take or read_seq can
+  // take this cycle, because read_seq only ever stays or steps by one row.
+  logic [7:0]         c6_need;
+  logic [8:0]         fixed_need;
+  logic [8:0]         read_q;
+  logic [8:0]         read_step;
+  logic [8:0]         buffer_rows [2];
+  logic [8:0]         store_rows [2];
+  logic signed [17:0] buffer_left [2];
+  logic signed [17:0] store_left [2];
+
+  always_ff @(posedge clk) begin
+    read_q <= read_seq;
+  end
 
   assign c6_need = idle_due_q ? 8'(IDLE_NEED) : {1'b0, bundle_len_q} + (begin6_q ? 8'(PAD) : 8'd0);
-  assign c5_need = {1'b0, bundle_len} + (any_packet ? (pk_begin ? 8'(PAD) : 8'd0) : 8'(IDLE_NEED));
-  assign begin_pad = 8'(PAD) * 8'(begins_upstream);
-  assign buffer_rows = head_q - tail_taken;
-  assign store_rows = head_q - read_seq;
-  assign buffer_need = {1'b0, buffer_rows, 6'd0} + 16'(fill_q) + 16'(c6_need) + 16'(c5_need) + 16'(begin_pad);
-  assign store_need = {1'b0, store_rows, 6'd0} + 16'(fill_q) + 16'(c6_need) + 16'(c5_need) + 16'(begin_pad);
-  assign admit_next = buffer_need <= 16'(ROWS * ROW_BYTES - RESERVE)
-                      && store_need <= 16'(256 * ROW_BYTES - RESERVE);
+  assign fixed_need = 9'(fill_q) + 9'(c6_need);
+  assign read_step = read_q + 9'd1;
+
+  for (genvar i = 0; i < 2; i++) begin : g_left
+    assign buffer_rows[i] = head_q - tail_q - 9'(i);
+    assign store_rows[i] = head_q - read_q - 9'(i);
+    assign buffer_left[i] = 18'(BUFFER_ROOM) - 18'(fixed_need) - {3'b000, buffer_rows[i], 6'd0};
+    assign store_left[i] = 18'(STORE_ROOM) - 18'(fixed_need) - {3'b000, store_rows[i], 6'd0};
+  end
+
+  // Need of the C5 cycle and the cycles behind it, from the ports. A cycle
+  // without packets has no marker of its own and counts as an idle marker
+  // plus padding, just as a begin counts padding.
+  logic [2:0]  pads;
+  logic [8:0]  pad_need;
+  logic [9:0]  late_need;
+  logic        read_stays;
+  logic        read_steps;
+  logic [17:0] buffer_room;
+  logic [17:0] store_room;
+  logic        buffer_fits;
+  logic        store_fits;
+
+  assign pads = 3'(begins_upstream) + 3'(pk_begin || !any_packet);
+
+  always_comb begin
+    case (pads)
+      3'd0: pad_need = 9'd0;
+      3'd1: pad_need = 9'(PAD);
+      3'd2: pad_need = 9'(2 * PAD);
+      3'd3: pad_need = 9'(3 * PAD);
+      default: pad_need = 9'(4 * PAD);
+    endcase
+  end
+
+  assign late_need = 10'(length[0]) + 10'(length[1]) + 10'(length[2]) + 10'(length[3])
+                     + 10'(pad_need) + ((marker_now || !any_packet) ? 10'(MARKER_BYTES) : 10'd0);
+
+  // read_seq never moves by more than one row a cycle. If it ever did, we
+  // refuse, which is the safe side.
+  assign read_stays = read_seq == read_q;
+  assign read_steps = read_seq == read_step;
+  assign buffer_room = row_take ? buffer_left[1] : buffer_left[0];
+  assign store_room = read_steps ? store_left[1] : store_left[0];
+  assign buffer_fits = !buffer_room[17] && (buffer_room[16:10] != 7'd0 || late_need <= buffer_room[9:0]);
+  assign store_fits = !store_room[17] && (store_room[16:10] != 7'd0 || late_need <= store_room[9:0]);
+  assign admit_next = buffer_fits && store_fits && (read_stays || read_steps);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,18 +585,20 @@ module dtf_packer (
   end
 
   for (genvar g = 0; g < TAIL_COPIES; g++) begin : g_tail_copy
-    (* keep *) logic [2:0] copy_q;
+    (* keep *) logic [ROWS-1:0] copy_q;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        copy_q <= '0;
-      end else begin
-        copy_q <= tail_next[2:0];
+      for (int r = 0; r < ROWS; r++) begin
+        if (!rst_n) begin
+          copy_q[r] <= r == 0;
+        end else begin
+          copy_q[r] <= tail_next[2:0] == 3'(r);
+        end
       end
     end
 
-    assign tail_copy_q[g] = copy_q;
+    assign tail_select_q[g] = copy_q;
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_write_copy
@@ -592,16 +622,13 @@ module dtf_packer (
   for (genvar g = 0; g < TAIL_COPIES; g++) begin : g_pick
     localparam int LO = 8 * (ROW_BYTES / TAIL_COPIES) * g;
     localparam int WIDTH = 8 * (ROW_BYTES / TAIL_COPIES);
-    logic [WIDTH-1:0] pair [4];
-    logic [WIDTH-1:0] quad [2];
 
-    for (genvar i = 0; i < 4; i++) begin : g_pair
-      assign pair[i] = tail_copy_q[g][0] ? buffer_q[2*i+1][LO +: WIDTH] : buffer_q[2*i][LO +: WIDTH];
+    always_comb begin
+      row_pick[LO +: WIDTH] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        row_pick[LO +: WIDTH] = row_pick[LO +: WIDTH] | (buffer_q[r][LO +: WIDTH] & {WIDTH{tail_select_q[g][r]}});
+      end
     end
-    for (genvar i = 0; i < 2; i++) begin : g_quad
-      assign quad[i] = tail_copy_q[g][1] ? pair[2*i+1] : pair[2*i];
-    end
-    assign row_pick[LO +: WIDTH] = tail_copy_q[g][2] ? quad[1] : quad[0];
   end
 
   // The tail is never past the head, so they differ exactly when a closed

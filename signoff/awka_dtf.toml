@@ -73,7 +73,7 @@ reason = "core availability into u_core_alive_sync in the ring domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.staged_*"]
+from = ["u_regs.staged_*", "u_regs.g_range*"]
 reason = "staged range and control set, held while the apply request is high and loaded after u_apply_req_sync"
 
 [[crossing]]
