@@ -7,7 +7,7 @@ module awka_dtf_tb;
   // stream j of its lane for 16, 20 and 24 streams alike.
   localparam int STREAMS_PER_LANE = 4;
   localparam int STREAMS = 4 * STREAMS_PER_LANE;
-  localparam int CREDIT_LOOP = 8;
+  localparam int CREDIT_LOOP = 5;
   localparam int CREDIT_MAX = 127;
   localparam int QUIET_EDGES = 36;
   localparam int RING_QUIET_EDGES = 3;
@@ -311,6 +311,7 @@ module awka_dtf_tb;
   int          hist_commits[$];
   int          hist_aborts[$];
   int          hist_illegal[$];
+  bit          hist_in_txn[$];
   bit          keep_history = 0;
 
   // Decoder and scoreboard state
@@ -360,6 +361,9 @@ module awka_dtf_tb;
   longint      rate_from = NEVER;
   longint      rate_to = NEVER;
   longint      rate_records = 0;
+  longint      txn_rate_from = NEVER;
+  longint      txn_rate_to = NEVER;
+  longint      txn_rate_records = 0;
   longint      probe_cycle = -1;
   int          probe_latency = -1;
 
@@ -419,6 +423,7 @@ module awka_dtf_tb;
     hist_commits.delete();
     hist_aborts.delete();
     hist_illegal.delete();
+    hist_in_txn.delete();
     packet.delete();
     decoder_lost = 0;
     decoded_n = 0;
@@ -533,6 +538,7 @@ module awka_dtf_tb;
       hist_commits.push_back(commits_n);
       hist_aborts.push_back(aborts_n);
       hist_illegal.push_back(illegal_n);
+      hist_in_txn.push_back(in_txn);
     end
   endfunction
 
@@ -836,6 +842,7 @@ module awka_dtf_tb;
       last_record_txn = e.txn;
       decoded_n++;
       if (e.cycle >= rate_from && e.cycle < rate_to) rate_records++;
+      if (e.cycle >= txn_rate_from && e.cycle < txn_rate_to) txn_rate_records++;
       if (e.cycle == probe_cycle && packet_end == 63 && probe_latency < 0) probe_latency = int'(cyc - e.cycle);
       return;
     end
@@ -961,9 +968,14 @@ module awka_dtf_tb;
       else if (pick < 90) begin
         in.commit_event = 1;
         in.begin_event = 1;
-      end else begin
+      end else if (pick < 95 || !revision_b0) begin
         in.commit_event = 1;
         in.abort_event = 1;
+      end else begin
+        // Abort with begin is allowed from B0 only
+        in.abort_event = 1;
+        in.begin_event = 1;
+        in.commit_event = pick[0];
       end
     end else begin
       if (pick < 70) in.begin_event = 1;
@@ -972,10 +984,14 @@ module awka_dtf_tb;
       else if (pick < 91) begin
         in.begin_event = 1;
         in.commit_event = 1;
-      end else if (pick < 96) begin
+      end else if (pick < 94) begin
         in.begin_event = 1;
         in.abort_event = 1;
+      end else if (pick < 97) begin
+        in.commit_event = 1;
+        in.abort_event = 1;
       end else begin
+        in.begin_event = 1;
         in.commit_event = 1;
         in.abort_event = 1;
       end
@@ -1151,7 +1167,7 @@ module awka_dtf_tb;
   logic [7:0] ring_answer_flags;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [7:0] value, output logic [7:0] result, output logic [7:0] flags);
-    wait (!ring_busy);
+    wait (!ring_busy && !burst_busy);
     ring_request_write = write;
     ring_request_address = address;
     ring_request_value = value;
@@ -1173,7 +1189,7 @@ module awka_dtf_tb;
     end
   end
 
-  // One register frame; flags are response byte 0
+  // One register frame; flags are the status in response byte 2
   task automatic serve_register(input bit write, input logic [7:0] address, input logic [7:0] value, output logic [7:0] result, output logic [7:0] flags);
     logic [3:0][7:0] response;
     logic [7:0] command;
@@ -1183,12 +1199,75 @@ module awka_dtf_tb;
     flags = 8'hff;
     result = 8'h00;
     if (!ok) return;
-    if (!response[0][7]) fail($sformatf("register 0x%02x: response byte 0 is 0x%02x, bit 7 clear", address, response[0]));
-    if (response[1] !== command) fail($sformatf("register 0x%02x: command echoed as 0x%02x", address, response[1]));
-    if (response[2] !== address) fail($sformatf("register 0x%02x: address echoed as 0x%02x", address, response[2]));
-    flags = response[0];
+    check_response_head(address, command, response);
+    flags = response[2];
     result = response[3];
-    if (write && !flags[0] && !flags[1] && result !== value) fail($sformatf("register 0x%02x: write of 0x%02x answered with 0x%02x", address, value, result));
+    if (write && flags[1:0] == 2'b00 && result !== value) fail($sformatf("register 0x%02x: write of 0x%02x answered with 0x%02x", address, value, result));
+    if (write && flags[1:0] != 2'b00 && result !== 8'h00) fail($sformatf("register 0x%02x: refused write of 0x%02x answered with data 0x%02x", address, value, result));
+  endtask
+
+  function automatic void check_response_head(logic [7:0] address, logic [7:0] command, logic [3:0][7:0] response);
+    if (response[0] !== 8'h80) fail($sformatf("register 0x%02x: response byte 0 is 0x%02x, not 0x80", address, response[0]));
+    if (response[1] !== command) fail($sformatf("register 0x%02x: command 0x%02x echoed as 0x%02x", address, command, response[1]));
+    if (response[2][7:2] !== 6'd0) fail($sformatf("register 0x%02x: status byte 0x%02x has bits other than error and unavailable", address, response[2]));
+  endfunction
+
+  // Frames for this node sent back to back, answers collected in order
+  bit         burst_busy = 0;
+  bit         burst_write[$];
+  logic [7:0] burst_address[$];
+  logic [7:0] burst_value[$];
+  logic [7:0] burst_result[$];
+  logic [7:0] burst_flags[$];
+
+  function automatic void burst_clear();
+    burst_write.delete();
+    burst_address.delete();
+    burst_value.delete();
+  endfunction
+
+  function automatic void burst_add(bit write, logic [7:0] address, logic [7:0] value);
+    burst_write.push_back(write);
+    burst_address.push_back(address);
+    burst_value.push_back(value);
+  endfunction
+
+  task automatic ring_burst(input int max_gap);
+    logic [7:0] commands[$];
+    wait (!ring_busy && !burst_busy);
+    burst_busy = 1;
+    ring_ready();
+    while (ring_tx.size() > 0) @(negedge clk_ring);
+    if (ring_rx.size() != 0) begin
+      fail($sformatf("%0d unexpected bytes on ring_out", ring_rx.size()));
+      ring_rx.delete();
+    end
+    burst_result.delete();
+    burst_flags.delete();
+    foreach (burst_address[i]) begin
+      logic [7:0] command;
+      command = {7'($urandom), burst_write[i]};
+      commands.push_back(command);
+      ring_send(8'h00, command, burst_address[i], burst_write[i] ? burst_value[i] : 8'($urandom), max_gap);
+    end
+    foreach (burst_address[i]) begin
+      logic [3:0][7:0] response;
+      bit ok;
+      ring_collect(response, ok);
+      if (!ok) break;
+      check_response_head(burst_address[i], commands[i], response);
+      burst_flags.push_back(response[2]);
+      burst_result.push_back(response[3]);
+      if (burst_write[i] && response[2][1:0] == 2'b00 && response[3] !== burst_value[i])
+        fail($sformatf("register 0x%02x: write of 0x%02x answered with 0x%02x", burst_address[i], burst_value[i], response[3]));
+      if (burst_write[i] && response[2][1:0] != 2'b00 && response[3] !== 8'h00)
+        fail($sformatf("register 0x%02x: refused write of 0x%02x answered with data 0x%02x", burst_address[i], burst_value[i], response[3]));
+    end
+    while (burst_flags.size() < burst_address.size()) begin
+      burst_flags.push_back(8'hff);
+      burst_result.push_back(8'h00);
+    end
+    burst_busy = 0;
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [7:0] value);
@@ -1240,7 +1319,27 @@ module awka_dtf_tb;
   localparam int STAGED_COUNT = 2 + 8 * 13;
 
   task automatic write_config(input config_t c);
-    for (int i = 0; i < STAGED_COUNT; i++) reg_write(staged_address(i), staged_value(c, staged_address(i)));
+    write_staged_burst(c, 0, STAGED_COUNT, 0);
+  endtask
+
+  task automatic write_staged_burst(input config_t c, input int first, input int count, input int max_gap);
+    burst_clear();
+    for (int i = first; i < first + count; i++) burst_add(1, staged_address(i), staged_value(c, staged_address(i)));
+    ring_burst(max_gap);
+    foreach (burst_address[i]) begin
+      if (burst_flags[i][1:0] != 2'b00) fail($sformatf("write of 0x%02x to register 0x%02x answered with flags 0x%02x", burst_value[i], burst_address[i], burst_flags[i]));
+      else stage(burst_address[i], burst_value[i]);
+    end
+  endtask
+
+  task automatic check_staged_burst(input config_t c, input int max_gap);
+    burst_clear();
+    for (int i = 0; i < STAGED_COUNT; i++) burst_add(0, staged_address(i), 8'h00);
+    ring_burst(max_gap);
+    foreach (burst_address[i]) begin
+      if (burst_flags[i][1:0] != 2'b00) fail($sformatf("read of register 0x%02x answered with flags 0x%02x", burst_address[i], burst_flags[i]));
+      else if (burst_result[i] !== staged_value(c, burst_address[i])) fail($sformatf("register 0x%02x reads 0x%02x, written 0x%02x", burst_address[i], burst_result[i], staged_value(c, burst_address[i])));
+    end
   endtask
 
   task automatic write_range(input config_t c, input int r);
@@ -1275,6 +1374,7 @@ module awka_dtf_tb;
     for (int i = 0; i < 40; i++) begin
       read_handshake(value);
       if (!value[1]) begin
+        if (value[2]) fail($sformatf("HANDSHAKE 0x%02x still shows an apply dropped after an accepted apply", value));
         window_landed();
         return;
       end
@@ -1295,12 +1395,24 @@ module awka_dtf_tb;
       return;
     end
     value = 8'h08;
-    for (int i = 0; i < 40 && (value[3] || !value[4]); i++) read_handshake(value);
+    for (int i = 0; i < 40 && (value[3] || !value[4]); i++) begin
+      read_handshake(value);
+      if (value[3] && value[4]) fail($sformatf("HANDSHAKE 0x%02x shows a snapshot both pending and valid", value));
+    end
     if (value[3] || !value[4]) begin
       fail($sformatf("snapshot not done, HANDSHAKE 0x%02x", value));
       return;
     end
-    for (int i = 0; i < 16; i++) reg_read(REG_STATUS + 8'(i), bytes[i]);
+    burst_clear();
+    for (int i = 0; i < 16; i++) burst_add(0, REG_STATUS + 8'(i), 8'h00);
+    ring_burst(0);
+    for (int i = 0; i < 16; i++) begin
+      bytes[i] = burst_result[i];
+      if (burst_flags[i][1:0] != 2'b00) begin
+        fail($sformatf("read of register 0x%02x answered with flags 0x%02x", burst_address[i], burst_flags[i]));
+        return;
+      end
+    end
     st.kept = {bytes[3], bytes[2], bytes[1], bytes[0]};
     st.refused_out = {bytes[5], bytes[4]};
     st.refused_in = {bytes[7], bytes[6]};
@@ -1564,15 +1676,23 @@ module awka_dtf_tb;
     gen_base = 48'h1000_0000_0000;
     gen_span = 48'h0000_0100_0000;
     gen_density = 100;
-    gen_txn_period = 100;
-    gen_txn_length = 30;
+    gen_txn_period = 0;
     core_settle();
     start = cyc;
-    gen_txn_origin = start + 50;
     rate_from = start + 200;
-    rate_to = start + 2200;
+    rate_to = start + 1400;
     gen_on = 1;
-    core_wait(2400);
+    core_wait(1500);
+
+    // The same traffic with a transaction every 100 cycles. A begin pads the
+    // open row, and admission keeps room for that padding, so some records
+    // are refused here at full load: this part gives activity, not the rate.
+    gen_txn_period = 100;
+    gen_txn_length = 30;
+    gen_txn_origin = cyc + 10;
+    txn_rate_from = cyc + 100;
+    txn_rate_to = cyc + 1100;
+    core_wait(1200);
 
     // Backlog: credits held while traffic goes on
     fab_hold = 1;
@@ -1591,6 +1711,7 @@ module awka_dtf_tb;
     records_per_cycle = real'(rate_records) / real'(rate_to - rate_from);
     note($sformatf("records per cycle %0.3f over cycles %0d to %0d, average record packet %0.2f bytes, drain window %0d beats",
                    records_per_cycle, rate_from, rate_to, real'(record_bytes) / real'(decoded_n > 0 ? decoded_n : 1), beats));
+    note($sformatf("records per cycle %0.3f over cycles %0d to %0d with transactions", real'(txn_rate_records) / real'(txn_rate_to - txn_rate_from), txn_rate_from, txn_rate_to));
     $display("FIGURE records_per_cycle %0.3f", records_per_cycle);
     $display("FIGURE drain_bytes_per_cycle %0.3f", drain);
   endtask
@@ -1666,6 +1787,12 @@ module awka_dtf_tb;
     push_cycles(3, 2, 1, 2);
     push_event(1, 1, 2, 0, 0, 1);
     push_cycles(3, 2, 1, 2);
+
+    // Commit, abort and begin outside: begin acts
+    push_event(2, 2, 3, 1, 1, 1);
+    push_cycles(3, 2, 2, 3);
+    push_event(2, 2, 3, 0, 1, 0);
+    push_cycles(2, 2, 2, 3);
     wait_script_done();
     settle_trace(120);
     finalize_epoch(1);
@@ -1705,6 +1832,14 @@ module awka_dtf_tb;
     push_event(0, 0, 1, 1, 0, 1);
     push_cycles(2, 0, 1, 2);
     push_event(0, 1, 2, 0, 0, 1);
+    push_cycles(3, 1, 0, 1);
+
+    // Commit, abort and begin inside: abort and begin act
+    push_event(1, 0, 1, 1, 0, 0);
+    push_cycles(2, 1, 0, 1);
+    push_event(1, 0, 1, 1, 1, 1);
+    push_cycles(2, 1, 0, 1);
+    push_event(0, 0, 1, 0, 0, 1);
     push_cycles(3, 1, 0, 1);
     wait_script_done();
     settle_trace(120);
@@ -1830,6 +1965,22 @@ module awka_dtf_tb;
     if (lost_sum == 0 || aborted_refused_sum == 0) fail($sformatf("overflow run refused too little to test markers (lost %0d, aborted_refused %0d)", lost_sum, aborted_refused_sum));
   endtask
 
+  // Grant exactly 5 + F credits in all for a backlog of committed rows, and
+  // see it drain at one beat a cycle
+  task automatic minimum_grant(input int delay, input int granted);
+    longint release_cycle;
+    longint beats;
+    real drain;
+    fab_delay = delay;
+    release_cycle = cyc;
+    fab_grant = CREDIT_LOOP + delay - granted;
+    wait_quiet(100, 5000);
+    drain = drain_rate(release_cycle, beats);
+    note($sformatf("grant of %0d credits with a return delay of %0d: %0d beats at %0.3f bytes a cycle", CREDIT_LOOP + delay, delay, beats, drain));
+    if (beats < 100) fail($sformatf("backlog too small for the minimum grant check (%0d beats)", beats));
+    if (drain < 32.0) fail($sformatf("minimum grant of %0d credits with a return delay of %0d gives %0.3f bytes a cycle, not 32", CREDIT_LOOP + delay, delay, drain));
+  endtask
+
   task automatic test_credits();
     config_t c;
     longint release_cycle;
@@ -1850,15 +2001,22 @@ module awka_dtf_tb;
     core_wait(100);
     if (beats_seen != 0) fail($sformatf("%0d beats sent with one credit", beats_seen));
 
-    // The minimum grant for one beat a cycle
-    fab_delay = 3;
-    release_cycle = cyc;
-    fab_grant = CREDIT_LOOP + fab_delay - 1;
-    wait_quiet(100, 5000);
-    drain = drain_rate(release_cycle, beats);
-    note($sformatf("grant of %0d credits with a return delay of %0d: %0d beats at %0.3f bytes a cycle", CREDIT_LOOP + fab_delay, fab_delay, beats, drain));
-    if (beats < 100) fail($sformatf("backlog too small for the minimum grant check (%0d beats)", beats));
-    if (drain < 32.0) fail($sformatf("minimum grant of %0d credits gives %0.3f bytes a cycle, not 32", CREDIT_LOOP + fab_delay, drain));
+    // The minimum grant for one beat a cycle, on top of the one credit
+    minimum_grant(3, 1);
+    settle_trace(100);
+    finalize_epoch(1);
+
+    // The same with each credit returned in its beat's own cycle
+    core_reset_pulse(5);
+    wait_core_available();
+    apply_staged();
+    gen_density = 100;
+    gen_on = 1;
+    core_wait(200);
+    gen_on = 0;
+    core_wait(100);
+    if (beats_seen != 0) fail($sformatf("%0d beats sent without credits after a core reset", beats_seen));
+    minimum_grant(0, 0);
     settle_trace(100);
     finalize_epoch(1);
 
@@ -1990,42 +2148,82 @@ module awka_dtf_tb;
     bring_up(c, 64, 3);
 
     // Every staged register reads back, then its complement
-    for (int i = 0; i < STAGED_COUNT; i++) begin
-      reg_read(staged_address(i), value);
-      if (value !== staged_value(cfg_staged, staged_address(i))) fail($sformatf("register 0x%02x reads 0x%02x, written 0x%02x", staged_address(i), value, staged_value(cfg_staged, staged_address(i))));
-    end
+    check_staged_burst(cfg_staged, 0);
     other = cfg_staged;
-    other.control = 8'h00;
+    other.control = {7'd0, ~cfg_staged.control[0]};
     other.idle = ~cfg_staged.idle;
     for (int r = 0; r < 8; r++) begin
       other.low[r] = ~cfg_staged.low[r];
       other.high[r] = ~cfg_staged.high[r];
       other.flags[r] = ~cfg_staged.flags[r];
     end
-    for (int i = 0; i < STAGED_COUNT; i++) begin
-      logic [7:0] address;
-      address = staged_address(i);
-      if (i >= 2 && (i - 2) / 13 > 1) continue;
-      reg_write(address, staged_value(other, address));
-      reg_read(address, value);
-      if (value !== staged_value(other, address)) fail($sformatf("register 0x%02x reads 0x%02x, written 0x%02x", address, value, staged_value(other, address)));
-    end
+    write_staged_burst(other, 0, STAGED_COUNT, 2);
+    check_staged_burst(other, 1);
     reg_read(REG_ID, value);
     if (value !== 8'hA7) fail($sformatf("ID reads 0x%02x", value));
     read_handshake(value);
     if (value[3:0] != 4'b0001) fail($sformatf("HANDSHAKE reads 0x%02x when idle", value));
 
-    // Unmapped addresses
+    // Unmapped addresses, reads of write-only and writes to read-only registers
     begin
       logic [7:0] holes[$];
-      holes = '{8'h03, 8'h07, 8'h08, 8'h0b, 8'h0f, 8'h1d, 8'h1e, 8'h1f, 8'h2d, 8'h3e, 8'h4f, 8'h5d, 8'h6e, 8'h7f, 8'h8d, 8'ha0, 8'hc3, 8'hff};
+      logic [7:0] read_only[$];
+      holes = '{8'h03, 8'h07, 8'h08, 8'h0b, 8'h0f, 8'h1d, 8'h1e, 8'h1f, 8'h2d, 8'h3e, 8'h4f, 8'h5d, 8'h6e, 8'h7f, 8'h8d, 8'h8e, 8'h8f, 8'ha0, 8'hc3, 8'hff};
+      read_only = '{REG_ID, REG_HANDSHAKE};
+      for (int i = 0; i < 16; i++) read_only.push_back(REG_STATUS + 8'(i));
+      burst_clear();
       foreach (holes[i]) begin
-        reg_access(0, holes[i], 8'h00, result, flags);
-        if (!flags[0] || result !== 8'h00) fail($sformatf("read of unmapped 0x%02x answered flags 0x%02x data 0x%02x", holes[i], flags, result));
-        if (i % 3 == 0) begin
-          reg_access(1, holes[i], 8'h5a, result, flags);
-          if (!flags[0] || result !== 8'h00) fail($sformatf("write to unmapped 0x%02x answered flags 0x%02x data 0x%02x", holes[i], flags, result));
-        end
+        burst_add(0, holes[i], 8'h00);
+        if (i % 3 == 0) burst_add(1, holes[i], 8'h5a);
+      end
+      burst_add(0, REG_APPLY, 8'h00);
+      burst_add(0, REG_SNAPSHOT, 8'h00);
+      foreach (read_only[i]) burst_add(1, read_only[i], 8'(8'h3c + i));
+      ring_burst(1);
+      foreach (burst_address[i]) begin
+        if (!burst_flags[i][0] || burst_flags[i][1] || burst_result[i] !== 8'h00)
+          fail($sformatf("%s 0x%02x answered status 0x%02x data 0x%02x, expected the error bit and data 0", burst_write[i] ? "write to" : "read of", burst_address[i], burst_flags[i], burst_result[i]));
+      end
+    end
+    reg_read(REG_ID, value);
+    if (value !== 8'hA7) fail($sformatf("ID reads 0x%02x after a write to it", value));
+    read_handshake(value);
+    if (value[4:0] != 5'b00001) fail($sformatf("HANDSHAKE reads 0x%02x after writes to read-only registers", value));
+
+    // Apply and snapshot timing: a HANDSHAKE read right behind the request
+    // frame sees it pending, and one eleven ring cycles after its data byte
+    // sees it done.
+    for (int round = 0; round < 4; round++) begin
+      window_begin(0);
+      burst_clear();
+      burst_add(1, REG_APPLY, 8'h01);
+      burst_add(0, REG_HANDSHAKE, 8'h00);
+      burst_add(0, REG_HANDSHAKE, 8'h00);
+      burst_add(0, REG_HANDSHAKE, 8'h00);
+      ring_burst(0);
+      if (burst_flags[0][1:0] != 2'b00) begin
+        fail($sformatf("APPLY answered with flags 0x%02x", burst_flags[0]));
+        window_refused();
+      end else begin
+        if (!burst_result[1][1]) fail($sformatf("HANDSHAKE 0x%02x three ring cycles after the APPLY data byte does not show the apply pending", burst_result[1]));
+        if (burst_result[3][1]) fail($sformatf("HANDSHAKE 0x%02x eleven ring cycles after the APPLY data byte still shows the apply pending", burst_result[3]));
+        note($sformatf("apply round %0d: HANDSHAKE 0x%02x, 0x%02x, 0x%02x at 3, 7 and 11 ring cycles after the data byte", round, burst_result[1], burst_result[2], burst_result[3]));
+        window_landed();
+      end
+      burst_clear();
+      burst_add(1, REG_SNAPSHOT, 8'h01);
+      burst_add(0, REG_STATUS, 8'h00);
+      burst_add(0, REG_HANDSHAKE, 8'h00);
+      burst_add(0, REG_HANDSHAKE, 8'h00);
+      burst_add(0, REG_STATUS + 8'd8, 8'h00);
+      ring_burst(0);
+      if (burst_flags[0][1:0] != 2'b00) fail($sformatf("SNAPSHOT answered with flags 0x%02x", burst_flags[0]));
+      else begin
+        if (!burst_flags[1][0]) fail($sformatf("status read three ring cycles after the SNAPSHOT data byte answered flags 0x%02x, not the error bit", burst_flags[1]));
+        if (burst_result[3][3] || !burst_result[3][4]) fail($sformatf("HANDSHAKE 0x%02x eleven ring cycles after the SNAPSHOT data byte does not show the snapshot done", burst_result[3]));
+        if (burst_result[2][3] && burst_result[2][4]) fail($sformatf("HANDSHAKE 0x%02x shows a snapshot both pending and valid", burst_result[2]));
+        if (burst_flags[4][1:0] != 2'b00) fail($sformatf("status read after the snapshot answered flags 0x%02x", burst_flags[4]));
+        note($sformatf("snapshot round %0d: HANDSHAKE 0x%02x, 0x%02x at 7 and 11 ring cycles after the data byte", round, burst_result[2], burst_result[3]));
       end
     end
 
@@ -2052,7 +2250,7 @@ module awka_dtf_tb;
     // Frames with gaps between bytes
     for (int i = 0; i < 3; i++) begin
       ring_frame(8'h00, 8'h00, REG_ID, 8'h00, 3, response, ok);
-      if (ok && (response[0][1:0] != 2'b00 || !response[0][7] || response[3] !== 8'hA7)) fail($sformatf("gapped read of ID answered %02x %02x %02x %02x", response[0], response[1], response[2], response[3]));
+      if (ok && (response[0] !== 8'h80 || response[1] !== 8'h00 || response[2] !== 8'h00 || response[3] !== 8'hA7)) fail($sformatf("gapped read of ID answered %02x %02x %02x %02x", response[0], response[1], response[2], response[3]));
     end
 
     // Put the original set back and apply it
@@ -2081,6 +2279,12 @@ module awka_dtf_tb;
     if (!flags[0]) fail("second SNAPSHOT accepted while one is pending");
     read_handshake(value);
     if (!value[1] || !value[3] || value[4]) fail($sformatf("HANDSHAKE reads 0x%02x with apply and snapshot pending", value));
+    reg_access(0, REG_STATUS + 8'd3, 8'h00, result, flags);
+    if (!flags[0]) fail($sformatf("status read while a snapshot is pending answered flags 0x%02x", flags));
+    reg_access(1, REG_IDLE, ~c.idle, result, flags);
+    if (!flags[0]) fail("write to IDLE accepted while an apply is pending");
+    reg_read(REG_IDLE, value);
+    if (value !== c.idle) fail($sformatf("IDLE changed to 0x%02x while an apply was pending", value));
     core_clock_paused = 0;
     for (int i = 0; i < 10 && (value[1] || value[3]); i++) read_handshake(value);
     if (value[1] || value[3] || !value[4]) fail($sformatf("HANDSHAKE reads 0x%02x after the core clock resumed", value));
@@ -2091,36 +2295,105 @@ module awka_dtf_tb;
     gen_base = 48'h1000_0000_0000;
     gen_span = 48'h0000_0100_0000;
     gen_density = 100;
-    gen_txn_period = 23;
-    gen_txn_length = 9;
-    gen_event_pct = 2;
+    gen_txn_period = 7;
+    gen_txn_length = 3;
+    gen_event_pct = 30;
     keep_history = 1;
+    for (int d = 0; d < 2 * SNAPSHOT_REACH + 1; d++) begin
+      offset_commits[d] = 1;
+      offset_aborts[d] = 1;
+      offset_illegal[d] = 1;
+      offset_in_txn[d] = 1;
+    end
     gen_on = 1;
     core_wait(50);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
       longint from;
       from = cyc;
       take_snapshot(st);
       if (st.ok) check_snapshot(st, from);
     end
+    report_snapshot_offsets();
     keep_history = 0;
     settle_trace(100);
     finalize_epoch(1);
   endtask
 
-  // All status registers must come from one core cycle near the request
+  // All status registers come from one core cycle. KEPT and the refusal
+  // counts pin that cycle exactly, because four records are kept in every
+  // cycle. The event counters and the in-transaction bit are counted at
+  // other pipeline stages, so each may sit a fixed number of cycles away,
+  // and that distance must be the same in every snapshot.
+  localparam int SNAPSHOT_REACH = 8;
+  bit offset_commits [2 * SNAPSHOT_REACH + 1];
+  bit offset_aborts [2 * SNAPSHOT_REACH + 1];
+  bit offset_illegal [2 * SNAPSHOT_REACH + 1];
+  bit offset_in_txn [2 * SNAPSHOT_REACH + 1];
+
   function automatic void check_snapshot(status_t st, longint from);
     bit found;
+    bit commits_ok [2 * SNAPSHOT_REACH + 1];
+    bit aborts_ok [2 * SNAPSHOT_REACH + 1];
+    bit illegal_ok [2 * SNAPSHOT_REACH + 1];
+    bit in_txn_ok [2 * SNAPSHOT_REACH + 1];
     found = 0;
+    for (int d = 0; d < 2 * SNAPSHOT_REACH + 1; d++) begin
+      commits_ok[d] = 0;
+      aborts_ok[d] = 0;
+      illegal_ok[d] = 0;
+      in_txn_ok[d] = 0;
+    end
     foreach (hist_cycle[i]) begin
       if (hist_cycle[i] < from - 8) continue;
       if (hist_kept[i] != longint'(st.kept) + longint'(st.refused_out) + longint'(st.refused_in)) continue;
-      for (int j = (i > 6 ? i - 6 : 0); j < hist_cycle.size() && j <= i + 6; j++) begin
-        if (16'(hist_commits[j]) == st.commits && 16'(hist_aborts[j]) == st.aborts && 8'(hist_illegal[j]) == st.illegal) found = 1;
+      found = 1;
+      for (int d = -SNAPSHOT_REACH; d <= SNAPSHOT_REACH; d++) begin
+        int j;
+        j = i + d;
+        if (j < 0 || j >= hist_cycle.size()) continue;
+        if (16'(hist_commits[j]) == st.commits) commits_ok[d + SNAPSHOT_REACH] = 1;
+        if (16'(hist_aborts[j]) == st.aborts) aborts_ok[d + SNAPSHOT_REACH] = 1;
+        if (8'(hist_illegal[j] > 255 ? 255 : hist_illegal[j]) == st.illegal) illegal_ok[d + SNAPSHOT_REACH] = 1;
+        if (hist_in_txn[j] == st.state[1]) in_txn_ok[d + SNAPSHOT_REACH] = 1;
       end
     end
-    if (!found) fail($sformatf("snapshot KEPT %0d REFUSED %0d COMMITS %0d ABORTS %0d ILLEGAL %0d matches no nearby core cycle", st.kept, st.refused_out + st.refused_in, st.commits, st.aborts, st.illegal));
-    else note($sformatf("snapshot KEPT %0d COMMITS %0d ABORTS %0d consistent", st.kept, st.commits, st.aborts));
+    if (!found) begin
+      fail($sformatf("snapshot KEPT %0d + REFUSED %0d matches no core cycle", st.kept, st.refused_out + st.refused_in));
+      return;
+    end
+    for (int d = 0; d < 2 * SNAPSHOT_REACH + 1; d++) begin
+      offset_commits[d] &= commits_ok[d];
+      offset_aborts[d] &= aborts_ok[d];
+      offset_illegal[d] &= illegal_ok[d];
+      offset_in_txn[d] &= in_txn_ok[d];
+    end
+    note($sformatf("snapshot KEPT %0d COMMITS %0d ABORTS %0d ILLEGAL %0d STATE 0x%02x: distances COMMITS%s, ABORTS%s, ILLEGAL%s, in-transaction bit%s",
+                   st.kept, st.commits, st.aborts, st.illegal, st.state, offset_text(commits_ok), offset_text(aborts_ok), offset_text(illegal_ok), offset_text(in_txn_ok)));
+  endfunction
+
+  function automatic string offset_text(bit offsets [2 * SNAPSHOT_REACH + 1]);
+    string text;
+    text = "";
+    for (int d = 0; d < 2 * SNAPSHOT_REACH + 1; d++) begin
+      if (offsets[d]) text = {text, $sformatf(" %0d", d - SNAPSHOT_REACH)};
+    end
+    if (text.len() == 0) text = " none";
+    return text;
+  endfunction
+
+  function automatic void report_offsets(string name, bit offsets [2 * SNAPSHOT_REACH + 1]);
+    int count;
+    count = 0;
+    for (int d = 0; d < 2 * SNAPSHOT_REACH + 1; d++) count += int'(offsets[d]);
+    if (count == 0) fail($sformatf("%s is at no fixed cycle distance from KEPT in every snapshot", name));
+    else note($sformatf("%s matches KEPT at cycle distances%s in every snapshot", name, offset_text(offsets)));
+  endfunction
+
+  function automatic void report_snapshot_offsets();
+    report_offsets("COMMITS", offset_commits);
+    report_offsets("ABORTS", offset_aborts);
+    report_offsets("ILLEGAL", offset_illegal);
+    report_offsets("STATE in-transaction bit", offset_in_txn);
   endfunction
 
   // A record of an exact packet size on one stream, from the predicted state
@@ -2205,7 +2478,7 @@ module awka_dtf_tb;
     ring_tx.push_back({1'b1, 8'h00});
     ring_send(8'h00, 8'h00, REG_HANDSHAKE, 8'h5a, 0);
     ring_collect(response, ok);
-    if (ok && (response[0][1:0] != 2'b00 || !response[0][7] || response[1] !== 8'h00 || response[2] !== REG_HANDSHAKE))
+    if (ok && (response[0] !== 8'h80 || response[1] !== 8'h00 || response[2] !== 8'h00))
       fail($sformatf("first frame after ring reset answered %02x %02x %02x %02x", response[0], response[1], response[2], response[3]));
   endtask
 
@@ -2358,7 +2631,7 @@ module awka_dtf_tb;
     finalize_epoch(1);
 
     // Ring reset in every ring cycle of an apply, with traffic running
-    for (int k = 0; k < 7; k++) begin
+    for (int k = -3; k < 9; k++) begin
       cfg_staged.flags[3] = 3'b101;
       reg_write(8'h10 + 8'd3 * 8'd16 + 8'd12, 8'h05);
       gen_on = 1;
@@ -2382,7 +2655,7 @@ module awka_dtf_tb;
     end
 
     // Ring reset in every ring cycle of a snapshot
-    for (int k = 0; k < 7; k++) begin
+    for (int k = -3; k < 9; k++) begin
       status_t st;
       gen_on = 1;
       ring_ready();
@@ -2399,7 +2672,7 @@ module awka_dtf_tb;
 
     // Core reset in every ring cycle of an apply and of a snapshot
     for (int kind = 0; kind < 2; kind++) begin
-      for (int k = -1; k < 7; k++) begin
+      for (int k = -2; k < 9; k++) begin
         logic [3:0][7:0] response;
         bit ok;
         bit dropped_for_sure;
@@ -2419,7 +2692,7 @@ module awka_dtf_tb;
           core_reset_pulse(4);
           ring_collect(response, ok);
         join
-        dropped_for_sure = k < 0 && ok && response[0][1:0] == 2'b00;
+        dropped_for_sure = k < 0 && ok && response[2][1:0] == 2'b00;
         fab_grant = 40;
         wait_core_available();
         for (int i = 0; i < 10; i++) begin
