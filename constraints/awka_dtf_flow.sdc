@@ -28,8 +28,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Scan enable
 # Left free here so that the flow sees the shift paths and repairs their hold.
-# It also reaches the SE pins of the clk_ring chain. That path is bounded like
-# a crossing, since the enable is static while clk_ring is shifting.
-set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
-# Same path, hold side of the bound above.
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_ring]
+# The enable itself changes only while the clocks run at the 10 ns shift
+# period, so its paths to the SE pins get half of that period and no hold
+# check, and the flow buffers the net for slew rather than for speed.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+# Same paths, hold side of the bound above.
+set_false_path -hold -from [get_ports scan_en]

@@ -188,24 +188,30 @@ that are still in the buffer, and tells the store to forget the ones it has
 already written. A commit or abort never needs a row of its own, so a full
 store cannot hold up a commit.
 
-Admission keeps room for the worst case. ``admit_ok`` is registered, so the
-value used in C2 was computed a cycle earlier, when the bundle in C5 had a
-known length and four more cycles (those then in C4, C3, C2 and C1) could
-still bring up to 80 bytes each. Each begin among them can also pad up to 63
-bytes. So ``admit_ok`` is set for the next cycle when
+Admission keeps room for the worst case, but counts padding where it can
+really fall. A row closed early ends on a 64-byte boundary, and the row buffer
+(512 bytes) and the store (16,384 bytes from ``read_seq``) are both multiples
+of 64, so a close only rounds the byte count up to the next boundary, and
+padding after the last admitted bytes never needs room. ``admit_ok`` is
+registered, so when it is computed, what the coming edge leaves is known
+exactly, and so is the C5 bundle with its marker. The cycles then in C4, C3,
+C2 and C1 can still bring up to 80 bytes each. We work the limit back from the
+cycle being decided: it takes 80 bytes, and each earlier cycle takes 80 more,
+after the limit is rounded down to a multiple of 64 where that cycle can close
+a row. With one begin in C2 this leaves 512 - 80 = 432, rounded down to 384,
+then 384 - 3 * 80 = 144. A begin in C3 or C4 leaves 160 or 176.
 
-``fill + L5 + P5 + 4 * 80 + 63 * B <= room``
-
-holds for both the row buffer (512 bytes) and the store (16,384 bytes counted
-from ``read_seq``). Here ``fill`` is what the buffer or store already holds
-after this edge, ``L5`` is the length of the bundle in C5 with its marker,
-``P5`` is 63 if that cycle has a begin, and ``B`` is the number of accepted
-begins in C2 to C4 (``begins_upstream`` from ``dtf_txn_ctrl``). A cycle in C5
-with no packets counts 71 bytes, for an idle marker and its padding. In
-steady state, four 7-byte packets a cycle with no transactions need at most
-127 + 36 + 320 = 483 bytes of buffer, so admission stays open. A marker is
-written only when ``admit_ok`` is high, and otherwise its counts stay
-pending.
+So ``admit_ok`` is set when ``fill + L5 + D <= room - 320`` holds for both the
+buffer and the store. Here ``fill`` is what the buffer or store holds after
+this edge, with a closed row counted in full, and ``L5`` is the C5 bundle with
+its marker. ``D`` is 0, 48, 96 or 144 for 0 to 3 accepted begins in C2 to C4
+(``begins_upstream`` from ``dtf_txn_ctrl``), or 0, 64, 128 or 192 when the C5
+cycle itself closes a row (its own begin, or an idle close due at the next
+edge). An idle close that writes a marker adds its 8 bytes, and a cycle
+without packets and with no idle close due needs nothing. In steady state,
+four 7-byte packets a cycle with no transactions need at most 483 bytes of
+buffer, so admission stays open. A marker is written only when ``admit_ok`` is
+high, and otherwise its counts stay pending.
 
 Within one C6 edge the packer applies, in order: the store's take, the
 bundle's bytes (closing rows that fill), the refusal counts, commit, abort,
@@ -245,7 +251,7 @@ refusal is reported exactly once, that rows arrive in order without loss or
 repeats, and that a commit never waits for room. The pipeline model steps the
 row buffer, store slots, pointers, rollback, credit counter and a fabric with
 any return delay cycle by cycle, with a four-row buffer, a six-row store and
-two units a row. It leaves out C3 and C4 (pure delays), sequence-number wrap
+three units a row, so that the rounding of a closed row matters. It leaves out C3 and C4 (pure delays), sequence-number wrap
 and exact marker counts, which the event model covers.
 
 The models found four faults in the first version of these rules, each now

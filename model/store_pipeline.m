@@ -1,12 +1,11 @@
 -- Awka-DTF packer, speculative store and credit link, cycle by cycle
 
 const
-  ROW_UNITS: 2;
+  ROW_UNITS: 3;
   BUFFER_ROWS: 4;
   STORE_ROWS: 6;
   SEQ_COUNT: 12;
   MAX_BUNDLE: 2;        -- one record and a marker
-  MAX_PAD: 1;           -- ROW_UNITS - 1
   IDLE: 2;
   GRANT: 3;
 
@@ -160,8 +159,9 @@ ruleset records_in: 0..1; begin_in: boolean; commit_in: boolean; abort_in: boole
     head_before: seq_t;
     written_next: seq_t;
     known_units: units_t;
-    begins_in_flight: 0..1;
-    needed: units_t;
+    idle_next: boolean;
+    buffer_limit: units_t;
+    store_limit: units_t;
   begin
     --------------------------------------------------------------
     -- C1 acceptance and C2 admission
@@ -391,16 +391,27 @@ ruleset records_in: 0..1; begin_in: boolean; commit_in: boolean; abort_in: boole
     --------------------------------------------------------------
     -- admission for the record now in C1
 
-    -- the C5 bundle is known, an empty one may still carry an idle marker and pad
-    if stage[6].records = 0 then
-      known_units := MAX_BUNDLE;
-    else
-      known_units := (stage[6].marker ? 1 : 0) + 1 + (stage[6].begin_event ? MAX_PAD : 0);
+    -- Rounding rule: a row closed early ends at a multiple of ROW_UNITS, so
+    -- each place where a close can fall rounds the limit down instead of
+    -- reserving a full pad. Limits are worked back from the cycle in C1.
+    idle_next := stage[6].records = 0 & !stage[6].begin_event & !stage[6].abort_event
+                 & idle_count + 1 >= IDLE & !(in_txn & !stage[6].commit_event);
+    known_units := (stage[6].marker ? 1 : 0) + stage[6].records
+                   + (idle_next & (marker_pending | stage[6].refused | stage[6].commit_event) ? 1 : 0);
+    buffer_limit := BUFFER_ROWS * ROW_UNITS - MAX_BUNDLE;
+    store_limit := STORE_ROWS * ROW_UNITS - MAX_BUNDLE;
+    if stage[5].begin_event then
+      buffer_limit := buffer_limit - buffer_limit % ROW_UNITS;
+      store_limit := store_limit - store_limit % ROW_UNITS;
     endif;
-    begins_in_flight := stage[5].begin_event ? 1 : 0;
-    needed := known_units + 2 * MAX_BUNDLE + begins_in_flight * MAX_PAD;
-    admit_ok := distance(tail_seq, head_seq) * ROW_UNITS + fill + needed <= BUFFER_ROWS * ROW_UNITS
-              & distance(read_seq, head_seq) * ROW_UNITS + fill + needed <= STORE_ROWS * ROW_UNITS;
+    buffer_limit := buffer_limit - MAX_BUNDLE;
+    store_limit := store_limit - MAX_BUNDLE;
+    if stage[6].begin_event | idle_next then
+      buffer_limit := buffer_limit - buffer_limit % ROW_UNITS;
+      store_limit := store_limit - store_limit % ROW_UNITS;
+    endif;
+    admit_ok := distance(tail_seq, head_seq) * ROW_UNITS + fill + known_units <= buffer_limit
+              & distance(read_seq, head_seq) * ROW_UNITS + fill + known_units <= store_limit;
 
     if read then
       rebase();

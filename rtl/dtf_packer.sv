@@ -463,22 +463,25 @@ module dtf_packer (
     end
   end
 
-  // Admission room. admit_ok is used at C2 in the next cycle, so it must
-  // cover the C6 bundle, the C5 bundle, 80 bytes for each of C4, C3, C2 and
-  // the cycle in C1, and 63 bytes of padding for every begin among them. A
-  // cycle without packets may still bring an idle marker and its padding.
-  // Padding is counted as 63 bytes wherever it may fall.
+  // Admission room. admit_ok is used at C2 in the next cycle, so the buffer
+  // and the store must hold what this edge leaves, the C5 bundle and up to
+  // 80 bytes for each of C4, C3, C2 and the cycle in C1. A row closed early
+  // is padded up to the next multiple of 64 bytes, so we round up where a
+  // close can fall instead of adding 63 bytes. Both rooms are multiples of
+  // 64 bytes, so padding after the last cycle never needs room.
   localparam int RESERVE = 4 * BUNDLE_BYTES;
-  localparam int PAD = ROW_BYTES - 1;
-  localparam int IDLE_NEED = MARKER_BYTES + PAD;
   localparam int BUFFER_ROOM = ROWS * ROW_BYTES - RESERVE;
   localparam int STORE_ROOM = 256 * ROW_BYTES - RESERVE;
 
-  // Room left after the part of the need that registers already give. Each
-  // side is formed twice, for the two values that row_take or read_seq can
-  // take this cycle, because read_seq only ever stays or steps by one row.
-  logic [7:0]         c6_need;
-  logic [8:0]         fixed_need;
+  // What this edge leaves in the open row is exact. It closes on a begin or
+  // an idle close. An idle cycle brings no packets, so its end is known from
+  // the fill alone, without waiting for the marker choice. An abort leaves
+  // less, which is the safe side.
+  logic [7:0]         plain_end;
+  logic               plain_round;
+  logic [8:0]         begin_end;
+  logic [8:0]         idle_end;
+  logic [8:0]         c6_end;
   logic [8:0]         read_q;
   logic [8:0]         read_step;
   logic [8:0]         buffer_rows [2];
@@ -490,22 +493,37 @@ module dtf_packer (
     read_q <= read_seq;
   end
 
-  assign c6_need = idle_due_q ? 8'(IDLE_NEED) : {1'b0, bundle_len_q} + (begin6_q ? 8'(PAD) : 8'd0);
-  assign fixed_need = 9'(fill_q) + 9'(c6_need);
+  assign plain_end = {2'b00, fill_q} + {1'b0, bundle_len_q};
+  assign plain_round = begin6_q && plain_end[5:0] != 6'd0;
+  assign begin_end = plain_round ? {3'(plain_end[7:6]) + 3'd1, 6'd0} : {1'b0, plain_end};
+
+  always_comb begin
+    if (idle_marker) begin
+      idle_end = fill_q > 6'(ROW_BYTES - MARKER_BYTES) ? 9'(2 * ROW_BYTES) : 9'(ROW_BYTES);
+    end else begin
+      idle_end = fill_q != 6'd0 ? 9'(ROW_BYTES) : 9'd0;
+    end
+  end
+
+  assign c6_end = idle_due_q ? idle_end : begin_end;
   assign read_step = read_q + 9'd1;
 
   for (genvar i = 0; i < 2; i++) begin : g_left
     assign buffer_rows[i] = head_q - tail_q - 9'(i);
     assign store_rows[i] = head_q - read_q - 9'(i);
-    assign buffer_left[i] = 18'(BUFFER_ROOM) - 18'(fixed_need) - {3'b000, buffer_rows[i], 6'd0};
-    assign store_left[i] = 18'(STORE_ROOM) - 18'(fixed_need) - {3'b000, store_rows[i], 6'd0};
+    assign buffer_left[i] = 18'(BUFFER_ROOM) - 18'(c6_end) - {3'b000, buffer_rows[i], 6'd0};
+    assign store_left[i] = 18'(STORE_ROOM) - 18'(c6_end) - {3'b000, store_rows[i], 6'd0};
   end
 
-  // Need of the C5 cycle and the cycles behind it, from the ports. A cycle
-  // without packets has no marker of its own and counts as an idle marker
-  // plus padding, just as a begin counts padding.
-  logic [2:0]  pads;
-  logic [8:0]  pad_need;
+  // Need of the C5 cycle and the padding behind it. The C5 cycle pads only
+  // on its begin or on an idle close, and writes an idle marker only when
+  // counts are pending. Each begin in C4 to C2 pads before the bytes that
+  // follow it. Rounding at every such begin, with 80 bytes a cycle, costs at
+  // most 48 bytes a begin (worst with the begins latest), and a C5 pad takes
+  // what is left down to a multiple of 64. An idle cycle has no packets, so
+  // its need is formed apart and chosen last, off the length sum.
+  logic [7:0]  begin_need;
+  logic [7:0]  idle_need;
   logic [9:0]  late_need;
   logic        read_stays;
   logic        read_steps;
@@ -513,21 +531,25 @@ module dtf_packer (
   logic [17:0] store_room;
   logic        buffer_fits;
   logic        store_fits;
-
-  assign pads = 3'(begins_upstream) + 3'(pk_begin || !any_packet);
+  logic        buffer_fits_idle;
+  logic        store_fits_idle;
 
   always_comb begin
-    case (pads)
-      3'd0: pad_need = 9'd0;
-      3'd1: pad_need = 9'(PAD);
-      3'd2: pad_need = 9'(2 * PAD);
-      3'd3: pad_need = 9'(3 * PAD);
-      default: pad_need = 9'(4 * PAD);
+    case ({pk_begin, begins_upstream})
+      3'b000: begin_need = 8'd0;
+      3'b001: begin_need = 8'd48;
+      3'b010: begin_need = 8'd96;
+      3'b011: begin_need = 8'd144;
+      3'b100: begin_need = 8'd0;
+      3'b101: begin_need = 8'd64;
+      3'b110: begin_need = 8'd128;
+      default: begin_need = 8'd192;
     endcase
   end
 
+  assign idle_need = {begins_upstream, 6'd0} + (idle_pending_next ? 8'(MARKER_BYTES) : 8'd0);
   assign late_need = 10'(length[0]) + 10'(length[1]) + 10'(length[2]) + 10'(length[3])
-                     + 10'(pad_need) + ((marker_now || !any_packet) ? 10'(MARKER_BYTES) : 10'd0);
+                     + 10'(begin_need) + (marker_now ? 10'(MARKER_BYTES) : 10'd0);
 
   // read_seq never moves by more than one row a cycle. If it ever did, we
   // refuse, which is the safe side.
@@ -537,7 +559,9 @@ module dtf_packer (
   assign store_room = read_steps ? store_left[1] : store_left[0];
   assign buffer_fits = !buffer_room[17] && (buffer_room[16:10] != 7'd0 || late_need <= buffer_room[9:0]);
   assign store_fits = !store_room[17] && (store_room[16:10] != 7'd0 || late_need <= store_room[9:0]);
-  assign admit_next = buffer_fits && store_fits && (read_stays || read_steps);
+  assign buffer_fits_idle = !buffer_room[17] && (buffer_room[16:10] != 7'd0 || 10'(idle_need) <= buffer_room[9:0]);
+  assign store_fits_idle = !store_room[17] && (store_room[16:10] != 7'd0 || 10'(idle_need) <= store_room[9:0]);
+  assign admit_next = (idle_due ? buffer_fits_idle && store_fits_idle : buffer_fits && store_fits) && (read_stays || read_steps);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
