@@ -240,13 +240,15 @@ def driver_of(net):
         if bterm.getIoType() == "INPUT":
             return ("port", bterm.getName())
     for iterm in net.getITerms():
-        if iterm.isOutputSignal():
+        if iterm.getIoType() == "OUTPUT" and iterm.getSigType() == "SIGNAL":
             return ("inst", iterm.getInst())
     return None
 
 
 def through_buffers(net):
-    for _ in range(32):
+    # The flow buffers scan_en for slew in long chains, so follow up to a
+    # thousand buffers before giving up.
+    for _ in range(1000):
         source = driver_of(net)
         if source is None or source[0] == "port":
             return source
@@ -254,7 +256,8 @@ def through_buffers(net):
         master = inst.getMaster()
         if master.isSequential():
             return source
-        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        inputs = [iterm for iterm in inst.getITerms()
+                  if iterm.getIoType() == "INPUT" and iterm.getSigType() == "SIGNAL"]
         if len(inputs) != 1:
             return source
         net = inputs[0].getNet()
