@@ -299,6 +299,8 @@ module awka_dtf_tb;
   logic [47:0] shadow_addr [STREAMS];
   logic [63:0] shadow_data [STREAMS];
   bit          shadow_stale = 0;
+  bit          txn_streams [STREAMS];
+  bit          stale_streams [STREAMS];
   int          illegal_n = 0;
   int          commits_n = 0;
   int          aborts_n = 0;
@@ -409,6 +411,8 @@ module awka_dtf_tb;
       p_data[s] = '0;
       shadow_addr[s] = '0;
       shadow_data[s] = '0;
+      txn_streams[s] = 0;
+      stale_streams[s] = 0;
       d_addr[s] = '0;
       d_data[s] = '0;
     end
@@ -487,7 +491,10 @@ module awka_dtf_tb;
         kept_n++;
         p_addr[e.stream] = r.addr;
         p_data[e.stream] = r.data;
-        if (speculative) txn_kept[txn_id] = txn_kept[txn_id] + 1;
+        if (speculative) begin
+          txn_kept[txn_id] = txn_kept[txn_id] + 1;
+          txn_streams[e.stream] = 1;
+        end
       end
     end
 
@@ -512,6 +519,7 @@ module awka_dtf_tb;
       if (shadow_stale) push_overrides();
       if (in.commit_event) illegal_n++;
       if (in.begin_event) begin
+        stale_streams = txn_streams;
         open_transaction();
         if (!revision_b0) begin
           // A0 checkpoints the state before the restore
@@ -553,13 +561,18 @@ module awka_dtf_tb;
     shadow_addr = p_addr;
     shadow_data = p_data;
     shadow_stale = 0;
+    for (int s = 0; s < STREAMS; s++) txn_streams[s] = 0;
   endfunction
 
   // After an abort restores an A0 checkpoint the streams hold aborted
-  // records, which the decoder can only learn from the bench.
+  // records, which the decoder can only learn from the bench. Only the
+  // streams that the aborted transaction wrote are overridden, because the
+  // predictor also holds records that were refused and never changed a
+  // stream.
   function automatic void push_overrides();
     for (int s = 0; s < STREAMS; s++) begin
       expect_t e;
+      if (!stale_streams[s]) continue;
       e.is_override = 1;
       e.cycle = cyc;
       e.stream = s;
