@@ -261,7 +261,8 @@ Streams and decoding
 
 A record's stream is fixed by its lane and context:
 ``stream = lane * SPL + (ctx mod SPL)``, where ``SPL`` is the number of
-streams per lane, ``N_STREAMS / 4``. Each stream holds the last address and
+streams per lane, ``N_STREAMS / 4``. The block is built with ``N_STREAMS`` =
+12, so ``SPL`` is 3. Each stream holds the last address and
 last data that it coded, both zero after a core reset.
 
 A record is coded against its stream as follows:
@@ -279,9 +280,10 @@ each record by the reverse steps. Records that the block drops never reach the
 trace, and neither does the state that they would have made. So the decoder
 stays in step without further help, and markers only report what was lost.
 
-As an example, with ``N_STREAMS`` = 16, a load on lane 1 with ``ctx`` 0x0106,
-address 0x7f00_1000_0040 and data 0x11 codes against stream 6. If stream 6
-last held address 0x7f00_1000_0000 and data 0x10, the packet is the six bytes
+As an example, a load on lane 1 with ``ctx`` 0x0106 (262, which leaves 1
+modulo 3), address 0x7f00_1000_0040 and data 0x11 codes against stream 4. If
+stream 4 last held address 0x7f00_1000_0000 and data 0x10, the packet is the
+six bytes
 ``0x05 0x12 0x06 0x01 0x40 0x01`` (size 0, type 0, ``addr_len`` 1,
 ``data_len`` 1).
 

@@ -19,6 +19,9 @@ at the same edge.
 
 from dataclasses import dataclass, field
 
+# Streams of the block as built, three a lane
+N_STREAMS = 12
+
 ROW_BYTES = 64
 BUNDLE_DELAY = 6
 MARKER_DELAY = 5
@@ -156,7 +159,7 @@ class Bundle:
 
 
 class DtfModel:
-    def __init__(self, config, n_streams=16, revision="A0"):
+    def __init__(self, config, n_streams=N_STREAMS, revision="A0"):
         self.config = config
         self.n_streams = n_streams
         self.revision = revision
@@ -333,7 +336,7 @@ class DtfModel:
         return self.rows[:self.commit_seq]
 
 
-def run(config, cycles, n_streams=16, revision="A0"):
+def run(config, cycles, n_streams=N_STREAMS, revision="A0"):
     model = DtfModel(config, n_streams, revision)
     for cycle in cycles:
         model.step(cycle)
@@ -347,7 +350,7 @@ class DecodeError(Exception):
     pass
 
 
-def decode(rows, n_streams=16):
+def decode(rows, n_streams=N_STREAMS):
     """Rebuild records and markers from trace rows, keeping its own streams."""
     streams = [(0, 0)] * n_streams
     items = []

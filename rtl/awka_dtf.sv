@@ -51,7 +51,7 @@ module awka_dtf (
   output logic [16:0]  scan_out
 );
 
-  localparam int N_STREAMS = 16;
+  localparam int N_STREAMS = 12;
   localparam int LANES = 4;
 
   assign scan_out = '0;

@@ -5,7 +5,7 @@ module awka_dtf_tb;
 
   // Every context that the bench drives is 60k + j with j < 4, which lands on
   // stream j of its lane for 16, 20 and 24 streams alike.
-  localparam int STREAMS_PER_LANE = 4;
+  localparam int STREAMS_PER_LANE = 3;
   localparam int STREAMS = 4 * STREAMS_PER_LANE;
   localparam int CREDIT_LOOP = 5;
   localparam int CREDIT_MAX = 127;
@@ -2442,20 +2442,20 @@ module awka_dtf_tb;
       if (k % 2 == 0) begin
         // One cycle of four 16-byte packets fills the row
         in = '0;
-        for (int l = 0; l < 4; l++) in.lane[l] = sized_record(l, k % 4, 16);
+        for (int l = 0; l < 4; l++) in.lane[l] = sized_record(l, k % STREAMS_PER_LANE, 16);
         push_literal(in);
         probe_cycle = cyc;
         wait_script_done();
       end else begin
         // Three 18-byte packets, then a 10-byte one that ends the row
         in = '0;
-        for (int l = 0; l < 3; l++) in.lane[l] = sized_record(l, k % 4, 18);
+        for (int l = 0; l < 3; l++) in.lane[l] = sized_record(l, k % STREAMS_PER_LANE, 18);
         push_literal(in);
         for (int gap = 0; gap < k % 3; gap++) push_literal('0);
         wait_script_done();
         core_settle();
         in = '0;
-        in.lane[3] = sized_record(3, k % 4, 10);
+        in.lane[3] = sized_record(3, k % STREAMS_PER_LANE, 10);
         push_literal(in);
         probe_cycle = cyc;
         wait_script_done();

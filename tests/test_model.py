@@ -1,5 +1,6 @@
 import pathlib
 import random
+import subprocess
 import sys
 
 import pytest
@@ -8,8 +9,10 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model")
 
 from dtf_model import (ADDR_MASK, FLAG_ENABLE, FLAG_EXCLUDE, FLAG_SPECULATIVE,  # noqa: E402
                        Config, Cycle, DecodeError, DtfModel, Marker, Range, Record,
-                       TraceMismatch, check_trace, decode, record_packet, run)
+                       N_STREAMS, TraceMismatch, check_trace, decode, record_packet, run)
 import gen_vectors  # noqa: E402
+
+SPL = N_STREAMS // 4
 
 IDLE = 10
 BAD_TRACE = (TraceMismatch, DecodeError)
@@ -61,7 +64,7 @@ def test_worked_example():
 
 
 def test_worked_example_fails_on_another_stream():
-    # ctx 0x0105 codes on stream 5, which still holds zero
+    # ctx 0x0105 codes on stream 3, which still holds zero
     other = Record(1, 0x7f00_1000_0000, 0x10, 0, 0, 0x0105)
     assert example_packet(other, EXAMPLE) != EXAMPLE_BYTES
 
@@ -326,9 +329,9 @@ def test_rows_span_and_decode():
     total = 0
     for cycle in cycles:
         for record in cycle.records:
-            last = streams.get((record.lane, record.ctx % 4), (0, 0))
+            last = streams.get((record.lane, record.ctx % SPL), (0, 0))
             total += len(record_packet(record, *last))
-            streams[record.lane, record.ctx % 4] = (record.addr, record.data)
+            streams[record.lane, record.ctx % SPL] = (record.addr, record.data)
     # no padding but at the end, so packets run across row boundaries
     assert len(model.trace_rows()) == -(-total // 64)
     assert len(model.trace_records) == sum(len(cycle.records) for cycle in cycles)
@@ -377,3 +380,14 @@ def test_lane_word_layout():
     assert lane >> 49 & ((1 << 64) - 1) == record.data
     assert lane >> 113 & 3 == 2 and lane >> 115 & 7 == 5 and lane >> 118 == 0xbeef
     assert word >> 536 == 0b0100
+
+
+# committed vectors
+
+def test_committed_vectors_match_generator(tmp_path):
+    generator = pathlib.Path(__file__).resolve().parents[1] / "model" / "gen_vectors.py"
+    subprocess.run([sys.executable, str(generator), "--out", str(tmp_path)], check=True,
+                   capture_output=True)
+    cases = pathlib.Path(__file__).resolve().parent / "cases"
+    for name in ("vectors_stim.hex", "vectors_config.hex", "vectors_meta.hex", "vectors_rows.hex"):
+        assert (tmp_path / name).read_text() == (cases / name).read_text(), name
