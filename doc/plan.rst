@@ -297,6 +297,88 @@ placement, with no chain crossing a clock domain or ending on a synchroniser's
 first stage. ``dtf_clkgate`` wraps the ASAP7 ICG cell with its test enable
 tied to ``scan_en``.
 
+Size
+----
+
+The size of the block is set by its data path, not by the stream count. At
+the first full synthesis, with ``N_STREAMS`` = 16, the block had 83,722 cells
+against the requirements' estimate of about 50,000. Most of it sits in three
+places: the packer's eight-row byte buffer with its bundle and rotation logic
+(about 39,000 cells before its timing rework, 36,000 after), the 64
+comparators of the range filters (about 4,200 cells a lane), and the stream
+array with its shadow. A trial placement at 16 and at 12 streams gave 77,825
+and 75,196 standard cells (runs/ record of the stream-count trial), so 12
+streams came nearest the estimate and the block is built with 12. Each step of
+four streams moves the size by only about 1,200 cells.
+
+Outline and floorplan
+---------------------
+
+The outline follows from the synthesised area at 53% utilization and 1.3:1.
+For the built design the flow's outline step reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells as synthesised
+     - 10,165.2
+   * - growth of 13,460 flops to scan flops
+     - 981.2
+   * - taps, estimated
+     - 186.0
+   * - eight fakeram_256x64
+     - 5,617.9
+   * - total
+     - 16,950.3
+
+Dividing by 0.53 gives 31,982 um2. At 1.3:1 that is a core 156.9 um tall,
+which is rounded up to 157.68 um, a multiple of 2.16 um (eight rows, and a
+multiple of the M4 track pitch, so that macros flush with the north and south
+edges keep their pins on track). The width is then 203.904 um, for a core of
+32,151.6 um2 at 52.7% and 1.293:1. The die adds 2.16 um on each side. The
+outline is fixed at RTL freeze.
+
+Data flows from west to east. The lane pins and the transaction events sit on
+the west edge in lane order from south to north, and the capture, filter and
+stream logic spreads from there. The eight SRAMs form two rows of four at the
+east end, one flush with the south edge and one with the north edge, each row
+flush with the east edge. Within a row the macros stand in mirrored pairs
+whose pin edges face each other across a 15 um channel, which holds the taps,
+the hold buffers of the SRAM inputs and a spare island. A row is
+4 x 16.72 + 2 x 15 = 96.88 um wide, so the east part starts at x = 107.0 um.
+Between the rows lies a band 157.68 - 2 x 42 = 73.68 um tall, which takes the
+packer, the store control and the output flops, and the trace and credit pins
+sit on the east edge within it. Soft blockages keep the placer out of the
+channel mouths. The ring pins are on the north edge west of the SRAM row, and
+the clocks, resets and scan ports on the south edge with ``clk_core`` near the
+centre of the standard-cell area.
+
+Power grid
+----------
+
+M1 and M2 rails follow the cell rows. Straps run on M5 and M6 at a 5.4 um
+pitch, on M7 at 10.8 um, and on M8 and M9 at 21.6 um, 1.6 um wide. The M8 and
+M9 straps are the block's supply pins, because power comes from the top on
+those layers. Each SRAM's supply pins are M4 bars across the macro, crossed by
+M5 straps at a 2.7 um pitch in a macro grid. The via arrays between M6 and M7
+and between M8 and M9 use cut pitches of 0.078 and 0.114 um, because the
+default arrays break the deck's cut spacing there.
+
+Clock tree
+----------
+
+The tree is built from the south-centre port with BUFx12 or larger buffers,
+and clock wires are estimated on M5. The SRAM clock pins are taken off the
+clock net before the tree is built and each is given its own leaf buffer on
+the register tree afterwards, so the SRAMs are clocked with the flops rather
+than on a separate macro tree. Clock nets are routed at minimum width with
+double spacing, because the ASAP7 routing layers allow only the minimum width
+or five times it. After the tree the constraints are read again with
+``clock_tree_built`` set, so the port budgets follow the real arrivals, and
+timing is repaired. The tree has not yet been built on the full design.
+
 B0 hooks
 --------
 

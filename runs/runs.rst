@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run below is ``make place`` on the commit named, with 8 threads and
+``OR_SEED`` 1, timed at the slow corner (SS, 0.63 V, 100 C) with placement
+parasitics and ideal clocks. Hold is at the fast corner before the clock tree,
+so it only shows what the tree and repair will have to fix. No run has reached
+global routing yet, so overflow and DRC are not measured. Cells are placed
+standard cells without taps, fill and decap (``scripts/cell_count.tcl``), and
+area is the synthesised cell area with the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``N_STREAMS``
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - r01
+     - 16
+     - synthesis; floorplan failed
+     -
+     -
+     -
+     - not run
+     - not run
+     - 16,504
+     - 83,714 synthesised
+   * - r02
+     - 16
+     - placement
+     - -1,869.2
+     - -10,430,998
+     - -4.8
+     - not run
+     - not run
+     - not recorded
+     - not counted
+   * - r03
+     - 16
+     - placement
+     - +7.4
+     - 0
+     - -4.9
+     - not run
+     - not run
+     - 16,125
+     - 77,825
+   * - r05
+     - 12
+     - placement
+     - +8.8
+     - 0
+     - -4.5
+     - not run
+     - not run
+     - 15,669
+     - 75,196
+
+Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
+out to equal that of r05, and its figures are the same to the last cell and
+picosecond, so it is not listed apart.
+
+Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
+``r03_stream_count.rst``, ``r05_placement.rst``. The placement picture of r05
+is ``r05_place.png``.
