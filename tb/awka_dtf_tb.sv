@@ -336,6 +336,7 @@ module awka_dtf_tb;
   longint      group_refused = -1;
   int          last_record_txn = 0;
   bit          marker_since_record = 0;
+  int          marker_row = -1;
   int          txn_seen[int];
   longint      record_bytes = 0;
 
@@ -368,6 +369,10 @@ module awka_dtf_tb;
   longint      txn_rate_records = 0;
   longint      probe_cycle = -1;
   int          probe_latency = -1;
+  longint      marker_probe_cycle = -1;
+  bit          marker_probe_seen = 0;
+  bit          marker_probe_before = 0;
+  bit          marker_probe_same_row = 0;
 
   // Vectors
   bit          vectors_mode = 0;
@@ -718,6 +723,7 @@ module awka_dtf_tb;
     if (aborts_sum > aborts_n) fail($sformatf("markers report %0d aborts, only %0d acted", aborts_sum, aborts_n));
     if (aborted_refused > 0 && aborts == 0) fail("marker reports refusals of an aborted transaction but no abort");
     marker_since_record = 1;
+    marker_row = packet_row;
   endfunction
 
   function automatic logic [47:0] sign_extend(logic [47:0] value, int length);
@@ -850,6 +856,11 @@ module awka_dtf_tb;
       if (e.txn != 0 && !txn_seen.exists(e.txn)) begin
         txn_seen[e.txn] = 1;
         if (packet_offset != 0) fail($sformatf("transaction %0d starts at byte %0d of row %0d, not on a row boundary", e.txn, packet_offset, packet_row));
+      end
+      if (e.cycle == marker_probe_cycle && !marker_probe_seen) begin
+        marker_probe_seen = 1;
+        marker_probe_before = marker_since_record;
+        marker_probe_same_row = marker_row == packet_row;
       end
       marker_since_record = 0;
       last_record_txn = e.txn;
@@ -1743,6 +1754,78 @@ module awka_dtf_tb;
     end
   endtask
 
+  // Idle time against a begin. An abort leaves counts pending, and after a
+  // gap of X cycles either a record or a begin follows. Events travel with
+  // the records of their own cycle and a begin acts before the idle close of
+  // its edge, so a begin must hold back the idle marker at exactly the gaps
+  // at which a record does. The record shows this by the row of its marker,
+  // the begin by whether the marker comes ahead of its transaction.
+  task automatic idle_event_trial(input int gap, input bit with_begin, output int outcome);
+    int idle;
+    longint start;
+    idle = int'(cfg_active.idle);
+    core_settle();
+    start = cyc;
+    push_event(0, -1, -1, 1, 0, 0);
+    push_cycles(1, 0, 1, 0);
+    push_event(0, -1, -1, 0, 0, 1);
+    push_cycles(gap - 1, 0, -1, -1);
+    if (with_begin) begin
+      push_event(0, -1, -1, 1, 0, 0);
+      push_cycles(2, 0, 0, 0);
+      push_event(0, 0, 0, 0, 1, 0);
+      marker_probe_cycle = start + 3 + gap;
+    end else begin
+      push_cycles(1, 0, 0, 0);
+      marker_probe_cycle = start + 2 + gap;
+    end
+    marker_probe_seen = 0;
+    wait_script_done();
+    wait_quiet(2 * idle + 40, 2000);
+    outcome = -1;
+    if (!marker_probe_seen) fail($sformatf("idle sweep gap %0d: the probe record was not decoded", gap));
+    else if (!with_begin && !marker_probe_before) fail($sformatf("idle sweep gap %0d: the record after an abort has no marker ahead of it", gap));
+    else if (with_begin) outcome = int'(marker_probe_before);
+    else outcome = int'(!marker_probe_same_row);
+    marker_probe_cycle = -1;
+  endtask
+
+  task automatic idle_begin_sweep();
+    int idle;
+    int first;
+    int last;
+    int after_record [int];
+    int after_begin [int];
+    bit held;
+    bit passed;
+    int differ;
+    string record_side;
+    string begin_side;
+    idle = int'(cfg_active.idle);
+    first = idle > 4 ? idle - 4 : 1;
+    last = idle + 8;
+    wait_quiet(2 * idle + 40, 2000);
+    for (int gap = first; gap <= last; gap++) begin
+      idle_event_trial(gap, 0, after_record[gap]);
+      idle_event_trial(gap, 1, after_begin[gap]);
+    end
+    held = 0;
+    passed = 0;
+    differ = 0;
+    for (int gap = first; gap <= last; gap++) begin
+      if (after_record[gap] == 0) held = 1;
+      if (after_record[gap] == 1) passed = 1;
+      if (after_record[gap] >= 0 && after_begin[gap] >= 0 && after_record[gap] != after_begin[gap]) begin
+        record_side = after_record[gap] != 0 ? "came before" : "waited for";
+        begin_side = after_begin[gap] != 0 ? "came before" : "waited for";
+        fail($sformatf("idle sweep gap %0d: the idle marker %s a record but %s a begin of the same cycle", gap, record_side, begin_side));
+        differ++;
+      end
+    end
+    if (!held || !passed) fail($sformatf("idle sweep over gaps %0d to %0d missed the idle time (IDLE %0d)", first, last, idle));
+    else if (differ == 0) note($sformatf("idle sweep over gaps %0d to %0d after an abort (IDLE %0d): records and begins see the same idle time", first, last, idle));
+  endtask
+
   task automatic test_txn();
     config_t c;
     c = config_cover(48'h1000_0000_0000, 48'h0000_0100_0000, 24);
@@ -1856,6 +1939,9 @@ module awka_dtf_tb;
     push_cycles(3, 1, 0, 1);
     wait_script_done();
     settle_trace(120);
+    finalize_epoch(1);
+
+    idle_begin_sweep();
     finalize_epoch(1);
 
     // Start over from reset so that nothing later depends on it
@@ -1973,7 +2059,31 @@ module awka_dtf_tb;
     gen_density = 10;
     gen_on = 1;
     core_wait(700);
+
+    // Commit and begin in every cycle at full load, with credits to spare.
+    // Every begin pads its cycle's packets out to whole rows, so the row
+    // buffer fills much faster than the store drains it, and admission alone
+    // must keep it from overrunning.
+    gen_on = 0;
+    core_wait(40);
+    core_settle();
+    rate_from = cyc;
+    rate_to = cyc + 42;
+    rate_records = 0;
+    push_event(4, -1, -1, 1, 0, 0);
+    for (int i = 0; i < 40; i++) push_event(4, -1, -1, 1, 1, 0);
+    push_event(4, -1, -1, 0, 1, 0);
+    push_cycles(10, 1, -1, -1);
+    wait_script_done();
+    gen_density = 10;
+    gen_on = 1;
+    core_wait(300);
+    gen_on = 0;
     settle_trace(150);
+    note($sformatf("begin in every cycle: %0d of 168 records admitted", rate_records));
+    if (rate_records == 0 || rate_records == 168) fail($sformatf("begin in every cycle: %0d of 168 records admitted, so admission was not at its limit", rate_records));
+    rate_from = NEVER;
+    rate_to = NEVER;
     finalize_epoch(1);
     if (lost_sum == 0 || aborted_refused_sum == 0) fail($sformatf("overflow run refused too little to test markers (lost %0d, aborted_refused %0d)", lost_sum, aborted_refused_sum));
   endtask
@@ -2427,6 +2537,68 @@ module awka_dtf_tb;
     return r;
   endfunction
 
+  // Address deltas on both sides of every byte boundary of the address
+  // length, from bases with fixed and random low bits, on every lane. The
+  // decoder checks each length against the shortest one that holds the delta.
+  task automatic address_length_sweep();
+    logic [47:0] bases [$];
+    logic [47:0] deltas [$];
+    int sent;
+    bases = '{48'h0, 48'h7fff_ffff_ffff, 48'h5555_5555_5555, 48'haaaa_aaaa_aaaa, random_address(), random_address()};
+    deltas = '{48'd0, 48'd1, -48'd1};
+    for (int n = 1; n < 6; n++) begin
+      logic [47:0] boundary;
+      logic [47:0] spread;
+      boundary = 48'd1 << (8 * n - 1);
+      spread = 48'({$urandom, $urandom}) & (boundary - 48'd1);
+      deltas.push_back(boundary - 48'd1);
+      deltas.push_back(boundary);
+      deltas.push_back(boundary + spread);
+      deltas.push_back(-boundary);
+      deltas.push_back(-boundary - 48'd1);
+      deltas.push_back(-boundary - spread);
+    end
+    wait_quiet(40, 2000);
+    core_settle();
+    rate_from = cyc;
+    rate_records = 0;
+    sent = 0;
+    foreach (bases[b]) begin
+      foreach (deltas[d]) begin
+        core_input_t from_base;
+        core_input_t to_delta;
+        from_base = '0;
+        for (int l = 0; l < 4; l++) begin
+          record_t r;
+          r.valid = 1;
+          r.ctx = 16'(60 * $urandom_range(0, 1091) + (b + d + l) % STREAMS_PER_LANE);
+          r.size = 2'($urandom);
+          r.access = 3'($urandom);
+          r.data = '0;
+          r.addr = bases[b];
+          from_base.lane[l] = r;
+          r.addr = bases[b] + deltas[d];
+          to_delta.lane[l] = r;
+        end
+        to_delta.begin_event = 0;
+        to_delta.commit_event = 0;
+        to_delta.abort_event = 0;
+        push_literal(from_base);
+        push_literal(to_delta);
+        push_literal('0);
+        push_literal('0);
+        for (int l = 0; l < 4; l++) sent += int'(keeps(cfg_active, from_base.lane[l].addr, 0)) + int'(keeps(cfg_active, to_delta.lane[l].addr, 0));
+      end
+    end
+    wait_script_done();
+    rate_to = cyc;
+    settle_trace(60);
+    if (rate_records != sent) fail($sformatf("address length sweep: %0d of %0d records decoded", rate_records, sent));
+    note($sformatf("address length sweep: %0d deltas from %0d bases on every lane, %0d records decoded", deltas.size(), bases.size(), rate_records));
+    rate_from = NEVER;
+    rate_to = NEVER;
+  endtask
+
   task automatic test_latency();
     config_t c;
     int worst;
@@ -2469,6 +2641,7 @@ module awka_dtf_tb;
       end
     end
     probe_cycle = -1;
+    address_length_sweep();
     settle_trace(60);
     finalize_epoch(1);
     $display("FIGURE latency_cycles %0d", worst);
