@@ -1,0 +1,86 @@
+Verification
+============
+
+The block is verified at three levels. Two Murphi models check the event and
+row protocol and the packer-to-output pipeline (see the Awka-DTF plan, section
+Protocol models). A Python reference model codes and decodes the record stream
+and writes a byte-exact case for the testbench. The self-checking top-level
+testbench, written from the Awka-DTF interface, drives the block at its ports
+and decodes every beat it sends.
+
+Testbench runs
+--------------
+
+Each run is one plusarg of ``tb/awka_dtf_tb.sv`` and ends in ``BENCH PASS``.
+All eleven together take about 6 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - four records a cycle at about 7 bytes a packet; prints
+       ``records_per_cycle`` over a window without transactions and
+       ``drain_bytes_per_cycle`` over a backlog of committed rows
+   * - ``txn``
+     - every line of the transaction table, records in event cycles, stray
+       and nested events, A0 abort and begin, the idle marker held back by a
+       begin; status counters over the ring
+   * - ``overflow``
+     - refusals outside and inside transactions, a transaction larger than
+       the store, begin and abort pairs with the store full, an admission
+       burst of wide records; every refusal accounted for by markers
+   * - ``credits``
+     - 0, 1 and 2 credits, slow and bursty returns, the minimum grant of
+       5 + F credits for one beat a cycle
+   * - ``ranges``
+     - include, exclude and speculative flags; a range rewritten and applied
+       while records flow
+   * - ``ring``
+     - every register, hop forwarding, responses passing through, error and
+       unavailable answers, snapshot consistency
+   * - ``latency``
+     - a row-completing record at both slot alignments, by C12; an
+       address-delta sweep across every sign boundary on every lane
+   * - ``resets``
+     - each reset alone in mid-traffic and at its minimum length, both
+       together, and a reset in every ring cycle of an apply and of a
+       snapshot
+   * - ``vectors``
+     - byte-exact rows against the reference model, including the first three
+       Murphi counterexamples
+   * - ``random``, seeds 1 and 2
+     - constrained-random mix with the scoreboard on
+
+Mutants
+-------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and redraws those that are proved to change nothing or are set
+aside by rule. In the latest run (``make bench`` on the commit that added the
+survivors' tests) it caught 29 over all modules, with 4 proved equivalent, 1
+set aside and 1 surviving (96.7%), and all 20 in control logic, with 1 proved
+equivalent (100%). That survivor forces one step of the packer's bundle
+rotation (``fill_copy_q`` bit 95) for bundle bytes 64 to 79 bound for row
+bytes 60 to 63. It differs only when the fill offset is 31 or less, and then a
+bundle byte would have to end past byte 124 of the buffer window to be
+written there, while a bundle ends at most at 31 + 80 = 111. The rotated value
+feeds nothing else, so the survivor changes no port under any legal input.
+That is an argument, not a proof, and the mutant also passes all eleven runs.
+
+Known weak points
+-----------------
+
+* The check that the admission burst really reached the limit (some records
+  admitted and some refused in one burst) has not been seen to fail on a bad
+  input.
+* The idle-marker check for a begin relies on the plan's order of actions
+  within one edge, which the interface does not state.
+* Under Verilator every flop starts at zero, so "random start" in the
+  ``resets`` run is only as random as the simulator's initial state.
+  Sign-off's gate-level simulation starts from random states, but has not
+  been run yet.
+* The checks for unknown values on ``trace_valid`` and ``ring_out_valid``
+  trip only in a four-state simulator, and the four-state reset check is not
+  written yet.
