@@ -11,12 +11,13 @@ level on ASAP7 at 1.125 GHz, with a metal-only revision B0 to follow.
 
 ![Placement of run r05](runs/r05_place.png)
 
-The block has been taken through placement. It is **not signed off**: the
-clock tree, routing, GDS and the full sign-off run have not been done yet.
+The block has been taken through placement, and once through a trial clock
+tree. It is **not signed off**: a tree within its limits, routing, GDS and the
+full sign-off run have not been done yet.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (placement runs on the RTL and flow of
+Figures come from the runs in `runs/` (r05 and r06 on the RTL and flow of
 commit ea012f2) and from the testbench as `make bench` runs it.
 
 | target | specification | measured | source |
@@ -24,8 +25,8 @@ commit ea012f2) and from the testbench as `make bench` runs it.
 | core clock | 888.888 ps at SS 0.63 V 100 C | setup WNS +8.8 ps, TNS 0, ideal clocks | r05, placement |
 | ring clock | 10 ns, asynchronous | met at placement | r05 |
 | scan shift | 10 ns on both clocks | constrained, not yet timed | |
-| hold | SS and FF | -4.5 ps at FF before any repair | r05 |
-| clock tree | insertion at most 350 ps, skew at most 80 ps | tree not built | |
+| hold | SS and FF | -58.3 ps after the trial tree and repair, with 16,389 hold buffers | r06 |
+| clock tree | insertion at most 350 ps, skew at most 80 ps | trial tree: 444.2 ps insertion (over), 60.2 ps skew at SS | r06 |
 | port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's early sdc check passes | r05, early run |
 | SLVT share | at most 35% of cells | 10.3% | r05 |
 | outline | 1.3:1, 53% | 203.904 x 157.680 um core, 1.293:1, 52.7% | r05 |
