@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean \
-	model model-test vectors bench early check-floorplan check-floorplan-faults ci
+	model model-test vectors bench early check-floorplan check-floorplan-faults check-placed check-placed-faults ci
 
 all: place
 
@@ -112,5 +112,23 @@ check-floorplan-faults: place
 	openroad -python tests/cases/check_floorplan_faults.py flow/config.mk \
 		$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/faults
 
+# Legal placement and macros, connected supplies
+check-placed: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -threads $(THREADS) -exit scripts/check_placed.tcl
+
+# The same check must fail on a copy with an unpowered cell and overlapping macros
+check-placed-faults: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb FAULT_DB=$(FLOW_WORK)/check_placed_fault.odb \
+		openroad -no_init -exit tests/cases/check_placed_fault.tcl
+	CHECK_DB=$(FLOW_WORK)/check_placed_fault.odb openroad -no_init -threads $(THREADS) \
+		-exit scripts/check_placed.tcl > $(FLOW_WORK)/check_placed_fault.log 2>&1; \
+		status=$$?; grep -E "FAIL|check_placed" $(FLOW_WORK)/check_placed_fault.log | grep -v spare_ | head -5; \
+		if [ $$status -ne 0 ] && grep -q "overlaps" $(FLOW_WORK)/check_placed_fault.log \
+			&& grep -q "VDD is on no net" $(FLOW_WORK)/check_placed_fault.log; then \
+			echo "check_placed failed on the faulty copy, as it must"; \
+		else \
+			echo "check_placed did not fail on the faulty copy"; exit 1; \
+		fi
+
 # What CI runs on every landing
-ci: model-test bench place check-floorplan check-floorplan-faults early
+ci: model-test bench place check-floorplan check-floorplan-faults check-placed check-placed-faults early

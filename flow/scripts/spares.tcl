@@ -190,6 +190,19 @@ if { $clock_net == "NULL" } {
 # the clock tree builder stops on a dont_touch sink (ODB-0370).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set island 0
+
+# Supplies are joined here, because global_connect later passes over
+# dont_touch instances and would leave the spare gates unpowered.
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+proc connect_supplies { inst supply_nets } {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if { [dict exists $supply_nets $type] } {
+      $iterm connect [dict get $supply_nets $type]
+    }
+  }
+}
+
 set spare_count 0
 foreach site $placed_sites {
   lassign $site x y
@@ -197,6 +210,7 @@ foreach site $placed_sites {
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$vt] ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
   [$tie findITerm L] connect $tie_net
+  connect_supplies $tie $supply_nets
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
@@ -210,6 +224,7 @@ foreach site $placed_sites {
     }
     for { set index 0 } { $index < $count } { incr index } {
       set inst [odb::dbInst_create $block $master ${prefix}_[string tolower $cell]_$index]
+      connect_supplies $inst $supply_nets
       foreach mterm [$master getMTerms] {
         if { [$mterm getSigType] ni { SIGNAL CLOCK } || [$mterm getIoType] != "INPUT" } {
           continue

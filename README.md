@@ -58,7 +58,8 @@ The test command, which CI runs on every landing, is:
 
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants`, the flow through placement, the floorplan and scan
-check with its fault cases, and `signoff run --early` on the placed database.
+check and the placement, macro and supply check, each with its fault cases, and
+`signoff run --early` on the placed database.
 
 Other targets:
 
@@ -71,6 +72,7 @@ Other targets:
 | `make model-test` | the Python reference model's tests |
 | `make vectors` | regenerates `tests/cases/vectors_*.hex` from the reference model |
 | `make check-floorplan` | utilization, macros, pins, layers, chains and spares of the placed design |
+| `make check-placed` | legal placement, legal macros, every supply pin connected |
 | `make early` | sign-off's early run on the placed database |
 | `make clock-report` | clock insertion and skew at every corner |
 
