@@ -65,9 +65,10 @@ export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Clock tree
 # Timing repair runs in post_cts.tcl, after the SDC is read again against the
 # built tree, so the SDC's path is passed under a name that the stage keeps.
+# SLVT clock buffers, because LVT ones put insertion 94 ps over the cap.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
@@ -77,7 +78,9 @@ export POST_CTS_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 
 # Repair
-export HOLD_SLACK_MARGIN = 20
+# The constraints already carry 8 ps of hold uncertainty. A margin of 20 ps
+# on top of it took 16,389 hold buffers, mostly on scan hops.
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # Run control

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below but r06 is ``make place``, with 8 threads and
+Every run below but r06 and r07 is ``make place``, with 8 threads and
 ``OR_SEED`` 1, timed at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics and ideal clocks. Hold is at the fast corner before the clock tree,
 so it only shows what the tree and repair will have to fix. No run has reached
@@ -74,14 +74,27 @@ area is the synthesised cell area with the SRAMs.
      - 15,669
      - 94,546
 
-Run r06 is a trial of the clock tree stage on r05's database. Its timing comes
-from the flow's own report after repair, with placement parasitics and a built
-tree. It is not a baseline: its insertion delay is over the limit.
+   * - r07
+     - 12
+     - clock tree and repair
+     - 0.00
+     - 0
+     - +3.8
+     - not run
+     - not run
+     - 15,669
+     - 89,836
+
+Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
+timing comes from the flow's own report after repair, with placement
+parasitics and a built tree. Neither is a baseline: both trees are over the
+insertion limit.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
 picosecond, so it is not listed apart.
 
 Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
-``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``. The placement picture of r05
+``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``,
+``r07_cts_slvt.rst``. The placement picture of r05
 is ``r05_place.png``.

@@ -17,16 +17,15 @@ full sign-off run have not been done yet.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (r05 and r06 on the RTL and flow of
-commit ea012f2) and from the testbench as `make bench` runs it.
+Figures come from the runs in `runs/` (r05 to r07 on the RTL of commit ea012f2) and from the testbench as `make bench` runs it.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 888.888 ps at SS 0.63 V 100 C | setup WNS +8.8 ps, TNS 0, ideal clocks | r05, placement |
 | ring clock | 10 ns, asynchronous | met at placement | r05 |
 | scan shift | 10 ns on both clocks | constrained, not yet timed | |
-| hold | SS and FF | -58.3 ps after the trial tree and repair, with 16,389 hold buffers | r06 |
-| clock tree | insertion at most 350 ps, skew at most 80 ps | trial tree: 444.2 ps insertion (over), 60.2 ps skew at SS | r06 |
+| hold | SS and FF | +3.8 ps after the trial tree and repair (placement parasitics), with 11,694 hold buffers | r07 |
+| clock tree | insertion at most 350 ps, skew at most 80 ps | trial tree: 398.1 ps insertion (over), 57.3 ps skew at SS | r07 |
 | port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's early sdc check passes | r05, early run |
 | SLVT share | at most 35% of cells | 10.3% | r05 |
 | outline | 1.3:1, 53% | 203.904 x 157.680 um core, 1.293:1, 52.7% | r05 |
@@ -36,7 +35,7 @@ commit ea012f2) and from the testbench as `make bench` runs it.
 | records per cycle | at least 4.0 | 4.000 | bench, workload |
 | drain rate | at least 32 bytes a cycle | 32.000 | bench, workload |
 | latency | row-completing record on `trace_data` by C12 | 12 cycles at the worst slot | bench, latency |
-| size | about 50,000 instances | 75,196 placed standard cells | r05 |
+| size | about 50,000 instances | 75,196 placed standard cells, 89,836 after the trial tree and hold repair | r05, r07 |
 | B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not started | |
 
 The size is about 50% over the requirements' estimate. The stream count was
