@@ -369,15 +369,21 @@ default arrays break the deck's cut spacing there.
 Clock tree
 ----------
 
-The tree is built from the south-centre port with BUFx12 or larger buffers,
-and clock wires are estimated on M5. The SRAM clock pins are taken off the
+The tree is built from the south-centre port with SLVT BUFx12, BUFx16f and
+BUFx24 buffers, and clock wires are estimated on M5. The SRAM clock pins are taken off the
 clock net before the tree is built and each is given its own leaf buffer on
 the register tree afterwards, so the SRAMs are clocked with the flops rather
 than on a separate macro tree. Clock nets are routed at minimum width with
 double spacing, because the ASAP7 routing layers allow only the minimum width
 or five times it. After the tree the constraints are read again with
 ``clock_tree_built`` set, so the port budgets follow the real arrivals, and
-timing is repaired. The tree has not yet been built on the full design.
+timing is repaired with a hold margin of 5 ps on top of the constraints' 8 ps
+of uncertainty.
+
+The first trees on the full design (runs r06 and r07) reached 398 ps of
+insertion and 57 ps of skew at the slow corner, so the insertion cap of 350 ps
+is not yet met. The 537 clock gates sit on a level of their own in front of
+the gated banks, which is the first place to take depth out.
 
 B0 hooks
 --------
