@@ -283,8 +283,7 @@ stays in step without further help, and markers only report what was lost.
 As an example, a load on lane 1 with ``ctx`` 0x0106 (262, which leaves 1
 modulo 3), address 0x7f00_1000_0040 and data 0x11 codes against stream 4. If
 stream 4 last held address 0x7f00_1000_0000 and data 0x10, the packet is the
-six bytes
-``0x05 0x12 0x06 0x01 0x40 0x01`` (size 0, type 0, ``addr_len`` 1,
+six bytes ``0x05 0x12 0x06 0x01 0x40 0x01`` (size 0, type 0, ``addr_len`` 1,
 ``data_len`` 1).
 
 Range filter
@@ -520,7 +519,8 @@ always read consistently.
      - ``ROWS``
      - R, snapshot
      - 0
-     - rows in the store that are not yet read, low 8 bits
+     - rows written to the SRAMs and not yet read, speculative rows
+       included, low 8 bits
    * - 0x9E
      - ``STATE``
      - R, snapshot
@@ -538,8 +538,8 @@ range are unmapped.
 
 An apply is started by a write to ``APPLY`` while the core is available and
 no apply is pending, and ends when the acknowledge from the core has come back
-and gone, which takes six ring cycles after the data byte at the nominal
-clocks. ``HANDSHAKE`` bit 1 is set meanwhile, and bit 2 (apply dropped) is
+and gone, which takes six to seven ring cycles after the data byte at the
+nominal clocks. ``HANDSHAKE`` bit 1 is set meanwhile, and bit 2 (apply dropped) is
 cleared by the next accepted apply. A snapshot works
 the same way with bits 3 and 4, and a new snapshot clears bit 4 until it is
 done. Writes to ``APPLY`` or ``SNAPSHOT`` while one of the same kind is
