@@ -97,7 +97,7 @@ vectors:
 SIGNOFF_OUT := build/signoff
 
 bench:
-	signoff run signoff/awka_dtf.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/awka_dtf.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed database
 early: place

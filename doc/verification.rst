@@ -53,6 +53,13 @@ All eleven together take about 6 s of simulation.
    * - ``random``, seeds 1 and 2
      - constrained-random mix with the scoreboard on
 
+Coverage
+--------
+
+All runs together cover 100% of the RTL's lines (501 of 501) and 96.8% of its
+branches (245 of 253), measured by sign-off's coverage check in ``make bench``.
+The branches not reached are in the packer. No exclusion is used.
+
 Mutants
 -------
 

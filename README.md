@@ -56,7 +56,7 @@ The test command, which CI runs on every landing, is:
     make ci THREADS=8
 
 It runs the reference model's tests, `signoff run --only
-lock,design,bench,mutants`, the flow through placement, the floorplan and scan
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan
 check and the placement, macro and supply check, each with its fault cases, and
 `signoff run --early` on the placed database.
 
@@ -66,7 +66,7 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place` | the flow up to that stage, in `build/flow` |
 | `make cts`, `route`, `finish` | later stages, not yet run on the design |
-| `make bench` | sign-off's design, bench and mutants checks |
+| `make bench` | sign-off's design, bench, coverage and mutants checks |
 | `make model` | both Murphi protocol models (rumur) |
 | `make model-test` | the Python reference model's tests |
 | `make vectors` | regenerates `tests/cases/vectors_*.hex` from the reference model |
@@ -97,6 +97,5 @@ Other targets:
 - Clock tree, routing, GDS, and the whole sign-off run at both corners in
   both modes.
 - `scan_en` is buffered for slew in long chains rather than in a tree.
-- Coverage in CI, the scan shift simulation and the four-state reset check
-  (due at RTL freeze).
+- The scan shift simulation and the four-state reset check, and RTL freeze.
 - Revision B0.
