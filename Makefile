@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean \
-	model model-test vectors bench early check-floorplan check-floorplan-faults check-placed check-placed-faults ci
+	model model-test vectors reset-check reset-check-fault bench early check-floorplan check-floorplan-faults check-placed check-placed-faults ci
 
 all: place
 
@@ -93,6 +93,14 @@ model-test:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
+# Four-state reset check in Icarus
+reset-check:
+	$(PYTHON) scripts/reset_x_check.py
+
+# The same check must fail on copies of the RTL with resets removed
+reset-check-fault:
+	$(PYTHON) tests/cases/reset_x_fault.py
+
 # Sign-off groups that need only the sources
 SIGNOFF_OUT := build/signoff
 
@@ -131,4 +139,4 @@ check-placed-faults: place
 		fi
 
 # What CI runs on every landing
-ci: model-test bench place check-floorplan check-floorplan-faults check-placed check-placed-faults early
+ci: model-test reset-check reset-check-fault bench place check-floorplan check-floorplan-faults check-placed check-placed-faults early

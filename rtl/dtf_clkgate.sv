@@ -1,4 +1,7 @@
 // Clock gate wrapper around the ASAP7 integrated clock gate cell
+//
+// The gate stands in the clock tree as a leaf buffer does and drives at most
+// 16 registers, so it is a strong SLVT cell like the tree's buffers.
 
 module dtf_clkgate (
   input  logic clk,
@@ -7,7 +10,7 @@ module dtf_clkgate (
   output logic gated_clk
 );
 
-  ICGx2_ASAP7_75t_L icg (
+  ICGx3_ASAP7_75t_SL icg (
     .CLK (clk),
     .ENA (enable),
     .SE  (test_enable),

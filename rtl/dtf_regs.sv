@@ -324,30 +324,69 @@ module dtf_regs (
   end
 
   // Active configuration
+  // The active registers are gated in parts of at most GATE_BITS registers,
+  // so that a gate drives its registers directly, as a leaf buffer of the
+  // tree would, and gating adds no level to the clock tree.
+  localparam int GATE_BITS = 16;
+  localparam int BOUND_BITS = RANGES * 48;
+  localparam int BOUND_GATES = BOUND_BITS / GATE_BITS;
+
   logic active_enable;
-  logic active_clk;
+  logic [2*BOUND_BITS-1:0] bounds_staged;
+  logic [2*BOUND_BITS-1:0] bounds_q;
 
   assign active_enable = apply_load | ~core_rst_n;
+  assign bounds_staged = {staged_high, staged_low};
 
-  dtf_clkgate u_active_gate (
+  for (genvar g = 0; g < 2 * BOUND_GATES; g++) begin : g_bound_part
+    logic part_clk;
+
+    dtf_clkgate u_active_gate (
+      .clk        (core_clk),
+      .enable     (active_enable),
+      .test_enable(scan_en),
+      .gated_clk  (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      bounds_q[g*GATE_BITS +: GATE_BITS] <= bounds_staged[g*GATE_BITS +: GATE_BITS];
+    end
+  end
+
+  assign range_low = bounds_q[BOUND_BITS-1:0];
+  assign range_high = bounds_q[2*BOUND_BITS-1:BOUND_BITS];
+
+  // Flags, enable and idle count: 24 + 1 + 8 registers on two gates
+  logic flags_clk;
+  logic control_clk;
+
+  dtf_clkgate u_flags_gate (
     .clk        (core_clk),
     .enable     (active_enable),
     .test_enable(scan_en),
-    .gated_clk  (active_clk)
+    .gated_clk  (flags_clk)
   );
 
-  always_ff @(posedge active_clk) begin
-    range_low <= staged_low;
-    range_high <= staged_high;
-  end
+  dtf_clkgate u_control_gate (
+    .clk        (core_clk),
+    .enable     (active_enable),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
 
-  always_ff @(posedge active_clk) begin
+  always_ff @(posedge flags_clk) begin
     if (!core_rst_n) begin
       range_flags <= '0;
+    end else begin
+      range_flags <= staged_flags;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!core_rst_n) begin
       trace_enable <= 1'b0;
       idle_cycles <= 8'd0;
     end else begin
-      range_flags <= staged_flags;
       trace_enable <= staged_enable;
       idle_cycles <= staged_idle;
     end

@@ -34,6 +34,8 @@ module dtf_stream_array #(
   localparam int LANES = 4;
   localparam int SPL = N_STREAMS / LANES;
   localparam int WORD = 48 + 64;
+  localparam int GATE_BITS = 16;
+  localparam int GATES = (WORD + GATE_BITS - 1) / GATE_BITS;
 
   logic [N_STREAMS-1:0] update_q;
   logic [WORD-1:0]      state_word [N_STREAMS];
@@ -84,8 +86,6 @@ module dtf_stream_array #(
     // Stream banks (C3)
     for (genvar j = 0; j < SPL; j++) begin : stream
       localparam int S = lane * SPL + j;
-      logic            state_clk;
-      logic            shadow_clk;
       logic [WORD-1:0] state_q;
       logic [WORD-1:0] shadow_q;
       logic            restore;
@@ -94,29 +94,39 @@ module dtf_stream_array #(
       assign restore = restore_drive[S] && rst_n;
       assign shadow_from_record = update_q[S] || !rst_n;
 
-      dtf_clkgate state_gate (
-        .clk        (clk),
-        .enable     (restore_drive[S] || update_q[S] || !rst_n),
-        .test_enable(scan_en),
-        .gated_clk  (state_clk)
-      );
+      // Each bank is gated in parts of GATE_BITS registers, so that a gate
+      // drives its registers directly, as a leaf buffer of the tree would,
+      // and gating adds no level to the clock tree.
+      for (genvar g = 0; g < GATES; g++) begin : part
+        localparam int LO = g * GATE_BITS;
+        localparam int W = (WORD - LO < GATE_BITS) ? WORD - LO : GATE_BITS;
+        logic state_clk;
+        logic shadow_clk;
 
-      dtf_clkgate shadow_gate (
-        .clk        (clk),
-        .enable     (capture_drive[S] || !rst_n),
-        .test_enable(scan_en),
-        .gated_clk  (shadow_clk)
-      );
+        dtf_clkgate state_gate (
+          .clk        (clk),
+          .enable     (restore_drive[S] || update_q[S] || !rst_n),
+          .test_enable(scan_en),
+          .gated_clk  (state_clk)
+        );
 
-      // The shadow copies the state as it is after this cycle's update, so a
-      // begin checkpoints the records of its own cycle. On abort and begin
-      // together it therefore takes the pre-restore state.
-      always_ff @(posedge state_clk) begin
-        state_q <= restore ? shadow_q : record;
-      end
+        dtf_clkgate shadow_gate (
+          .clk        (clk),
+          .enable     (capture_drive[S] || !rst_n),
+          .test_enable(scan_en),
+          .gated_clk  (shadow_clk)
+        );
 
-      always_ff @(posedge shadow_clk) begin
-        shadow_q <= shadow_from_record ? record : state_q;
+        // The shadow copies the state as it is after this cycle's update, so
+        // a begin checkpoints the records of its own cycle. On abort and
+        // begin together it therefore takes the pre-restore state.
+        always_ff @(posedge state_clk) begin
+          state_q[LO +: W] <= restore ? shadow_q[LO +: W] : record[LO +: W];
+        end
+
+        always_ff @(posedge shadow_clk) begin
+          shadow_q[LO +: W] <= shadow_from_record ? record[LO +: W] : state_q[LO +: W];
+        end
       end
 
       assign state_word[S] = state_q;

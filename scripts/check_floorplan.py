@@ -21,6 +21,7 @@ CORE_CHAINS = 16
 SPARE_SHARE = (1.5, 3.0)
 SPARE_REACH_UM = 20.0
 SPARE_PREFIX = "spare_"
+SLVT_SHARE_MAX = 35.0
 SPARE_TYPES = ("NAND2", "NOR2", "INV", "AOI21", "OAI21", "AO22", "XOR2", "BUF", "SDFH")
 
 failures = []
@@ -408,6 +409,19 @@ def check_spares(block, macros):
           f"farthest SRAM pin edge point {um(edge_worst, dbu):.1f} um")
 
 
+# SLVT share of the standard cells, physical-only cells aside
+def check_slvt(block):
+    cells = [inst for inst in block.getInsts() if is_std_cell(inst) and not is_physical(inst)]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
+    if not cells:
+        fail("slvt", "no standard cells")
+        return
+    share = 100.0 * slvt / len(cells)
+    print(f"slvt: {slvt} of {len(cells)} standard cells, {share:.1f}%")
+    if share > SLVT_SHARE_MAX:
+        fail("slvt", f"{share:.1f}% of standard cells are SLVT, limit {SLVT_SHARE_MAX}%")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="flow configuration (config.mk)")
@@ -426,6 +440,7 @@ def main():
     check_pins(block, macros, settings)
     check_scan(block)
     check_spares(block, macros)
+    check_slvt(block)
 
     for line in failures:
         print(f"FAIL {line}")

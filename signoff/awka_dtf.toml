@@ -1,10 +1,14 @@
 include = "signoff/awka_dtf.limits.toml"
 design = "designs/awka_dtf.json"
 
+# The flow variant whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/awka_dtf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/awka_dtf/base/6_final.odb"
-gds = "build/flow/results/asap7/awka_dtf/base/6_final.gds"
+synth = "build/flow/results/asap7/awka_dtf/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/awka_dtf/$variant/6_final.odb"
+gds = "build/flow/results/asap7/awka_dtf/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -39,10 +39,32 @@ proc ungated { net root } {
   return 0
 }
 
+# Delay buffers at the root
+# The tree builder balances the register tree against the clock gates' tree
+# with delay buffers. The one it puts on the port net delays every ungated
+# register by about 35 ps, although the gated branches already arrive earlier
+# (run r08), so delay buffers driven by the port are taken out again.
+set root [[$block findBTerm clk_core] getNet]
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if { ![string match delaybuf_* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if { [$load getInst] != $inst } {
+      $load disconnect
+      $load connect $root
+    }
+  }
+  utl::info FLW 973 "[$inst getName] taken off the clock port"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Leaf nets of the register tree and the nets that feed their buffers
 # A leaf net drives register clock pins. Its buffer's input net is a parent,
 # and each SRAM gets a new buffer on a parent, beside the leaf buffers there.
-set root [[$block findBTerm clk_core] getNet]
 set parents [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" || $net == $root } {

@@ -71,6 +71,17 @@ def ring_flop_on_core_chain(block):
     si.connect(core)
 
 
+def slvt_swap(block):
+    # two in five LVT cells take their SLVT twin
+    db = block.getDataBase()
+    lvt = sorted(inst.getName() for inst in block.getInsts() if inst.getMaster().getName().endswith("_ASAP7_75t_L"))
+    for name in lvt[::2][: int(0.8 * len(lvt) // 2)]:
+        inst = block.findInst(name)
+        twin = db.findMaster(inst.getMaster().getName()[:-1] + "SL")
+        if twin is not None:
+            inst.swapMaster(twin)
+
+
 FAULTS = [
     ("macro_off_edge", move_macro, "flush with neither"),
     ("lane_pin_east", lane_pin_east, "lane0_valid is on the east edge"),
@@ -78,6 +89,7 @@ FAULTS = [
     ("chain_broken", break_chain, "on no chain"),
     ("islands_hidden", hide_islands, "um of a spare cell"),
     ("domain_crossing", ring_flop_on_core_chain, "feeds the scan inputs of both"),
+    ("slvt_share", slvt_swap, "are SLVT"),
 ]
 
 
