@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean \
-	model model-test vectors reset-check reset-check-fault bench early check-floorplan check-floorplan-faults check-placed check-placed-faults ci
+	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early check-floorplan check-floorplan-faults check-placed check-placed-faults ci
 
 all: place
 
@@ -101,6 +101,28 @@ reset-check:
 reset-check-fault:
 	$(PYTHON) tests/cases/reset_x_fault.py
 
+# Scan shift through every chain, on the final netlist by default or on the
+# placed one with SCAN_STAGE=3_place
+SCAN_STAGE ?= 6_final
+NETLIST ?= $(FLOW_RESULTS)/$(SCAN_STAGE).v
+CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_SIM := build/scansim
+
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+	NETLIST_DB=$< NETLIST_V=$@ openroad -no_init -exit scripts/write_netlist.tcl > $(FLOW_LOGS)/write_netlist.log 2>&1
+
+scan-sim: $(NETLIST)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_SIM)/$(FLOW_VARIANT)_$(SCAN_STAGE)
+
+# The check must fail on a copy with two neighbours' scan inputs swapped
+scan-sim-fault: $(NETLIST)
+	$(PYTHON) tests/cases/scan_shift_fault.py --netlist $(NETLIST) --chains $(CHAINS) \
+		--out $(SCAN_SIM)/$(FLOW_VARIANT)_$(SCAN_STAGE)_fault
+
+# Both on the placed netlist, for CI
+scan-sim-placed: place
+	$(MAKE) --no-print-directory scan-sim scan-sim-fault SCAN_STAGE=3_place
+
 # Sign-off groups that need only the sources
 SIGNOFF_OUT := build/signoff
 
@@ -139,4 +161,4 @@ check-placed-faults: place
 		fi
 
 # What CI runs on every landing
-ci: model-test reset-check reset-check-fault bench place check-floorplan check-floorplan-faults check-placed check-placed-faults early
+ci: model-test reset-check reset-check-fault bench place check-floorplan check-floorplan-faults check-placed check-placed-faults scan-sim-placed early

@@ -117,7 +117,7 @@ Each lane has its own ``dtf_range_filter`` with two 48-bit magnitude
 comparators for each of the eight ranges. The in-transaction bit that the
 ``speculative`` flag looks at is the one before the events of the record's own
 cycle, which ``dtf_txn_ctrl`` computes in C1 from its register. The active
-ranges are loaded only by an apply, in one core cycle, through one clock gate.
+ranges are loaded only by an apply, in one core cycle, through clock gates with one enable.
 
 Transaction control
 -------------------
@@ -154,7 +154,7 @@ cycle and the array needs no arbitration. At the end of C3, for every stream:
 * the shadow takes the state's value after this cycle's update (ignoring the
   restore) when ``capture`` is set.
 
-Each bank has its own clock gate. The state bank is enabled by ``restore`` or
+Each bank has its own clock gates, which share one enable. The state bank is enabled by ``restore`` or
 its update, and the shadow bank by ``capture``. The state before the update is
 registered with the record for ``dtf_delta_coder``, which forms the address
 difference, the data XOR and their lengths in C4 and lays out the packet.
@@ -294,8 +294,15 @@ Scan and clock gates
 Every flop becomes a scan flop after synthesis. Sixteen chains run on
 ``clk_core`` and one on ``clk_ring``, stitched by location after global
 placement, with no chain crossing a clock domain or ending on a synchroniser's
-first stage. ``dtf_clkgate`` wraps the ASAP7 ICG cell with its test enable
-tied to ``scan_en``.
+first stage. ``dtf_clkgate`` wraps the ASAP7 ICGx3 SLVT cell with its test
+enable tied to ``scan_en``.
+
+A gate drives at most 16 registers, so that it takes the place of a leaf
+buffer in the tree and gating adds no level. Banks that are wider are gated in
+parts of 16 with one enable: each stream's state and shadow bank has seven
+gates, and the active range bounds have 48, plus one gate for the flags and
+one for the enable and idle count. The packer has one gate for each byte. The
+block has 730 gates in all.
 
 Size
 ----
@@ -380,10 +387,18 @@ or five times it. After the tree the constraints are read again with
 timing is repaired with a hold margin of 5 ps on top of the constraints' 8 ps
 of uncertainty.
 
+The tree builder balances the register tree against the gates' tree with
+delay buffers, and puts one on the clock port net in front of the register
+tree. The gated branches already arrive earlier than the ungated ones, so
+``post_cts.tcl`` removes any delay buffer on the port net before it places
+the SRAM leaf buffers.
+
 The first trees on the full design (runs r06 and r07) reached 398 ps of
-insertion and 57 ps of skew at the slow corner, so the insertion cap of 350 ps
-is not yet met. The 537 clock gates sit on a level of their own in front of
-the gated banks, which is the first place to take depth out.
+insertion at the slow corner, with the gates on a level of their own and
+buffers behind the wide gates. With gates of 16 registers and the port's
+delay buffer removed, run r08 measured 329.9 ps of insertion and 63.1 ps of
+skew at the slow corner, and 243.7 ps and 60.8 ps at the fast corner, on
+placement parasitics.
 
 B0 hooks
 --------

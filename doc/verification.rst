@@ -56,8 +56,9 @@ All eleven together take about 6 s of simulation.
 Coverage
 --------
 
-All runs together cover 100% of the RTL's lines (501 of 501) and 96.8% of its
-branches (245 of 253), measured by sign-off's coverage check in ``make bench``.
+All runs together cover 100% of the RTL's lines (503 of 503) and 96.9% of its
+branches (247 of 255), measured by sign-off's coverage check in ``make bench``
+on the RTL with clock gates of 16 registers.
 The branches not reached are in the packer. No exclusion is used.
 
 Mutants
@@ -65,16 +66,44 @@ Mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and redraws those that are proved to change nothing or are set
-aside by rule. In the latest run (``make bench`` on the commit that added the
-survivors' tests) it caught 29 over all modules, with 4 proved equivalent, 1
-set aside and 1 surviving (96.7%), and all 20 in control logic, with 1 proved
-equivalent (100%). That survivor forces one step of the packer's bundle
-rotation (``fill_copy_q`` bit 95) for bundle bytes 64 to 79 bound for row
-bytes 60 to 63. It differs only when the fill offset is 31 or less, and then a
-bundle byte would have to end past byte 124 of the buffer window to be
-written there, while a bundle ends at most at 31 + 80 = 111. The rotated value
-feeds nothing else, so the survivor changes no port under any legal input.
-That is an argument, not a proof, and the mutant also passes all eleven runs.
+aside by rule. In the latest run (``make bench`` on the RTL with clock gates
+of 16 registers) it caught 28 over all modules, with 3 proved equivalent, 1
+set aside and 2 surviving (93.3%), and all 20 in control logic, with 1 proved
+equivalent (100%). Both survivors are in the packer and are argued below to
+change no port under any legal input. Those are arguments, not proofs, and
+both mutants also pass all eleven runs.
+
+``before_end`` bit 175 stuck at 0
+  ``before_end[k]`` is ``k < end_pos``, and ``end_pos`` is the fill offset
+  (at most 63) plus the bundle length (at most 80), so it never exceeds 143
+  and bit 175 is 0 in every reachable state.
+
+``fill_copy_q`` bit 95 stuck at 1
+  The bit forces one step of the bundle rotation for bundle bytes 64 to 79
+  bound for row bytes 60 to 63. It differs only when the fill offset is 31 or
+  less, and then a bundle byte would have to end past byte 124 of the buffer
+  window to be written there, while a bundle ends at most at 31 + 80 = 111.
+  The rotated value feeds nothing else.
+
+Reset check
+-----------
+
+``make reset-check`` simulates the block in Icarus, which keeps unknown
+values, on a netlist that Yosys flattens from the RTL without optimisation
+(Icarus cannot read the packer's loop over an unpacked array). Every register
+and the SRAM contents start unknown. Both resets are held for their minimum
+length and released in either order, and again after 500 idle core cycles.
+From the end of each domain's quiet time, ``trace_valid`` and
+``ring_out_valid`` must be known at every edge, ``ring_out_valid`` must be
+low through the ignored edges, ``scan_out`` must read 0, and every register
+that a reset clears (102 in the core domain, 14 in the ring domain) must be
+known. ``make reset-check-fault`` removes resets from copies of the RTL and
+passes only when the check fails on each.
+
+With idle inputs no single missing reset reaches a port, because a zero
+credit count blocks every read, so most of the check's force comes from the
+register list. The inputs are idle throughout, and registers without a reset
+by design (staged registers and the data path) are not checked.
 
 Known weak points
 -----------------
@@ -88,6 +117,6 @@ Known weak points
   ``resets`` run is only as random as the simulator's initial state.
   Sign-off's gate-level simulation starts from random states, but has not
   been run yet.
-* The checks for unknown values on ``trace_valid`` and ``ring_out_valid``
-  trip only in a four-state simulator, and the four-state reset check is not
-  written yet.
+* The bench's checks for unknown values on ``trace_valid`` and
+  ``ring_out_valid`` trip only in a four-state simulator. The reset check
+  covers them after reset with idle inputs only.

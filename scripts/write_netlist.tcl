@@ -1,0 +1,3 @@
+# Verilog netlist of a flow database, for the scan shift simulation
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_V)
