@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean \
-	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early check-floorplan check-floorplan-faults check-placed check-placed-faults ci
+	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early signoff signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults ci
 
 all: place
 
@@ -59,7 +59,8 @@ CLOCK_REPORT = CLOCK_SDC=$(CLOCK_SDC) \
 	openroad -no_init -threads $(THREADS) -exit scripts/clock_tree_report.tcl
 
 clock-report:
-	CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_REPORT) | tee $(FLOW_LOGS)/clock_tree_report.log
+	CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_REPORT) > $(FLOW_LOGS)/clock_tree_report.log 2>&1; \
+		status=$$?; cat $(FLOW_LOGS)/clock_tree_report.log; exit $$status
 
 # The report must fail once the SRAM clock pins sit on the port net
 clock-report-fault:
@@ -159,6 +160,26 @@ check-placed-faults: place
 		else \
 			echo "check_placed did not fail on the faulty copy"; exit 1; \
 		fi
+
+# Whole sign-off from a clean checkout: the flow to GDS, then the command and
+# every own check on the final database, each run even when another fails
+SIGNOFF_RUN := $(SIGNOFF_OUT)/$(FLOW_VARIANT)
+
+signoff: finish
+	$(MAKE) --no-print-directory -k signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check
+
+signoff-command:
+	signoff run signoff/awka_dtf.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN)
+
+signoff-clock:
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
+
+signoff-floorplan:
+	openroad -python scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/6_final.odb
+
+signoff-placed:
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -threads $(THREADS) -exit scripts/check_placed.tcl
 
 # What CI runs on every landing
 ci: model-test reset-check reset-check-fault bench place check-floorplan check-floorplan-faults check-placed check-placed-faults scan-sim-placed early

@@ -322,7 +322,7 @@ Outline and floorplan
 ---------------------
 
 The outline follows from the synthesised area at 53% utilization and 1.3:1.
-For the built design the flow's outline step reads:
+For the frozen RTL the flow's outline step reads:
 
 .. list-table::
    :header-rows: 1
@@ -330,22 +330,32 @@ For the built design the flow's outline step reads:
    * - item
      - area (um2)
    * - standard cells as synthesised
-     - 10,165.2
+     - 10,262.2
    * - growth of 13,460 flops to scan flops
      - 981.2
    * - taps, estimated
-     - 186.0
+     - 186.7
    * - eight fakeram_256x64
      - 5,617.9
    * - total
-     - 16,950.3
+     - 17,048.0
 
-Dividing by 0.53 gives 31,982 um2. At 1.3:1 that is a core 156.9 um tall,
+Dividing by 0.53 gives 32,166 um2. At 1.3:1 that is a core 157.3 um tall,
 which is rounded up to 157.68 um, a multiple of 2.16 um (eight rows, and a
 multiple of the M4 track pitch, so that macros flush with the north and south
-edges keep their pins on track). The width is then 203.904 um, for a core of
-32,151.6 um2 at 52.7% and 1.293:1. The die adds 2.16 um on each side. The
-outline is fixed at RTL freeze.
+edges keep their pins on track). The width is then 204.498 um (3,787 sites),
+for a core of 32,245.2 um2 at 52.9% and 1.297:1. The die adds 2.16 um on each
+side, so it is 208.818 x 162.000 um, or 33,828.5 um2.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the change that gates every bank in parts of at most
+16 registers, which the clock tree trials asked for (runs r07 and r08). The
+outline above is frozen with it: ``CORE_SIZE`` in the flow configuration holds
+the core at 204.498 x 157.680 um, and the die is 208.818 x 162.000 um
+(33,828.5 um2). Any later change to the RTL needs a reason from a report, a
+review finding or a failing test, and is recorded with it in ``runs/``.
 
 Data flows from west to east. The lane pins and the transaction events sit on
 the west edge in lane order from south to north, and the capture, filter and

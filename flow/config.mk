@@ -35,8 +35,9 @@ export SYNTH_ARGS = -noabc
 
 # Floorplan
 # CORE_SIZE (width and height in um) freezes the outline. Left empty, the
-# outline is sized from the synthesised area at FLOORPLAN_UTILIZATION.
-export CORE_SIZE ?=
+# outline is sized from the synthesised area at FLOORPLAN_UTILIZATION. The
+# frozen size is what 53% and 1.3:1 gave for the frozen RTL.
+export CORE_SIZE ?= 204.498 157.680
 export FLOORPLAN_UTILIZATION = 0.53
 export CORE_ASPECT = 1.3
 export DIE_MARGIN = 2.0
