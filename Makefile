@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place place-image cts route finish clock-report clock-report-fault flow-clean \
+.PHONY: all synth floorplan place place-image final-image cts route finish eco clock-report clock-report-fault flow-clean \
 	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early signoff signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults ci
 
 all: place
@@ -49,6 +49,13 @@ place-image: place
 		openroad -no_init -threads $(THREADS) -exit flow/scripts/place_image.tcl \
 		> $(FLOW_LOGS)/place_image.log 2>&1
 	@echo "wrote $(FLOW_WORK)/awka_dtf_place.png"
+
+# Routed layout picture
+final-image:
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_RESULTS) IMAGE=$(FLOW_WORK)/awka_dtf_$(FLOW_VARIANT)_final.png \
+		IMAGE_STAGE=6_final openroad -no_init -threads $(THREADS) -exit flow/scripts/place_image.tcl \
+		> $(FLOW_LOGS)/final_image.log 2>&1
+	@echo "wrote $(FLOW_WORK)/awka_dtf_$(FLOW_VARIANT)_final.png"
 
 # Clock insertion delay and skew at every corner, on the tree's database by
 # default or on the final one with CLOCK_STAGE=6_final
@@ -160,6 +167,29 @@ check-placed-faults: place
 		else \
 			echo "check_placed did not fail on the faulty copy"; exit 1; \
 		fi
+
+# ECO on the routed database, in a variant of its own that then gets the
+# flow's final report and GDS
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+eco: finish
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 2_floorplan.odb scan_chains.txt 6_final.odb 6_final.sdc 6_final.spef) \
+		$(ECO_RESULTS)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	test -f $(ECO_RESULTS)/6_final.gds
 
 # Whole sign-off from a clean checkout: the flow to GDS, then the command and
 # every own check on the final database, each run even when another fails

@@ -47,18 +47,13 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 # Crossings
-# The reset entries apply in func only, and shift gets its own entry.
+# The reset entry applies in func only. Sign-off does not search shift mode,
+# in which the tester holds both resets inactive.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous resets at the port, each through a dtf_sync in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "the resets are held inactive by the tester while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -70,9 +65,10 @@ scheme = "synchroniser"
 from = ["u_regs.apply_ack_q", "u_regs.snapshot_ack_q"]
 reason = "core acknowledges of the apply and snapshot handshakes, into u_apply_ack_sync and u_snapshot_ack_sync"
 
+# Synthesis names the register core_ready_q after the output that it drives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_txn_ctrl.core_ready_q"]
+from = ["u_txn_ctrl.core_ready"]
 reason = "core availability into u_core_alive_sync in the ring domain"
 
 [[crossing]]

@@ -1,6 +1,10 @@
-# Layout picture of the placed design
+# Layout picture of a stage's database, the placed one by default
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage 3_place
+if { [info exists ::env(IMAGE_STAGE)] } {
+  set stage $::env(IMAGE_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Supply straps would hide the cells, so only signal layers are drawn
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
