@@ -170,7 +170,7 @@ check-placed-faults: place
 
 # ECO on the routed database, in a variant of its own that then gets the
 # flow's final report and GDS
-ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -191,12 +191,14 @@ eco: finish
 	$(ECO_ORFS) do-6_report do-gds
 	test -f $(ECO_RESULTS)/6_final.gds
 
-# Whole sign-off from a clean checkout: the flow to GDS, then the command and
-# every own check on the final database, each run even when another fails
+# Whole sign-off from a clean checkout: the flow to GDS and the ECO stage,
+# then the command and every own check on the ECO's final database, each run
+# even when another fails
 SIGNOFF_RUN := $(SIGNOFF_OUT)/$(FLOW_VARIANT)
 
-signoff: finish
-	$(MAKE) --no-print-directory -k signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check
+signoff: eco
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT) \
+		signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check
 
 signoff-command:
 	signoff run signoff/awka_dtf.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN)
