@@ -117,7 +117,8 @@ Each lane has its own ``dtf_range_filter`` with two 48-bit magnitude
 comparators for each of the eight ranges. The in-transaction bit that the
 ``speculative`` flag looks at is the one before the events of the record's own
 cycle, which ``dtf_txn_ctrl`` computes in C1 from its register. The active
-ranges are loaded only by an apply, in one core cycle, through clock gates with one enable.
+ranges are loaded only by an apply, in one core cycle, through clock gates
+that share one enable.
 
 Transaction control
 -------------------
@@ -154,10 +155,11 @@ cycle and the array needs no arbitration. At the end of C3, for every stream:
 * the shadow takes the state's value after this cycle's update (ignoring the
   restore) when ``capture`` is set.
 
-Each bank has its own clock gates, which share one enable. The state bank is enabled by ``restore`` or
-its update, and the shadow bank by ``capture``. The state before the update is
-registered with the record for ``dtf_delta_coder``, which forms the address
-difference, the data XOR and their lengths in C4 and lays out the packet.
+Each bank has its own clock gates, which share one enable. The state bank is
+enabled by ``restore`` or its update, and the shadow bank by ``capture``. The
+state before the update is registered with the record for ``dtf_delta_coder``,
+which forms the address difference, the data XOR and their lengths in C4 and
+lays out the packet.
 
 A stream read in C3 sees every earlier update, because reads and updates
 happen in the same stage. A record in the cycle after an abort is read from

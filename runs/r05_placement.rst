@@ -1,10 +1,10 @@
 r05: placement at 12 streams
 ============================
 
-This is the baseline that CI repeats through global placement. The outline
-step sized the core at 203.904 x 157.680 um (52.7%, 1.293:1) from 10,165.2
-um2 of cells, 981.2 um2 of scan growth, 186 um2 of taps and 5,617.9 um2 of
-SRAM. The floorplan check reads::
+This was the baseline that CI repeated through global placement until the
+frozen RTL of r08. The outline step sized the core at 203.904 x 157.680 um
+(52.7%, 1.293:1) from 10,165.2 um2 of cells, 981.2 um2 of scan growth, 186 um2
+of taps and 5,617.9 um2 of SRAM. The floorplan check reads::
 
   outline: core 203.90 x 157.68 um, aspect 1.293, utilisation 52.6%
   scan: 13656 flops, 17 chains, clk_core lengths 800 to 801, clk_ring length 854

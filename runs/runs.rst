@@ -1,13 +1,14 @@
 Runs
 ====
 
-Every run below but r06 and r07 is ``make place``, with 8 threads and
-``OR_SEED`` 1, timed at the slow corner (SS, 0.63 V, 100 C) with placement
-parasitics and ideal clocks. Hold is at the fast corner before the clock tree,
-so it only shows what the tree and repair will have to fix. No run has reached
-global routing yet, so overflow and DRC are not measured. Cells are placed
-standard cells without taps, fill and decap (``scripts/cell_count.tcl``), and
-area is the synthesised cell area with the SRAMs.
+Runs r01 to r05 are ``make place``, with 8 threads and ``OR_SEED`` 1, timed
+at the slow corner (SS, 0.63 V, 100 C) with placement parasitics and ideal
+clocks. Hold there is at the fast corner before the clock tree, so it only
+shows what the tree and repair will have to fix. Runs r06 to r08 end at the
+clock tree and its repair, and r09 and r10 go to GDS and through the whole
+sign-off run. Cells are placed standard cells without taps, fill and decap
+(``scripts/cell_count.tcl`` or sign-off's placement check), and area is the
+synthesised cell area with the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +86,35 @@ area is the synthesised cell area with the SRAMs.
      - 15,669
      - 89,836
 
+   * - r08
+     - 12
+     - clock tree and repair
+     - 0.00
+     - 0
+     - +3.75
+     - not run
+     - not run
+     - 15,766
+     - 87,143
+
+   * - r09
+     - 12
+     - GDS and sign-off
+     - -22.7
+     - -381
+     - -10.4
+     - 0
+     - 0
+     - 15,766
+     - 88,467
+
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
 parasitics and a built tree. Neither is a baseline: both trees are over the
-insertion limit.
+insertion limit. Run r08 is the first on the frozen RTL (variant ``a1``), and
+its placement is what CI repeats. The timing of r09 is sign-off's, with
+extracted parasitics, at the slow corner for setup and the worst corner for
+hold.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -96,5 +122,6 @@ picosecond, so it is not listed apart.
 
 Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``,
-``r07_cts_slvt.rst``. The placement picture of r05
-is ``r05_place.png``.
+``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``. The
+placement picture of r05 is ``r05_place.png``, and r09's routed layout and
+congestion map are ``r09_final.png`` and ``r09_congestion.png``.
