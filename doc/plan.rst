@@ -359,6 +359,9 @@ the core at 204.498 x 157.680 um, and the die is 208.818 x 162.000 um
 (33,828.5 um2). Any later change to the RTL needs a reason from a report, a
 review finding or a failing test, and is recorded with it in ``runs/``.
 
+The block is one flat level, so sign-off's timing in each mode and corner is
+the flat timing of the block, and no timing views are written for it.
+
 Data flows from west to east. The lane pins and the transaction events sit on
 the west edge in lane order from south to north, and the capture, filter and
 stream logic spreads from there. The eight SRAMs form two rows of four at the

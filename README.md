@@ -9,39 +9,68 @@ inside a memory transaction are held until it commits and dropped if it
 aborts. Committed rows leave over a 256-bit credit link. The block is one flat
 level on ASAP7 at 1.125 GHz, with a metal-only revision B0 to follow.
 
-![Placement of run r05](runs/r05_place.png)
+![Routed layout of run r09](runs/r09_final.png)
 
-The block has been taken through placement, and once through a trial clock
-tree. It is **not signed off**: a tree within its limits, routing, GDS and the
-full sign-off run have not been done yet.
+The block has been taken to GDS and through the whole sign-off run. The RTL
+and the outline are frozen (core 204.498 x 157.680 um, die 208.818 x 162.000
+um, 33,828.5 um2). It is **not signed off**: the last complete sign-off run
+failed on slack, slew and scan-port buffers, which the ECO stage repairs, and
+its run is still open (see Sign-off below).
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (r05 to r07 on the RTL of commit ea012f2) and from the testbench as `make bench` runs it.
+Figures come from the runs in `runs/` on the frozen RTL (commit 49d74d8 and
+later, flow variant `a1` and its ECO `a1_eco`) and from the testbench as
+sign-off runs it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C | setup WNS +8.8 ps, TNS 0, ideal clocks | r05, placement |
-| ring clock | 10 ns, asynchronous | met at placement | r05 |
-| scan shift | 10 ns on both clocks | constrained, not yet timed | |
-| hold | SS and FF | +3.8 ps after the trial tree and repair (placement parasitics), with 11,694 hold buffers | r07 |
-| clock tree | insertion at most 350 ps, skew at most 80 ps | trial tree: 398.1 ps insertion (over), 57.3 ps skew at SS | r07 |
-| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's early sdc check passes | r05, early run |
-| SLVT share | at most 35% of cells | 10.3% | r05 |
-| outline | 1.3:1, 53% | 203.904 x 157.680 um core, 1.293:1, 52.7% | r05 |
-| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r05, floorplan check |
-| spare cells | about 2%, every cell within 20 um | 1.95%, farthest cell 17.8 um | r05, floorplan check |
-| static IR drop | at most 3% per rail | not run on the design | |
+| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack -22.7 ps at SS (46 endpoints), +170.7 ps at TT, +251.2 ps at FF | r09, sign-off |
+| ring clock | 10 ns, asynchronous | met with 378.6 ps or more at SS | r09, sign-off |
+| scan shift | 10 ns on both clocks | setup met; hold as below | r09, sign-off |
+| hold | every corner and mode | -10.4 ps at SS (one scan input path), -6.1 ps at FF (24 paths into SRAM write data) | r09, sign-off |
+| clock tree | insertion at most 350 ps, skew at most 80 ps | 318.1 ps and 65.5 ps at SS, 235.4 ps and 59.7 ps at FF | r09, `make clock-report CLOCK_STAGE=6_final` |
+| port registers | within 30 ps of the mean arrival | port skew 26.6 ps; sign-off's clocks check passes | r09, sign-off |
+| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r09, sign-off |
+| slew | Liberty's 320 ps | 364 ps at FF on one net of fan-out 140 (51 pins) | r09, sign-off |
+| SLVT share | at most 35% of cells | 13.6% | r09, floorplan check |
+| outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7% at the floorplan | r09, floorplan check |
+| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r09, floorplan check |
+| spare cells | about 2%, every cell within 20 um | 1.70% of the final cells (1.99% at placement), farthest cell 18.1 um | r09, floorplan check |
+| static IR drop | at most 3% per rail | 1.99% (13.9 mV) | r09, sign-off |
+| power | | 94.6 mW at TT on the workload, 49.6 mW of it in the SRAMs | r09, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (the deck ran on 72 of 357 windows) | r09, sign-off |
 | records per cycle | at least 4.0 | 4.000 | bench, workload |
 | drain rate | at least 32 bytes a cycle | 32.000 | bench, workload |
 | latency | row-completing record on `trace_data` by C12 | 12 cycles at the worst slot | bench, latency |
-| size | about 50,000 instances | 75,196 placed standard cells, 89,836 after the trial tree and hold repair | r05, r07 |
+| coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | `make bench`, in CI |
+| mutants | 85% of all, 70% of control | 93.3% and 100% | `make bench`, in CI |
+| size | about 50,000 instances | 75,686 synthesised cells, 88,467 placed after routing | r09, sign-off |
 | B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not started | |
-
 The size is about 50% over the requirements' estimate. The stream count was
 set to 12, the setting nearest the estimate, and the reasons are in
 `runs/r03_stream_count.rst`.
 
+## Sign-off
+
+`signoff run signoff/awka_dtf.toml -D variant=a1` on run r09 passed 25 checks
+and failed four: crossings, slack, electrical and record. Crossings failed on
+two configuration faults, which are corrected and pass on the same netlist.
+The slack and slew misses and the unbuffered scan ports are what the ECO
+stage (`make eco`) repairs. Its run on r09 had not finished when this was
+written, so they stand in `signoff/pending` with their figures, together with
+the missing record row. The design is one flat level, so sign-off's timing is
+the flat timing and no separate flat-timing script is needed.
+
+The own checks passed on r09's final database: clock insertion and skew at
+both corners, the floorplan, pin, macro, chain, spare and SLVT check, the
+placement and supply check, and the scan shift simulation of `6_final.v`
+through all 17 chains. The four-state reset check passes on the RTL.
+
+Things to know about the sign-off run: the DRC deck ran on 72 of the die's
+357 windows, and 43,789 markers in 17 rules that stock blocks also break were
+not judged; equivalence was proved with `scan_en` at 0 and without the scan
+outputs; the SRAM paths are timed on its typical view with a 10% derate.
 ## Using it
 
 The tools are those of the machine image: the `signoff` command, which is the
@@ -55,25 +84,32 @@ The test command, which CI runs on every landing, is:
 
     make ci THREADS=8
 
-It runs the reference model's tests, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan
-check and the placement, macro and supply check, each with its fault cases, and
-`signoff run --early` on the placed database.
+It runs the reference model's tests, the four-state reset check and its
+fault cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow
+through placement, the floorplan and scan check and the placement, macro and
+supply check with their fault cases, the scan shift simulation of the placed
+netlist with its fault case, and `signoff run --early` on the placed
+database.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | the flow up to that stage, in `build/flow` |
-| `make cts`, `route`, `finish` | later stages, not yet run on the design |
+| `make cts`, `route`, `finish` | the later stages, to `6_final.gds` |
+| `make eco` | the ECO stage on the routed database, in the variant `FLOW_VARIANT_eco` |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO stage, then the sign-off command and every own check on the ECO's final database |
 | `make bench` | sign-off's design, bench, coverage and mutants checks |
 | `make model` | both Murphi protocol models (rumur) |
 | `make model-test` | the Python reference model's tests |
 | `make vectors` | regenerates `tests/cases/vectors_*.hex` from the reference model |
-| `make check-floorplan` | utilization, macros, pins, layers, chains and spares of the placed design |
+| `make reset-check` | the four-state reset check in Icarus |
+| `make scan-sim` | the scan shift simulation of `6_final.v` (or `SCAN_STAGE=3_place`) |
+| `make check-floorplan` | utilization, macros, pins, layers, chains, spares and SLVT share of the placed design |
 | `make check-placed` | legal placement, legal macros, every supply pin connected |
 | `make early` | sign-off's early run on the placed database |
-| `make clock-report` | clock insertion and skew at every corner |
+| `make clock-report` | clock insertion and skew at every corner (`CLOCK_STAGE=6_final` for the routed tree) |
+| `make place-image`, `final-image` | layout pictures |
 
 `build/` is meant to be a link to a cache folder outside the checkout.
 
@@ -94,8 +130,10 @@ Other targets:
 
 ## Open items
 
-- Clock tree, routing, GDS, and the whole sign-off run at both corners in
-  both modes.
+- The ECO stage's run on r09, then a sign-off run on its database with
+  `--record`, and `runs/signoff.csv`.
+- The flow leaves the scan ports unbuffered, because scan is stitched after
+  the flow buffers its ports. The ECO stage adds the buffers.
 - `scan_en` is buffered for slew in long chains rather than in a tree.
-- The scan shift simulation and the four-state reset check, and RTL freeze.
+- The size is about 50% over the requirements' estimate.
 - Revision B0.
