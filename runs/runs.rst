@@ -1,14 +1,14 @@
 Runs
 ====
 
-Runs r01 to r05 are ``make place``, with 8 threads and ``OR_SEED`` 1, timed
-at the slow corner (SS, 0.63 V, 100 C) with placement parasitics and ideal
+Runs r01 to r05 are ``make place``, with 8 threads and ``OR_SEED`` 1, timed at
+the slow corner (SS, 0.63 V, 100 C) with placement parasitics and ideal
 clocks. Hold there is at the fast corner before the clock tree, so it only
 shows what the tree and repair will have to fix. Runs r06 to r08 end at the
 clock tree and its repair, and r09 and r10 go to GDS and through the whole
-sign-off run. Cells are placed standard cells without taps, fill and decap
-(``scripts/cell_count.tcl`` or sign-off's placement check), and area is the
-synthesised cell area with the SRAMs.
+sign-off run, r10 after the ECO stage. Cells are placed standard cells without
+taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
+check), and area is the synthesised cell area with the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,17 @@ synthesised cell area with the SRAMs.
      - 15,766
      - 88,467
 
+   * - r10
+     - 12
+     - ECO, GDS and sign-off
+     - -32.8
+     - -191
+     - met
+     - 0
+     - 0
+     - 15,766
+     - 90,021
+
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
 parasitics and a built tree. Neither is a baseline: both trees are over the
@@ -122,6 +133,7 @@ picosecond, so it is not listed apart.
 
 Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``,
-``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``. The
-placement picture of r05 is ``r05_place.png``, and r09's routed layout and
-congestion map are ``r09_final.png`` and ``r09_congestion.png``.
+``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``,
+``r10_eco.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+routed layout and congestion map are ``r09_final.png`` and
+``r09_congestion.png``, and r10's routed layout is ``r10_final.png``.

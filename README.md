@@ -9,63 +9,76 @@ inside a memory transaction are held until it commits and dropped if it
 aborts. Committed rows leave over a 256-bit credit link. The block is one flat
 level on ASAP7 at 1.125 GHz, with a metal-only revision B0 to follow.
 
-![Routed layout of run r09](runs/r09_final.png)
+![Routed layout of run r10](runs/r10_final.png)
 
 The block has been taken to GDS and through the whole sign-off run. The RTL
 and the outline are frozen (core 204.498 x 157.680 um, die 208.818 x 162.000
-um, 33,828.5 um2). It is **not signed off**: the last complete sign-off run
-failed on slack, slew and scan-port buffers, which the ECO stage repairs, and
-its run is still open (see Sign-off below).
+um, 33,828.5 um2). It is **not signed off**: after the ECO stage, setup is
+still 32.8 ps short at the slow corner (see Sign-off below).
 
 ## Targets and results
 
 Figures come from the runs in `runs/` on the frozen RTL (commit 49d74d8 and
-later, flow variant `a1` and its ECO `a1_eco`) and from the testbench as
-sign-off runs it.
+later; run r10 is flow variant `a1` with the ECO stage of commit b69003d, in
+variant `a1_eco`) and from the testbench as sign-off runs it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack -22.7 ps at SS (46 endpoints), +170.7 ps at TT, +251.2 ps at FF | r09, sign-off |
-| ring clock | 10 ns, asynchronous | met with 378.6 ps or more at SS | r09, sign-off |
-| scan shift | 10 ns on both clocks | setup met; hold as below | r09, sign-off |
-| hold | every corner and mode | -10.4 ps at SS (one scan input path), -6.1 ps at FF (24 paths into SRAM write data) | r09, sign-off |
-| clock tree | insertion at most 350 ps, skew at most 80 ps | 318.1 ps and 65.5 ps at SS, 235.4 ps and 59.7 ps at FF | r09, `make clock-report CLOCK_STAGE=6_final` |
-| port registers | within 30 ps of the mean arrival | port skew 26.6 ps; sign-off's clocks check passes | r09, sign-off |
-| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r09, sign-off |
-| slew | Liberty's 320 ps | 364 ps at FF on one net of fan-out 140 (51 pins) | r09, sign-off |
-| SLVT share | at most 35% of cells | 13.6% | r09, floorplan check |
-| outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7% at the floorplan | r09, floorplan check |
-| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r09, floorplan check |
-| spare cells | about 2%, every cell within 20 um | 1.70% of the final cells (1.99% at placement), farthest cell 18.1 um | r09, floorplan check |
-| static IR drop | at most 3% per rail | 1.99% (13.9 mV) | r09, sign-off |
-| power | | 94.6 mW at TT on the workload, 49.6 mW of it in the SRAMs | r09, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (the deck ran on 72 of 357 windows) | r09, sign-off |
+| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack -32.8 ps at SS (14 endpoints), +124.5 ps at TT, +197.0 ps at FF; `scan_out[15]` -20.5 ps against its output budget | r10, sign-off |
+| ring clock | 10 ns, asynchronous | met | r10, sign-off |
+| scan shift | 10 ns on both clocks | setup met with 378.6 ps or more at SS, hold met | r10, sign-off |
+| hold | every corner and mode | met, worst +5.4 ps | r10, sign-off |
+| clock tree | insertion at most 350 ps, skew at most 80 ps | 316.5 ps and 65.4 ps at SS, 234.6 ps and 59.6 ps at FF | r10, `make clock-report CLOCK_STAGE=6_final` |
+| port registers | within 30 ps of the mean arrival | port skew 26.6 ps; sign-off's clocks check passes | r10, sign-off |
+| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r10, sign-off |
+| slew | Liberty's 320 ps | no pin over | r10, sign-off |
+| SLVT share | at most 35% of cells | 13.4% | r10, floorplan check |
+| outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7% at the floorplan | r10, floorplan check |
+| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r10, floorplan check |
+| spare cells | about 2%, every cell within 20 um | 1.67% of the final cells (1.99% at placement), farthest cell 18.1 um | r10, floorplan check |
+| static IR drop | at most 3% per rail | 1.99% (13.9 mV) | r10, sign-off |
+| power | | 94.7 mW at TT on the workload, 49.6 mW of it in the SRAMs | r10, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (the DRC deck ran on 72 of 357 windows) | r10, sign-off |
 | records per cycle | at least 4.0 | 4.000 | bench, workload |
 | drain rate | at least 32 bytes a cycle | 32.000 | bench, workload |
 | latency | row-completing record on `trace_data` by C12 | 12 cycles at the worst slot | bench, latency |
 | coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | `make bench`, in CI |
 | mutants | 85% of all, 70% of control | 93.3% and 100% | `make bench`, in CI |
-| size | about 50,000 instances | 75,686 synthesised cells, 88,467 placed after routing | r09, sign-off |
+| size | about 50,000 instances | 75,686 synthesised cells, 90,021 placed after the ECO | r10, sign-off |
 | B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not started | |
+
 The size is about 50% over the requirements' estimate. The stream count was
 set to 12, the setting nearest the estimate, and the reasons are in
 `runs/r03_stream_count.rst`.
 
 ## Sign-off
 
-`signoff run signoff/awka_dtf.toml -D variant=a1` on run r09 passed 25 checks
-and failed four: crossings, slack, electrical and record. Crossings failed on
-two configuration faults, which are corrected and pass on the same netlist.
-The slack and slew misses and the unbuffered scan ports are what the ECO
-stage (`make eco`) repairs. Its run on r09 had not finished when this was
-written, so they stand in `signoff/pending` with their figures, together with
-the missing record row. The design is one flat level, so sign-off's timing is
-the flat timing and no separate flat-timing script is needed.
+The last complete run is `signoff run signoff/awka_dtf.toml -D variant=a1_eco`
+on run r10, the ECO stage's database. It failed on setup slack, on the stale
+rows that `signoff/pending` then held for the misses that r10 had repaired,
+and on the missing record row. What still fails stands in `signoff/pending`
+with its figure and cause:
 
-The own checks passed on r09's final database: clock insertion and skew at
+- setup -32.8 ps at SS on 14 packer endpoints, behind a fan-out of 139 that
+  the ECO's slew repair moved behind one BUFx8;
+- `scan_out[15]` 20.5 ps over its output budget, through wire buffers and the
+  new port buffer;
+- no row yet in `runs/signoff.csv`, which is recorded from the first run that
+  passes slack.
+
+Run r09 before the ECO had 25 checks passing and failed on crossings (two
+configuration faults, since corrected), slack, slew and the unbuffered scan
+ports. The records are `runs/r09_first_full.rst` and `runs/r10_eco.rst`. The
+design is one flat level, so sign-off's timing is the flat timing and no
+separate flat-timing script is needed.
+
+The own checks passed on r10's final database: clock insertion and skew at
 both corners, the floorplan, pin, macro, chain, spare and SLVT check, the
 placement and supply check, and the scan shift simulation of `6_final.v`
-through all 17 chains. The four-state reset check passes on the RTL.
+through all 17 chains (210 s). The four-state reset check passes on the RTL.
+The constraints set no slew limit on clock paths, so there is no own
+clock-slew script; sign-off's clocks check reads the clock-pin slew at TT
+against its 60 ps (26.1 ps on r10).
 
 Things to know about the sign-off run: the DRC deck ran on 72 of the die's
 357 windows, and 43,789 markers in 17 rules that stock blocks also break were
@@ -130,8 +143,10 @@ Other targets:
 
 ## Open items
 
-- The ECO stage's run on r09, then a sign-off run on its database with
-  `--record`, and `runs/signoff.csv`.
+- A second ECO round from r10's database: the flow's list of barred cells
+  (the first round used HB4xp67 hold buffers), parasitics on the nets that the
+  stage creates before timing repair, a balanced tree for the fan-out of 139,
+  and `scan_out[15]`. Then a sign-off run with `--record`.
 - The flow leaves the scan ports unbuffered, because scan is stitched after
   the flow buffers its ports. The ECO stage adds the buffers.
 - `scan_en` is buffered for slew in long chains rather than in a tree.
