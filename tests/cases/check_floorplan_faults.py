@@ -71,6 +71,13 @@ def ring_flop_on_core_chain(block):
     si.connect(core)
 
 
+def spares_thinned(block):
+    # two in three spare cells lose their names, so they count as logic
+    spares = sorted(inst.getName() for inst in block.getInsts() if inst.getName().startswith("spare_"))
+    for name in spares[: 2 * len(spares) // 3]:
+        block.findInst(name).rename("hidden_" + name)
+
+
 def slvt_swap(block):
     # two in five LVT cells take their SLVT twin
     db = block.getDataBase()
@@ -90,6 +97,7 @@ FAULTS = [
     ("islands_hidden", hide_islands, "um of a spare cell"),
     ("domain_crossing", ring_flop_on_core_chain, "feeds the scan inputs of both"),
     ("slvt_share", slvt_swap, "are SLVT"),
+    ("spares_thinned", spares_thinned, "spare cells are"),
 ]
 
 
@@ -120,6 +128,17 @@ def main():
         caught = code == 1 and any(message in line for line in lines)
         print(f"{name}: exit {code}, {'caught' if caught else 'MISSED'}: {lines[0] if lines else output[-200:]}")
         misses += not caught
+
+    # a floorplan whose core is a tenth shorter, so utilization is too high
+    db, block = load(floorplan)
+    core = block.getCoreArea()
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMin() + core.dy() * 9 // 10))
+    path = os.path.join(work, "floorplan_short.odb")
+    odb.write_db(db, path)
+    code, output = run(config, path, placed)
+    caught = code == 1 and "FAIL utilisation" in output
+    print(f"floorplan_short: exit {code}, {'caught' if caught else 'MISSED'}")
+    misses += not caught
 
     # a flow setting off target
     bad_config = os.path.join(work, "config_aspect.mk")
