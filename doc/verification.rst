@@ -105,6 +105,21 @@ credit count blocks every read, so most of the check's force comes from the
 register list. The inputs are idle throughout, and registers without a reset
 by design (staged registers and the data path) are not checked.
 
+Scan shift simulation
+---------------------
+
+``make scan-sim`` simulates the gate-level netlist in Icarus with both resets
+held inactive and ``scan_en`` high. It shifts a coded pattern, one for each
+chain and longer than the longest chain, through all 17 chains at once and
+checks each chain's length, order and polarity against the flow's chain file,
+that no ``scan_out`` is unknown after the flush, and that the SRAM enables
+stay low. A structure trace follows every SI, SE and clock pin back through
+buffers, inverters and clock gates. CI runs it on the placed netlist, and
+``make signoff`` on the final one (run r10: all 17 chains pass, 210 s).
+``make scan-sim-fault`` swaps two neighbours' scan inputs and passes only when
+chain 5 alone fails. The simulation has no timing, so hold on the shift paths
+is left to sign-off's timing, and both clocks come from one testbench clock.
+
 Known weak points
 -----------------
 
