@@ -66,6 +66,11 @@ with its figure and cause:
 - no row yet in `runs/signoff.csv`, which is recorded from the first run that
   passes slack.
 
+With the pending list as committed, `--only slack,electrical,record` on the
+same database reads: electrical passes, slack and record are open. The other
+26 checks passed in the complete run, so no check fails outside the pending
+list, but a complete run with this list has not been made.
+
 Run r09 before the ECO had 25 checks passing and failed on crossings (two
 configuration faults, since corrected), slack, slew and the unbuffered scan
 ports. The records are `runs/r09_first_full.rst` and `runs/r10_eco.rst`. The
