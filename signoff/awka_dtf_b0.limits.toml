@@ -67,3 +67,16 @@ min = 4.0
 [[goal]]
 figure = "bench_drain_bytes_per_cycle"
 min = 32.0
+
+# Outline, fixed at RTL freeze: core 204.498 x 157.680 um (1.3:1, 53% of the
+# frozen netlist's area), die 208.818 x 162.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 33828.0
+max = 33829.0
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.29
+max = 1.31
