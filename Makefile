@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-image final-image cts route finish eco clock-report clock-report-fault flow-clean \
-	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early signoff signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults ci
+	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early signoff signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults
 
 all: place
 
@@ -213,5 +213,5 @@ signoff-floorplan:
 signoff-placed:
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -threads $(THREADS) -exit scripts/check_placed.tcl
 
-# What CI runs on every landing
-ci: model-test reset-check reset-check-fault bench place check-floorplan check-floorplan-faults check-placed check-placed-faults scan-sim-placed early
+# Revision B0, hand-off views and CI, each in a file of its own
+include $(sort $(wildcard mk/*.mk))
