@@ -82,6 +82,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 # The constraints already carry 8 ps of hold uncertainty. A margin of 20 ps
 # on top of it took 16,389 hold buffers, mostly on scan hops.
 export HOLD_SLACK_MARGIN = 5
+# Run r09's repair at global route ended at +0.04 ps, and sign-off then read
+# -22.7 ps on the extracted layout, so setup is repaired to 30 ps above zero
+# (plan, Timing closure).
+export SETUP_SLACK_MARGIN = 30
+# Run r09 ended with 51 pins over the slew limit and a fan-out of 140 at
+# 364 ps, which global-route parasitics had shown within the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Run control

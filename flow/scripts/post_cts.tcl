@@ -136,6 +136,10 @@ foreach entry $::sram_clock_pins {
     [$buffer getName] [$master getName] $best_parent [expr { $best_distance / $dbu }]]
   incr index
 }
+# Scan chains by clock leaf, and scan port buffers
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
