@@ -164,7 +164,9 @@ report_worst_slack -min
 # Clock routing rule
 # Every routing layer allows only the minimum width or five times it
 # (LEF58_WIDTHTABLE), and the deck bars even multiples of the minimum on M4
-# to M7, so clock nets keep the minimum width and get double spacing.
+# to M7, so clock nets keep the minimum width and get double spacing. The
+# rule takes layer and spacing pairs in um; a "2*" form is refused with
+# ODB-1009 and left clock nets at minimum spacing up to run r10.
 create_ndr -name clock_double_spacing \
-  -spacing {M2:2* M3:2* M4:2* M5:2* M6:2* M7:2*}
+  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 assign_ndr -ndr clock_double_spacing -all_clocks
