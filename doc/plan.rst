@@ -296,7 +296,11 @@ Scan and clock gates
 Every flop becomes a scan flop after synthesis. Sixteen chains run on
 ``clk_core`` and one on ``clk_ring``, stitched by location after global
 placement, with no chain crossing a clock domain or ending on a synchroniser's
-first stage. ``dtf_clkgate`` wraps the ASAP7 ICGx3 SLVT cell with its test
+first stage. Each chain ends on its flop nearest the scan output. Once the tree
+is built, each chain keeps its flops and is ordered again leaf by leaf, so
+that a scan hop crosses between two leaves of the tree only where a chain
+moves on to its next leaf, and the scan ports get their buffers. On r09's tree
+this cut the hops across leaves from 9,123 to 2,386. ``dtf_clkgate`` wraps the ASAP7 ICGx3 SLVT cell with its test
 enable tied to ``scan_en``.
 
 A gate drives at most 16 registers, so that it takes the place of a leaf
@@ -309,16 +313,139 @@ block has 730 gates in all.
 Size
 ----
 
-The size of the block is set by its data path, not by the stream count. At
-the first full synthesis, with ``N_STREAMS`` = 16, the block had 83,722 cells
-against the requirements' estimate of about 50,000. Most of it sits in three
-places: the packer's eight-row byte buffer with its bundle and rotation logic
-(about 39,000 cells before its timing rework, 36,000 after), the 64
-comparators of the range filters (about 4,200 cells a lane), and the stream
-array with its shadow. A trial placement at 16 and at 12 streams gave 77,825
-and 75,196 standard cells (runs/ record of the stream-count trial), so 12
-streams came nearest the estimate and the block is built with 12. Each step of
-four streams moves the size by only about 1,200 cells.
+The requirements estimate the block at about 50,000 instances. The frozen RTL,
+at the smallest stream count (``N_STREAMS`` = 12), synthesises to 75,686
+standard cells and 10,262.2 um2, and the final layout of run r10 holds 90,021
+standard cells and 13,746.7 um2, without taps and fill. We therefore plan the
+block at about 76,000 cells after synthesis and 90,000 placed, 51% and 80%
+over the estimate, with the eight SRAMs (5,617.9 um2) on top. The size is set
+by the data path, not by the stream count. The trial placements at 16 and 12
+streams (runs r03 and r05) gave 77,825 and 75,196 standard cells, so a step of
+four streams moves the size by only about 2,600 cells.
+
+The table below splits both counts by unit. The synthesised columns come from
+the frozen netlist of run r09, the placed ones from the final database of run
+r10, and ``make unit-size FLOW_VARIANT=a1`` prints both. Areas are the cells'
+LEF sizes. Flops and the tie cell of the B0 loss flag carry their RTL
+hierarchy in their instance names and are counted by it, and the clock gates
+have a row of their own. The flat netlist gives the other cells no hierarchy,
+so each of them is counted with the unit whose named signal it drives, or else
+with the unit whose registers its output feeds. A cell that drives a wire
+between two units is counted with the unit that feeds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, synthesised (r09)
+     - area (um2), synthesised
+     - cells, placed (r10)
+     - area (um2), placed
+   * - lane capture
+     - 877
+     - 171.2
+     - 880
+     - 210.6
+   * - range filters
+     - 10,218
+     - 1,247.1
+     - 8,988
+     - 1,196.0
+   * - transaction control
+     - 630
+     - 92.6
+     - 584
+     - 102.0
+   * - stream array
+     - 12,921
+     - 2,025.8
+     - 12,041
+     - 2,271.0
+   * - delta coders
+     - 5,312
+     - 681.9
+     - 5,018
+     - 703.4
+   * - packer
+     - 35,949
+     - 4,577.4
+     - 31,931
+     - 4,664.2
+   * - store
+     - 517
+     - 57.0
+     - 466
+     - 56.4
+   * - trace output
+     - 1,627
+     - 234.8
+     - 1,542
+     - 266.1
+   * - ring and registers
+     - 6,887
+     - 960.3
+     - 6,322
+     - 1,050.2
+   * - clock gates
+     - 730
+     - 212.9
+     - 730
+     - 212.9
+   * - scan
+     - 18
+     - 1.3
+     - 0
+     - 0
+   * - clock tree
+     -
+     -
+     - 3,297
+     - 1,304.7
+   * - hold buffers
+     -
+     -
+     - 11,243
+     - 864.3
+   * - timing and slew repair buffers
+     -
+     -
+     - 4,594
+     - 581.9
+   * - port buffers
+     -
+     -
+     - 835
+     - 61.0
+   * - spares, with their 50 tie cells
+     -
+     -
+     - 1,550
+     - 202.0
+   * - standard cells
+     - 75,686
+     - 10,262.2
+     - 90,021
+     - 13,746.7
+   * - SRAMs
+     - 8
+     - 5,617.9
+     - 8
+     - 5,617.9
+
+The packer is 45% of the synthesised cell area. Its eight-row byte buffer alone
+is 4,096 flops behind 512 byte clock gates, and the bundle rotation and byte
+enables in front of it make up most of the rest. The stream array holds 1,344
+state and 1,344 shadow flops, and the 64 comparators of the range filters come
+to about 2,550 cells a lane.
+
+The last five rows exist only after placement. The flow removes the 7,049
+buffers that synthesis puts between named nets, which is most of why the units
+hold 7,184 fewer cells placed than synthesised, and adds 21,519 cells of its
+own, most of them hold buffers. Placement thus grows the count by 19%. Scan
+adds no cell of its own: every flop becomes a scan flop in its unit, which
+adds 981.2 um2 to the units' area. The synthesised scan row is the tie cell
+and the 17 buffers that hold the scan outputs low until the chains are
+stitched.
 
 Outline and floorplan
 ---------------------
@@ -395,12 +522,10 @@ The tree is built from the south-centre port with SLVT BUFx12, BUFx16f and
 BUFx24 buffers, and clock wires are estimated on M5. The SRAM clock pins are taken off the
 clock net before the tree is built and each is given its own leaf buffer on
 the register tree afterwards, so the SRAMs are clocked with the flops rather
-than on a separate macro tree. Clock nets are routed at minimum width with
-double spacing, because the ASAP7 routing layers allow only the minimum width
-or five times it. After the tree the constraints are read again with
-``clock_tree_built`` set, so the port budgets follow the real arrivals, and
-timing is repaired with a hold margin of 5 ps on top of the constraints' 8 ps
-of uncertainty.
+than on a separate macro tree. After the tree the constraints are read again
+with ``clock_tree_built`` set, so the port budgets follow the real arrivals,
+and timing is repaired with a hold margin of 5 ps on top of the constraints'
+8 ps of uncertainty.
 
 The tree builder balances the register tree against the gates' tree with
 delay buffers, and puts one on the clock port net in front of the register
@@ -415,6 +540,85 @@ delay buffer removed, run r08 measured 329.9 ps of insertion and 63.1 ps of
 skew at the slow corner, and 243.7 ps and 60.8 ps at the fast corner, on
 placement parasitics.
 
+The clock wires were planned on the upper layers with a rule of their own.
+Double width is not possible, because the deck's width table
+(LEF58_WIDTHTABLE) allows only the minimum width or five times it on every
+routing layer, so the rule was to be minimum width with double spacing. The
+tree is built without a rule (``-apply_ndr none``), and ``post_cts.tcl`` then
+puts the rule ``clock_double_spacing`` on every clock net. In run r10 all 3,553
+clock nets carry that rule, but the rule holds only the minimum widths and no
+spacing on any layer. The tool took none of the spacing values in the form
+they were given (it wants pairs of layer and value, such as
+``{M2 0.036 M3 0.036}``) and said so only in warnings (ODB-1009 and ODB-1002
+in the clock tree stage's log). The clock nets are therefore routed with the
+default width and spacing, like signal nets, and mostly on M2 to M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - clock wire (um)
+     - share of clock wire
+     - share of signal wire
+   * - M2
+     - 10,247.9
+     - 30.8%
+     - 20.8%
+   * - M3
+     - 11,501.4
+     - 34.6%
+     - 37.7%
+   * - M4
+     - 6,904.0
+     - 20.8%
+     - 26.1%
+   * - M5
+     - 4,506.2
+     - 13.6%
+     - 10.6%
+   * - M6
+     - 76.8
+     - 0.2%
+     - 4.5%
+   * - M7
+     - 0
+     - 0
+     - 0.3%
+
+Every clock wire in r10 is at the minimum width of its layer, and signal wires
+may run at minimum spacing beside any of its 33.2 mm. Sign-off does not judge
+crosstalk, so coupling onto the clock at 1.125 GHz is not checked, and the
+insertion and skew measured on r10 (316.5 ps and 65.4 ps at the slow corner)
+leave it out.
+
+Timing closure
+--------------
+
+The flow repairs setup at two points, after the tree on placement
+parasitics and after global routing on the global routes, and sign-off
+judges the extracted layout. In run r09 the repair at global route ended at
++0.04 ps, and sign-off read -22.7 ps on the same database after detailed
+routing, so global-route parasitics were 22.7 ps optimistic on the worst
+path. We repair setup to a margin of 30 ps (``SETUP_SLACK_MARGIN``): the
+measured gap plus about 7 ps for the hold buffers and detail that come later.
+The same run ended with 51 pins over the slew limit and a fan-out of 140 at
+364 ps, which the global routes had shown within the limit, so repair also
+keeps 20% of slew and 10% of capacitance in hand.
+
+The ECO stage then works on the extracted layout. It applies the flow's
+barred cells, gives every net that it creates or reconnects a wire load from
+the half perimeter of its pins before any timing repair, and builds a new
+fan-out above 24 as a tree of buffers by location. After each round it routes
+the changed nets, extracts the layout again and repeats while setup or hold
+is missed, for at most two rounds.
+
+Hold buffers follow the path classes. On run r10 there were 11,243 of them:
+5,976 on scan hops in shift mode, 2,067 on port paths, 1,820 on SRAM inputs,
+431 on shadow capture and restore, and 949 on other paths. Scan hops between
+flops on one leaf of the tree needed none, and the 9,123 hops across leaves
+took 5,885, so the chains are ordered again leaf by leaf after the tree (see
+Scan and clock gates).
+
 B0 hooks
 --------
 
@@ -424,3 +628,205 @@ B0 hooks
   to 0. B0 rewires that flop to a spare that is set by ``refuse_in_txn``, the
   net that marks a refused record inside a transaction at admission, and
   cleared only by core reset.
+
+Revision B0
+-----------
+
+B0 is made from the routed A0 database by a script that changes connections
+only. It uses spare cells of the islands and new wires on M2 to M7, and no
+cell is added, moved, resized or removed. Placement, filler cells and
+everything through M1 stay as in A0. A tie cell that loses its load stays in
+place with its output open. The A0 database will be rebuilt from the same RTL
+and spare scheme, so the script finds every cell and net by query. The names
+and figures below are what the queries return on run r10.
+
+The first change is the capture select. A0 checkpoints on the accepted begin,
+and B0 on the accepted begin and not the accepted abort, so that abort and
+begin in one cycle keep the restored state as the new checkpoint (Awka-DTF
+interface, Transactions). In the netlist the select is not a gate of its own.
+The ASAP7 scan flop SDFHx1 has only a QN output, so ``begin_accepted_q`` and
+``abort_accepted_q`` each drive an inverter that forms the true signal, and
+the true begin net reaches the drive flops through repeaters that placement
+added. One spare NOR2x1 makes the change. Its inputs are the begin flop's QN
+and the true abort net, so its output is begin and not abort. It takes over
+every pin of the true begin net whose fan-out, followed through buffers,
+holds only capture drive D pins. The other loads of that net, in the packer
+and transaction control, stay on it. There is one drive flop per stream, 12
+in the built block, and on r10 two repeaters drive six each.
+
+The second change is the sticky transaction-loss flag. It is set by a record
+refused inside a transaction and cleared only by core reset (Awka-DTF
+interface, Registers). A0 has no net for ``refuse_in_txn``, because nothing
+in A0 reads it and synthesis removes it. B0 forms it again from the flops it
+comes from, ``|keep & !admit_ok & records_in_txn_q``, with four spare gates
+that work on their QN outputs. A spare SDFHx1 holds the flag in true
+polarity, so that it matches the flag register of the patched RTL in the
+equivalence proof, and its QN is the inverted flag that the hold term needs.
+The flag is cleared by the synchronised core reset, used as a synchronous
+reset like every other core register. The synchroniser's QN is the
+active-high reset and its buffer tree carries active-low copies behind an
+inverter, so an AO22x1 ANDs the set-or-hold term with the nearest active-low
+copy (its B inputs stay on the island's tie net). An INVx1 turns the flop's QN
+back into the flag and drives the D pin of the holding flop
+``u_regs.txn_loss_q`` in place of its tie. From there the flag reaches
+``STATE`` bit 2 through the A0 snapshot path. The spare flop stays clocked by
+``clk_core`` and stays on its scan chain, since SI and SE are untouched and
+its QN still drives the next SI.
+
+The script queries these objects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - query
+     - on r10
+   * - capture drive flops
+     - instances ``u_txn_ctrl.stream_drive[*].capture_drive_q*``
+     - 12
+   * - begin and abort flops
+     - ``u_txn_ctrl.begin_accepted_q*`` and ``u_txn_ctrl.abort_accepted_q*``,
+       the true net being the output of the inverter on QN
+     - begin QN ``_001078_``, true abort ``u_txn_ctrl.abort_accepted_q``
+   * - capture entry pins
+     - input pins of the true begin net whose buffered fan-out holds only
+       capture drive D pins
+     - ``place9731/A`` (BUFx5), ``place9730/A`` (BUFx2)
+   * - root island
+     - island nearest the midpoint of the begin and abort flops with a free
+       NOR2x1
+     - ``spare_44``, 0.7 um from the midpoint, its NOR2x1 20.9 um from the
+       begin flop and 23.0 um from the abort inverter
+   * - flag sources
+     - ``g_lane[*].u_filter.keep$*``, ``u_packer.admit_ok*``,
+       ``u_txn_ctrl.records_in_txn_q*``, each tapped at its QN net or a
+       buffered copy of it, whichever has more setup slack
+     - ``admit_ok`` QN has -6.6 ps, so its copy ``net10172`` is taken
+   * - holding flop and its tie
+     - the flop ``u_regs.txn_loss_q*`` and the TIELO cell on its D
+     - tie ``u_regs.txn_loss_q$_DFF_P__18``, which the flow's tie repair
+       put in place of ``u_txn_loss_tie``
+   * - flag island
+     - island with two free NAND2x1, two OAI21x1, an AO22x1, an INVx1 and an
+       SDFHx1 whose distances to the six source flops and the holding flop
+       add up least
+     - ``spare_18``, 140.3 um in all, 15.0 um from the holding flop
+   * - core reset
+     - active-low net in the buffer tree of the QN of
+       ``u_core_reset_sync.q*`` with a pin nearest the flag island
+     - ``net9181``, 2.5 um away
+   * - free spare cells
+     - a gate with every input on its island's tie net and its output open,
+       a flop with D on the tie net, lowest index first
+     -
+
+Inputs of a spare gate are on its island's tie net in A0 and outputs are
+open. The rewired pins on r10 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs in B0
+     - output in B0
+   * - ``spare_44_nor2x1_0``
+     - A ``_001078_`` (begin QN), B ``u_txn_ctrl.abort_accepted_q``
+     - ``b0_capture_select``
+   * - ``place9731``, ``place9730``
+     - A ``b0_capture_select``, in place of ``u_txn_ctrl.begin_accepted_q``
+     - unchanged (12 capture drive D pins)
+   * - ``spare_18_nand2x1_0``
+     - A ``_012389_`` (keep[0] QN), B ``net10347`` (keep[1] QN, buffered)
+     - ``b0_kept_lanes_0_1``
+   * - ``spare_18_nand2x1_1``
+     - A ``net19781`` (keep[2] QN, buffered), B ``_012431_`` (keep[3] QN)
+     - ``b0_kept_lanes_2_3``
+   * - ``spare_18_oai21x1_0``
+     - A1 ``b0_kept_lanes_0_1``, A2 ``b0_kept_lanes_2_3``, B ``net10172``
+       (admit_ok QN, buffered)
+     - ``b0_kept_refused_n``
+   * - ``spare_18_oai21x1_1``
+     - A1 ``b0_kept_refused_n``, A2 ``_001081_`` (records_in_txn_q QN),
+       B ``spare_18_sdfhx1_0_scan_qn`` (flag inverted)
+     - ``b0_loss_or_flag``
+   * - ``spare_18_ao22x1_0``
+     - A1 ``b0_loss_or_flag``, A2 ``net9181`` (core reset, active low),
+       B1 and B2 on the tie
+     - ``b0_flag_next``
+   * - ``spare_18_sdfhx1_0``
+     - D ``b0_flag_next``, CLK, SI and SE unchanged
+     - QN unchanged
+   * - ``spare_18_invx1_0``
+     - A ``spare_18_sdfhx1_0_scan_qn``
+     - ``b0_txn_loss``
+   * - ``u_regs.txn_loss_q$_DFF_P_``
+     - D ``b0_txn_loss``, in place of the tie's ``net17``
+     - unchanged
+
+Change 1 takes one NOR2x1, well inside its budget of 30 gates. Change 2 takes
+two NAND2x1, two OAI21x1, an AO22x1, an INVx1 and one SDFHx1. The spare
+gates and the islands' tie nets are dont_touch from the spare placement, so
+the script lifts that on each cell and tie net that it rewires and sets it
+again afterwards. No repair step runs after the edit, since a resize or a
+new buffer would change the base layers. Only the new and changed nets are
+routed.
+
+Timing is taken at SS in mode ``func`` with propagated clocks. The r10
+figures use the extracted parasitics. For B0 the edits were tried in memory
+and timed with placement parasitics before and after, and the difference is
+added to the extracted figure. The new wires were not routed in that trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup slack (ps)
+     - r10
+     - trial, A0
+     - trial, B0
+     - B0 estimate
+   * - begin flop to capture drive D (the capture root)
+     - 528.0
+     - 521.0
+     - 478.1
+     - 485
+   * - abort flop through the NOR2x1 to capture drive D
+     -
+     -
+     - 491.6
+     -
+   * - ``keep[1]`` to the spare flop (refusal)
+     -
+     -
+     - 520.9
+     -
+   * - core reset to the spare flop
+     -
+     -
+     - 266.6
+     -
+   * - spare flop to ``u_regs.txn_loss_q``
+     -
+     -
+     - 706.5
+     -
+   * - worst path through ``keep[0]`` and ``keep[3]`` QN
+     - 61.9, 63.6
+     - 55.9, 57.8
+     - 41.2, 41.0
+     - 47, 47
+   * - worst path through the begin flop's QN
+     - 154.9
+     - 159.0
+     - 129.5
+     - 125
+
+The capture root keeps about 485 ps of setup slack in B0. The loss of 43 ps
+also follows from the SS Liberty. The NOR2x1 adds about 4.5 fF to the begin
+flop's QN (20.9 um of wire at 0.17 fF/um and a 0.97 fF pin), which raises
+its clock-to-QN from 98.6 to 117.9 ps. The NOR2x1 then rises in about 90 ps
+at a 120 to 130 ps input slew and 12 fF, where the INVx2 that it takes over
+from needs 71 ps, and the 56 um to the far repeater adds about 5 ps of wire
+delay, 44 ps in all. The reset path is the slowest into the spare flop,
+because the reset tree is deep, and it still has 266 ps. Hold at SS in the
+trial is 85.4 ps on the spare flop's own loop and 75.6 ps into the holding
+flop. B0's own sign-off gives the final figures at every corner and mode.

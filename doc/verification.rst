@@ -66,24 +66,45 @@ Mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and redraws those that are proved to change nothing or are set
-aside by rule. In the latest run (``make bench`` on the RTL with clock gates
-of 16 registers) it caught 28 over all modules, with 3 proved equivalent, 1
-set aside and 2 surviving (93.3%), and all 20 in control logic, with 1 proved
-equivalent (100%). Both survivors are in the packer and are argued below to
-change no port under any legal input. Those are arguments, not proofs, and
-both mutants also pass all eleven runs.
+aside by rule. In the latest run (``signoff run --only mutants`` on the frozen
+RTL and the committed testbench) it caught 28 over all modules, with 3 proved
+equivalent, 1 set aside and 2 surviving (93.3%), and all 20 in control logic,
+with 1 proved equivalent (100%). Both survivors are in the packer and are
+argued below to change no port under any legal input. Those are arguments,
+not proofs, and both mutants also pass all eleven runs.
 
 ``before_end`` bit 175 stuck at 0
   ``before_end[k]`` is ``k < end_pos``, and ``end_pos`` is the fill offset
   (at most 63) plus the bundle length (at most 80), so it never exceeds 143
-  and bit 175 is 0 in every reachable state.
+  and bit 175 is 0 in every reachable state. The mutant holds the bit at the
+  value it always has, so no test can catch it, and it still survives. The
+  bound is checked as ``packer_window_end`` (see Packer bounds).
 
 ``fill_copy_q`` bit 95 stuck at 1
   The bit forces one step of the bundle rotation for bundle bytes 64 to 79
   bound for row bytes 60 to 63. It differs only when the fill offset is 31 or
   less, and then a bundle byte would have to end past byte 124 of the buffer
   window to be written there, while a bundle ends at most at 31 + 80 = 111.
-  The rotated value feeds nothing else.
+  The rotated value feeds nothing else. No test can see a value that is never
+  written, so this mutant still survives too. The bound is checked as
+  ``packer_low_fill_end``.
+
+Packer bounds
+-------------
+
+The two bounds behind the survivors are checked at every core edge after
+reset by ``tb/awka_dtf_packer_bounds.sv``, which is bound into the packer.
+``packer_window_end`` fails when ``end_pos`` passes 143, and
+``packer_low_fill_end`` fails when it passes 111 with the fill offset at 31 or
+less. Both call the testbench's failure routine. Sign-off's bench may not reach
+inside the design (its design check refuses the bind as ``bench/inside``), and
+sign-off runs the mutants on a flat netlist in which the packer's signals no
+longer exist. So the bounds run only in ``make packer-bounds``, which builds
+the testbench with them on the RTL and repeats all eleven runs. All eleven
+pass, and they come close to both bounds: the largest ``end_pos`` seen is 140,
+and 110 with the fill offset at 31 or less, both in the ``overflow`` run.
+``make packer-bounds-fault`` lengthens the idle marker to 120 bytes in a copy
+of the RTL and passes only when both checks fail.
 
 Reset check
 -----------

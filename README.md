@@ -36,8 +36,8 @@ variant `a1_eco`) and from the testbench as sign-off runs it.
 | outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7% at the floorplan | r10, floorplan check |
 | pin edges | lanes and events west, trace east, ring north, clocks south | all met | r10, floorplan check |
 | spare cells | about 2%, every cell within 20 um | 1.67% of the final cells (1.99% at placement), farthest cell 18.1 um | r10, floorplan check |
-| static IR drop | at most 3% per rail | 1.99% (13.9 mV) | r10, sign-off |
-| power | | 94.7 mW at TT on the workload, 49.6 mW of it in the SRAMs | r10, sign-off |
+| static IR drop | at most 3% per rail | 1.99% (13.9 mV), estimated on the typical-only SRAM model | r10, sign-off |
+| power | | 94.7 mW at TT on the workload, 49.6 mW of it in the SRAMs, estimated on the typical-only SRAM model | r10, sign-off |
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (the DRC deck ran on 72 of 357 windows) | r10, sign-off |
 | records per cycle | at least 4.0 | 4.000 | bench, workload |
 | drain rate | at least 32 bytes a cycle | 32.000 | bench, workload |
@@ -88,7 +88,8 @@ against its 60 ps (26.1 ps on r10).
 Things to know about the sign-off run: the DRC deck ran on 72 of the die's
 357 windows, and 43,789 markers in 17 rules that stock blocks also break were
 not judged; equivalence was proved with `scan_en` at 0 and without the scan
-outputs; the SRAM paths are timed on its typical view with a 10% derate.
+outputs; the SRAM paths are timed on its typical view with a 10% derate, so
+their slack, like the power and IR drop figures, is an estimate.
 ## Using it
 
 The tools are those of the machine image: the `signoff` command, which is the
