@@ -1,3 +1,9 @@
 .PHONY: ci
-# What CI runs on every landing
-ci: model-test reset-check reset-check-fault bench place check-floorplan check-floorplan-faults check-placed check-placed-faults scan-sim-placed early
+
+# What CI runs on every landing, in parts side by side. THREADS is the flow's
+# share of the machine's 15 cores, CI_SIGNOFF_JOBS that of each sign-off run.
+CI_SIGNOFF_JOBS ?= 6
+CI_CHECK_THREADS ?= 2
+
+ci:
+	scripts/ci_parallel.sh $(THREADS) $(CI_SIGNOFF_JOBS) $(CI_CHECK_THREADS)
