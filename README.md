@@ -143,7 +143,7 @@ Other targets:
 | `flow/` | ORFS configuration and hook scripts |
 | `scripts/` | own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
 | `tests/` | reference model tests; `tests/cases` holds test inputs the project writes |
 
