@@ -487,7 +487,8 @@ the core at 204.498 x 157.680 um, and the die is 208.818 x 162.000 um
 review finding or a failing test, and is recorded with it in ``runs/``.
 
 The block is one flat level, so sign-off's timing in each mode and corner is
-the flat timing of the block, and no timing views are written for it.
+the flat timing of the block. The timing views that ``make views`` writes are
+for the top level only, and sign-off of the block does not read them.
 
 Data flows from west to east. The lane pins and the transaction events sit on
 the west edge in lane order from south to north, and the capture, filter and
