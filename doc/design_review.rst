@@ -161,3 +161,121 @@ testbench by its plusarg.
      - medium
      - The flag is cleared only by core reset.
      - B0 bench run (not built yet)
+
+Revision B0
+-----------
+
+The metal-only revision B0 changes the logic of the routed block, so its
+plan (Awka-DTF plan, Revision B0) went through the same review. We worked the
+cases below through it cycle by cycle, against the RTL and against the final
+database of run r10. Figures called a trial come from the B0 edits applied in
+memory to r10 and timed with placement parasitics, the same way as the plan's
+own trial. Rows BR-1 and BR-2 changed the plan, BR-3 changed the
+interface, and BR-4 to BR-7 are cases that the plan passes as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BR-1
+     - On r10 the tie of the holding flop ``u_regs.txn_loss_q`` reaches its
+       net through a VIA12 at (65.241, 108.585) um whose M1 enclosure lies
+       198 nm2 outside the tie cell's own M1. Once the flop's D moves to the
+       flag, ``net17`` keeps one pin, routing removes its wire with the via,
+       and the M1 XOR shows a difference. B0 rewires three more pins with
+       such vias (``spare_44_nor2x1_0/B``, ``place9731/A`` and
+       ``spare_18_oai21x1_0/A2``), and a router that takes up a changed net
+       moves them. The A0 ECO route moved the VIA12 on 998 of the 3,443 pins
+       that stayed on nets it changed, 319 of them with M1 outside the pin.
+     - high
+     - The B0 script takes up no existing wire. A pin that changes nets keeps
+       its VIA12, the open tie keeps its VIA12 and M2 patch as a stub, and a
+       new VIA12 goes only where its M1 enclosure lies inside the pin's M1.
+       The script compares every VIA12 with A0's before writing.
+     - A0/B0 GDS XOR; sign-off on B0 (frozen)
+   * - BR-2
+     - The planned holding flop loads the spare flop's output, so ``STATE``
+       bit 2 rises one cycle after ``REFUSED_IN`` counts the first refusal
+       inside a transaction. A snapshot loaded in that cycle reads
+       ``REFUSED_IN`` = 1 with bit 2 clear. The netlist also matches only a
+       patch with a second flag register, since a patch that sets and clears
+       ``txn_loss_q`` itself is a cycle ahead of it and fails equiv.
+     - medium
+     - The holding flop's D takes ``b0_flag_next``, the spare flop's own next
+       state, and the INVx1 is dropped. The RTL patch sets ``txn_loss_q`` on
+       ``refuse_in_txn`` and clears it on core reset, and the spare flop is a
+       copy with the same D. The trial gives 236.0 ps of setup at SS into the
+       holding flop, and 90.3 ps of hold at SS and 41.3 ps at FF.
+     - bench ``+test=b0_loss_flag`` (snapshot in the cycle after a refusal,
+       bit 2 against ``REFUSED_IN``); sign-off on B0 (equiv, rtl)
+   * - BR-3
+     - ``snapshot_q`` and ``core_ready`` clear at the same core edge of a
+       core reset, but the ring learns of it only when ``core_alive`` falls
+       two ring edges later. For up to 20 ns a read of ``STATE`` returns the
+       cleared snapshot, or a byte sampled while it clears, without the code
+       "core unavailable". This is A0 logic and holds in B0 for bit 2.
+     - low
+     - None in B0, because no metal-only change can tell the ring sooner.
+       The interface's Resets section gives the window.
+     - bench ``+test=b0_loss_flag`` (status read in the ring cycles after
+       ``rst_core_n`` falls)
+   * - BR-4
+     - Stream 0 holds address 0x100 (A). Begin at t, record B (0x200) at
+       t + 1, abort and begin at t + 2, record C (0x300) at t + 3, abort at
+       t + 4, record D (0x400) at t + 5. A0 restores A at t + 2 but
+       checkpoints B, so the abort at t + 4 restores B and D is coded as
+       +0x200 while the decoder holds A. In B0 the NOR2x1 drops the capture
+       at t + 2, the second abort restores A and D codes as +0x300. Outside a
+       transaction the abort is illegal, ``abort_accepted_q`` stays low and
+       the begin captures in both revisions. Abort and begin one cycle apart
+       in either order, commit with begin, and commit with abort and begin
+       give the interface's outcomes, because the NOR2x1 reads the accepted
+       events of one C1.
+     - no fault
+     - None needed.
+     - bench ``+test=b0_abort_begin``
+   * - BR-5
+     - The flag's set term ``|keep & !admit_ok & records_in_txn_q`` uses the
+       in-transaction bit before the events of the record's own cycle, as
+       ``REFUSED_IN`` does. A refusal in the cycle of a begin counts outside
+       and sets nothing, one in the cycle of a commit or an abort sets the
+       flag, and refusals outside a transaction never do. The AO22x1 takes
+       ``net9181``, which is ``core_rst_n`` (two inversions from the
+       synchroniser on r10), so reset wins over a refusal in the same cycle.
+       After release ``in_txn_q`` stays low for the 36 quiet cycles, so
+       nothing sets the flag early. A ring reset alone leaves it set for the
+       next snapshot. The snapshot loads only while the ring's request is
+       high, and reads are refused until it has completed.
+     - no fault
+     - None needed.
+     - bench ``+test=b0_loss_flag``; sign-off on B0 (equiv)
+   * - BR-6
+     - Every cell that B0 connects to lies within 9.5 um of a spare cell. The
+       NOR2x1 is 20.9 um from the begin flop and 23.0 um from the abort
+       inverter, counted along x and y, which is wire length and not the
+       20 um rule. From the SS Liberty the NOR2x1 rises in 88.3 ps at a
+       125 ps input slew and 12 fF (92.7 ps with the 5% derate), against the
+       plan's 90 ps, and the trial repeats the plan's 478.1 ps at the capture
+       root. Hold at FF in the trial is 89.3 and 97.2 ps at the capture drive
+       flops and 45.2 ps on the spare flop. ``spare_18_sdfhx1_0`` is clocked
+       by ``clknet_leaf_59_clk_core_regs`` and stays on its chain between
+       ``spare_18_sdfhx1_1`` and ``g_lane[2].u_coder.pkt_bytes[29]``.
+     - no fault
+     - None needed.
+     - sign-off on B0 (slack); spare-gate count script
+   * - BR-7
+     - Change 1 takes one NOR2x1 of its 30 gates. Its output takes only
+       ``place9731/A`` and ``place9730/A``, whose fan-out is exactly the 12
+       capture drive D pins, and the six packer and transaction-control loads
+       stay on the true begin net. The netlist change is thus the RTL change
+       ``capture_select = begin_accepted_q & ~abort_accepted_q``. Every tapped
+       net was traced on r10: the begin QN, the keep, ``admit_ok`` and
+       ``records_in_txn_q`` taps carry one inversion, the abort net two.
+     - no fault
+     - None needed.
+     - sign-off on B0 (equiv, rtl); spare-gate count script

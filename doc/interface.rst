@@ -157,7 +157,12 @@ A reset of one domain alone leaves the other running:
   Reads of core status return the error code "core unavailable" and writes
   to ``APPLY`` and ``SNAPSHOT`` are refused with the same code. An apply or
   snapshot that was in flight is dropped, and ``HANDSHAKE`` shows the apply as
-  dropped.
+  dropped. The core's status snapshot clears two core edges after the reset
+  is asserted, while the ring learns of the reset two ring edges after that
+  (up to 20 ns at the nominal ring clock). A status read in that window may
+  return the cleared snapshot, or a byte sampled while it clears, without the
+  code "core unavailable", so software that resets the core must not trust
+  status read within 20 ns of the reset's assertion.
 * During a ring reset, the core keeps tracing with its active configuration.
   An apply that was crossing either lands whole or not at all, and a
   half-written frame in the ring node is lost. The staged registers are not

@@ -661,16 +661,22 @@ interface, Registers). A0 has no net for ``refuse_in_txn``, because nothing
 in A0 reads it and synthesis removes it. B0 forms it again from the flops it
 comes from, ``|keep & !admit_ok & records_in_txn_q``, with four spare gates
 that work on their QN outputs. A spare SDFHx1 holds the flag in true
-polarity, so that it matches the flag register of the patched RTL in the
-equivalence proof, and its QN is the inverted flag that the hold term needs.
+polarity, and its QN is the inverted flag that the hold term needs.
 The flag is cleared by the synchronised core reset, used as a synchronous
 reset like every other core register. The synchroniser's QN is the
 active-high reset and its buffer tree carries active-low copies behind an
 inverter, so an AO22x1 ANDs the set-or-hold term with the nearest active-low
-copy (its B inputs stay on the island's tie net). An INVx1 turns the flop's QN
-back into the flag and drives the D pin of the holding flop
-``u_regs.txn_loss_q`` in place of its tie. From there the flag reaches
-``STATE`` bit 2 through the A0 snapshot path. The spare flop stays clocked by
+copy (its B inputs stay on the island's tie net). The AO22x1 output also
+drives the D pin of the holding flop ``u_regs.txn_loss_q`` in place of its
+tie, so the holding flop loads the same value as the spare flop at the same
+edge and ``STATE`` bit 2 changes in the cycle in which ``REFUSED_IN`` counts
+the first refusal. Fed from the spare flop's output instead, the holding flop
+would be a cycle late, and a snapshot in that cycle would read a refusal
+count with bit 2 still clear. The RTL patch therefore sets ``txn_loss_q`` on
+``refuse_in_txn`` and clears it on core reset, in place of the tie. The spare
+flop has the same D as that register, so the equivalence proof takes it as a
+cloned register. From the holding flop the flag reaches ``STATE`` bit 2
+through the A0 snapshot path. The spare flop stays clocked by
 ``clk_core`` and stays on its scan chain, since SI and SE are untouched and
 its QN still drives the next SI.
 
@@ -708,9 +714,9 @@ The script queries these objects:
      - tie ``u_regs.txn_loss_q$_DFF_P__18``, which the flow's tie repair
        put in place of ``u_txn_loss_tie``
    * - flag island
-     - island with two free NAND2x1, two OAI21x1, an AO22x1, an INVx1 and an
-       SDFHx1 whose distances to the six source flops and the holding flop
-       add up least
+     - island with two free NAND2x1, two OAI21x1, an AO22x1 and an SDFHx1
+       whose distances to the six source flops and the holding flop add up
+       least
      - ``spare_18``, 140.3 um in all, 15.0 um from the holding flop
    * - core reset
      - active-low net in the buffer tree of the QN of
@@ -757,20 +763,30 @@ open. The rewired pins on r10 are:
    * - ``spare_18_sdfhx1_0``
      - D ``b0_flag_next``, CLK, SI and SE unchanged
      - QN unchanged
-   * - ``spare_18_invx1_0``
-     - A ``spare_18_sdfhx1_0_scan_qn``
-     - ``b0_txn_loss``
    * - ``u_regs.txn_loss_q$_DFF_P_``
-     - D ``b0_txn_loss``, in place of the tie's ``net17``
+     - D ``b0_flag_next``, in place of the tie's ``net17``
      - unchanged
 
 Change 1 takes one NOR2x1, well inside its budget of 30 gates. Change 2 takes
-two NAND2x1, two OAI21x1, an AO22x1, an INVx1 and one SDFHx1. The spare
+two NAND2x1, two OAI21x1, an AO22x1 and one SDFHx1. The spare
 gates and the islands' tie nets are dont_touch from the spare placement, so
 the script lifts that on each cell and tie net that it rewires and sets it
 again afterwards. No repair step runs after the edit, since a resize or a
-new buffer would change the base layers. Only the new and changed nets are
-routed.
+new buffer would change the base layers.
+
+Routing must leave M1 as it is too. Every VIA12 carries an M1 enclosure of
+18 x 22 nm, and on r10 about a third of them reach outside the cell's own
+M1. Among them are the vias on the tie of ``u_regs.txn_loss_q`` (198 nm2
+outside, at 65.241, 108.585 um) and on ``spare_44_nor2x1_0/B``,
+``place9731/A`` and ``spare_18_oai21x1_0/A2``. A router that takes up a
+changed net moves such vias: the A0 ECO route from variant a1 to a1_eco moved
+the VIA12 on 998 of the 3,443 pins that stayed on changed nets. The script
+therefore takes up no existing wire. A pin that changes nets keeps its VIA12
+for the new net, and the tie that loses the holding flop keeps its VIA12 and
+M2 patch as a stub of its open net. A new VIA12 goes only on an access point
+whose M1 enclosure lies inside the pin's M1, and only the new wires from M2
+up are routed. The script compares every VIA12 with A0's before it writes
+the database, and the GDS XOR then checks the base layers.
 
 Timing is taken at SS in mode ``func`` with propagated clocks. The r10
 figures use the extracted parasitics. For B0 the edits were tried in memory
@@ -798,17 +814,17 @@ added to the extracted figure. The new wires were not routed in that trial.
    * - ``keep[1]`` to the spare flop (refusal)
      -
      -
-     - 520.9
+     - 492.5
      -
    * - core reset to the spare flop
      -
      -
-     - 266.6
+     - 236.7
      -
-   * - spare flop to ``u_regs.txn_loss_q``
+   * - core reset to ``u_regs.txn_loss_q``
      -
      -
-     - 706.5
+     - 236.0
      -
    * - worst path through ``keep[0]`` and ``keep[3]`` QN
      - 61.9, 63.6
@@ -827,7 +843,10 @@ flop's QN (20.9 um of wire at 0.17 fF/um and a 0.97 fF pin), which raises
 its clock-to-QN from 98.6 to 117.9 ps. The NOR2x1 then rises in about 90 ps
 at a 120 to 130 ps input slew and 12 fF, where the INVx2 that it takes over
 from needs 71 ps, and the 56 um to the far repeater adds about 5 ps of wire
-delay, 44 ps in all. The reset path is the slowest into the spare flop,
-because the reset tree is deep, and it still has 266 ps. Hold at SS in the
-trial is 85.4 ps on the spare flop's own loop and 75.6 ps into the holding
-flop. B0's own sign-off gives the final figures at every corner and mode.
+delay, 44 ps in all. The reset path is the slowest into both flag flops,
+because the reset tree is deep, and it still has 236 ps. Hold at SS in the
+trial is 96.1 ps on the spare flop's own loop and 90.3 ps into the holding
+flop. The same trial with the FF Liberty gives 45.2 and 41.3 ps there, and
+89.3 ps (begin) and 97.2 ps (abort through the NOR2x1) of hold at the capture
+drive flops. B0's own sign-off gives the final figures at every corner and
+mode.
