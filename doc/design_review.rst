@@ -71,7 +71,8 @@ testbench by its plusarg.
      - medium
      - The flag is set by ``refuse_in_txn`` at admission and cleared only by
        core reset (see SR-6).
-     - B0 bench run and B0 equivalence (not built yet)
+     - B0 bench runs ``b0_loss_flag`` and ``b0_abort_begin``, and B0's
+       equivalence in sign-off
    * - DR-08
      - A range rewritten a byte at a time covered almost every address while
        it was half written.
@@ -160,7 +161,7 @@ testbench by its plusarg.
        discarded, so the loss was never seen.
      - medium
      - The flag is cleared only by core reset.
-     - B0 bench run (not built yet)
+     - B0 bench run ``b0_loss_flag`` (holds across a ring reset alone)
 
 Revision B0
 -----------

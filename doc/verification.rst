@@ -141,6 +141,32 @@ buffers, inverters and clock gates. CI runs it on the placed netlist, and
 chain 5 alone fails. The simulation has no timing, so hold on the shift paths
 is left to sign-off's timing, and both clocks come from one testbench clock.
 
+Revision B0
+-----------
+
+Revision B0's testbench is the A0 testbench with ``eco/b0_tb.patch`` applied
+to a copy, and every run takes ``+rev=b0``. The patch adds two runs.
+``b0_abort_begin`` runs sixteen short scripts, each from a core reset, with
+abort and begin in one cycle, in consecutive cycles and in either order,
+inside and outside a transaction, and commit, abort and begin together. After
+the events it sends probe records on the stream that the script wrote, and
+the decoder checks that each was coded against its own state for that
+stream, which after an abort is the restored state. Where nothing was
+refused it also checks against the reference model. ``b0_loss_flag`` reads
+``STATE`` bit 2 after a fresh snapshot. It must read 0 before any loss and
+after refusals outside a transaction, and 1 while and after a transaction
+overflows the store, after a later transaction without loss, after a ring
+reset alone, and after refusals in only the commit or only the abort cycle.
+It must read 0 again after every core reset at its minimum length.
+
+On the A0 RTL both runs fail: the five scripts in which an abort follows an
+abort and begin show the probe coded against the aborted records, and every
+expected 1 of the flag reads 0. With the patched RTL both pass, as do seeds 2
+to 80 of the two runs, and the A0 runs give the same logs with the patched
+testbench. The bench allows twelve runs, so B0's list drops ``random
++seed=2``. A probe can be refused right after back-to-back events, so each
+script ends with a second probe a few cycles later.
+
 Known weak points
 -----------------
 
