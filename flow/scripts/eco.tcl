@@ -263,8 +263,11 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   estimate_wire_loads [changed_nets $block $before_pins net_pins]
 
   # Setup, then hold
+  # Hold is repaired without the estimated wire loads. With them, run r11's
+  # first round met hold at +5.9 ps, and the extracted layout read -17.5 ps,
+  # because the half perimeter overstates the short nets of hold paths.
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  estimate_wire_loads [changed_nets $block $before_pins net_pins]
+  clear_wire_loads
   repair_timing -hold -hold_margin 8 -setup_margin 5
   estimate_wire_loads [changed_nets $block $before_pins net_pins]
   report_round "round $round, estimated"
