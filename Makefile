@@ -200,8 +200,11 @@ signoff: eco
 	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT) \
 		signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check
 
+# SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-command:
-	signoff run signoff/awka_dtf.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN)
+	signoff run signoff/awka_dtf.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
 
 signoff-clock:
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
