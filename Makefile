@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-image final-image cts route finish eco clock-report clock-report-fault flow-clean \
-	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early signoff signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults
+	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early signoff signoff-b0 signoff-b0-command release signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults
 
 all: place
 
@@ -198,7 +198,28 @@ SIGNOFF_RUN := $(SIGNOFF_OUT)/$(FLOW_VARIANT)
 
 signoff: eco
 	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT) \
-		signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check
+		signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check views views-check
+
+# Revision B0 from the ECO's final database: the patched sources and their
+# synthesis, the metal-only ECO, the sign-off command and every own check on
+# B0, the XOR against A0, and B0's views
+signoff-b0:
+	$(MAKE) --no-print-directory -k A0_VARIANT=$(ECO_VARIANT) B0_VARIANT=$(ECO_VARIANT)_b0 \
+		b0-src b0-synth b0-eco b0-count xor
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT)_b0 \
+		signoff-b0-command signoff-clock signoff-floorplan signoff-placed scan-sim views views-check
+
+signoff-b0-command:
+	signoff run signoff/awka_dtf_b0.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
+
+# Release 1.0: everything above, then the release bars on both revisions
+release:
+	$(MAKE) --no-print-directory -k signoff signoff-b0; status=$$?; \
+	signoff run signoff/awka_dtf.toml -j $(THREADS) -D variant=$(ECO_VARIANT) --release \
+		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_release || status=1; \
+	signoff run signoff/awka_dtf_b0.toml -j $(THREADS) -D variant=$(ECO_VARIANT)_b0 --release \
+		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_b0_release || status=1; \
+	exit $$status
 
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
 SIGNOFF_ARGS ?=

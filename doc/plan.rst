@@ -590,7 +590,10 @@ Every clock wire in r10 is at the minimum width of its layer, and signal wires
 may run at minimum spacing beside any of its 33.2 mm. Sign-off does not judge
 crosstalk, so coupling onto the clock at 1.125 GHz is not checked, and the
 insertion and skew measured on r10 (316.5 ps and 65.4 ps at the slow corner)
-leave it out.
+leave it out. The rule is now given in the accepted form, with each layer's
+doubled spacing. Run r12's tree stage had read ``post_cts.tcl`` before that
+change, so r12 is routed like r10, and no run has yet shown insertion and
+skew on a routed tree with the rule.
 
 Timing closure
 --------------
