@@ -42,5 +42,5 @@ scan flop as in r10, took up that cell's wires and routed again, with 3,829,
 run r12 routed beside it.
 
 What followed: hold is now repaired on pin loads alone for the new nets
-(commit after 430ca18), and the stage goes on to a second round when the
+(commit d6fcb27), and the stage goes on to a second round when the
 extracted layout still misses. r12 uses both.

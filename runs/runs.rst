@@ -6,7 +6,8 @@ the slow corner (SS, 0.63 V, 100 C) with placement parasitics and ideal
 clocks. Hold there is at the fast corner before the clock tree, so it only
 shows what the tree and repair will have to fix. Runs r06 to r08 end at the
 clock tree and its repair, and r09 and r10 go to GDS and through the whole
-sign-off run, r10 after the ECO stage. Cells are placed standard cells without
+sign-off run, r10 after the ECO stage. r11 is a trial of the ECO stage in
+rounds, and r12 the full flow with chains by clock leaf and a setup margin. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -119,13 +120,36 @@ check), and area is the synthesised cell area with the SRAMs.
      - 15,766
      - 90,021
 
+   * - r11
+     - 12
+     - ECO trial on r09, stopped in its second round
+     - +9.5
+     - 0
+     - -17.5
+     - 0
+     - 0
+     - 15,766
+     - not counted
+
+   * - r12
+     - 12
+     - GDS, before the ECO stage
+     - -14.6
+     - -37.7
+     - -12.8
+     - 0
+     - 0
+     - 15,766
+     - 84,938
+
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
 parasitics and a built tree. Neither is a baseline: both trees are over the
 insertion limit. Run r08 is the first on the frozen RTL (variant ``a1``), and
 its placement is what CI repeats. The timing of r09 is sign-off's, with
 extracted parasitics, at the slow corner for setup and the worst corner for
-hold.
+hold. The timing of r11 and r12 is the flow's own extraction, which gave
+sign-off's figures to the picosecond on r09 (r10's record).
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -134,6 +158,6 @@ picosecond, so it is not listed apart.
 Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``,
 ``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``,
-``r10_eco.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, and r10's routed layout is ``r10_final.png``.

@@ -1,0 +1,77 @@
+r12: chains by clock leaf and a setup margin, to GDS
+====================================================
+
+Run r12 is ``make finish FLOW_VARIANT=a2`` at 8 threads on commit 8ee14b2,
+with the frozen RTL and outline, followed by ``make eco FLOW_VARIANT=a2``
+(variant ``a2_eco``) with the ECO stage of commit d6fcb27. It changes three
+things against r09, each from r09's or r10's reports.
+
+Scan chains by clock leaf
+-------------------------
+
+On r10, 5,885 of the block's 11,243 hold buffers sat on scan hops between
+flops of two different leaves of the clock tree, and the 4,520 hops inside a
+leaf had none. The tree stage now orders each chain again, leaf by leaf, keeps
+each chain's flops, ends it on the flop nearest its scan output, and buffers
+the scan ports::
+
+  [INFO FLW-0976] Scan hops across clock leaves: 9085 before, 2402 after; 8 unloaded buffers removed
+  [INFO FLW-0977] 34 scan port buffers inserted
+
+Setup margin
+------------
+
+r09's repair at global route ended at +0.04 ps, and sign-off read -22.7 ps on
+its extracted layout. Setup is now repaired to 30 ps (``SETUP_SLACK_MARGIN``),
+with 20% of slew and 10% of capacitance in hand. The tree stage reached
++30.2 ps and global route +30.1 ps on their own parasitics. Global route had
+no overflow (M2 43.4%, M3 40.9%), and detailed routing took 98.6 minutes to
+zero violations, against 107 for r09.
+
+The extracted layout still read -14.6 ps (TNS -37.7 ps, hold -12.8 ps) at the
+start of the ECO stage, so the gap between global-route and extracted timing
+on the worst path was about 45 ps, not the 23 ps that r09 had shown. The
+margin halved the miss and cut the TNS tenfold, and the ECO stage took the
+rest.
+
+Hold buffers by class
+---------------------
+
+Counted by ``scripts/hold_buffers.tcl`` on the flow's final databases, before
+the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r09 (``a1``)
+     - r12 (``a2``)
+   * - scan hop, shift mode
+     - 4,756
+     - 1,305
+   * - port paths
+     - 2,033
+     - 1,805
+   * - SRAM inputs
+     - 1,698
+     - 1,462
+   * - shadow capture and restore
+     - 344
+     - 404
+   * - other
+     - 880
+     - 999
+   * - total
+     - 9,711
+     - 5,975
+
+Standard cells fell from 88,416 to 84,938 at the same synthesised netlist,
+despite the larger setup margin. The SLVT share rose from 13.6% to 14.3%.
+Port and SRAM hold buffers have structural causes that the flow cannot remove
+without an RTL change: input ports are timed from the mean clock arrival with
+a minimum input delay of 0, so a port register clocked after the mean needs
+delay, and the SRAM's inputs need about 50 ps of hold at every corner.
+
+The clock spacing rule was fixed in ``post_cts.tcl`` while r12's tree stage was
+running, after it had read the script, so r12's clock nets have minimum
+spacing like r10's.
