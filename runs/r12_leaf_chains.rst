@@ -72,6 +72,9 @@ without an RTL change: input ports are timed from the mean clock arrival with
 a minimum input delay of 0, so a port register clocked after the mean needs
 delay, and the SRAM's inputs need about 50 ps of hold at every corner.
 
+The routed layout before the ECO stage is ``r12_final.png`` (``make
+final-image FLOW_VARIANT=a2``).
+
 The clock spacing rule was fixed in ``post_cts.tcl`` while r12's tree stage was
 running, after it had read the script, so r12's clock nets have minimum
 spacing like r10's.
