@@ -78,3 +78,37 @@ final-image FLOW_VARIANT=a2``).
 The clock spacing rule was fixed in ``post_cts.tcl`` while r12's tree stage was
 running, after it had read the script, so r12's clock nets have minimum
 spacing like r10's.
+
+ECO stage
+---------
+
+The ECO stage started from the flow's extraction and met setup in its first
+round, within 0.3 ps of its prediction, but missed hold once the layout was
+extracted again::
+
+  ECO start: setup -14.64 ps, hold -12.83 ps, TNS -37.70 ps
+  [INFO FLW-0980] Round 1: 0 port buffers inserted
+  [INFO RSZ-0046] Found 853 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 639 hold buffers.
+  ECO round 1, estimated: setup 23.66 ps, hold 5.24 ps, TNS 0.00 ps
+  [INFO FLW-0981] Round 1: 2193 nets to route again
+  [INFO FLW-0982] wires on u_packer.g_row\[0\].g_byte\[59\].byte_q\[7\]$_DFF_P_ taken up after DRT-1231
+  ECO round 1, extracted: setup 23.90 ps, hold -16.77 ps, TNS 0.00 ps
+
+No scan port needed a buffer any more. Hold repair ran on pin loads alone for
+the new nets this time, and hold still came out 22 ps worse than predicted,
+as in r11, so the wire loads were not the cause. The ASAP7 Liberty has no wire
+load model, so unrouted new nets were timed without wire, which errs on the
+safe side for hold. The remaining suspect, not yet shown, is that the stage
+reroutes every net whose cells changed master, so a flop's threshold swap
+during setup repair reroutes its whole clock leaf and moves that leaf's
+arrival.
+
+Detailed routing hit the access fault DRT-1231 on a packer flop after its
+second iteration (251 violations). The stage took up that cell's wires and
+routed again, and the second route went 3,108, 251, and then 251 for 62 more
+iterations, ending with 251 violations (125 shorts, 63 end-of-line keep-outs,
+42 metal spacing, scattered over the die). The first route of r11, with the
+same retry, had ended clean. The second round began on this database, with
+the violations still in it, and had not finished when this record was
+written. r12 therefore has no final database and no sign-off run.
