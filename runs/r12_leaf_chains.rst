@@ -110,5 +110,14 @@ routed again, and the second route went 3,108, 251, and then 251 for 62 more
 iterations, ending with 251 violations (125 shorts, 63 end-of-line keep-outs,
 42 metal spacing, scattered over the die). The first route of r11, with the
 same retry, had ended clean. The second round began on this database, with
-the violations still in it, and had not finished when this record was
-written. r12 therefore has no final database and no sign-off run.
+the violations still in it, and stopped in its slew repair::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew11848/Y' and net 'net11845' at grid (200355, 94335): found route to 1 pins,
+
+The second ``global_route -start_incremental`` of one session gave the
+resizer a global route that reached one pin of that net. r12 therefore has no
+final database and no sign-off run. Before the next run the stage needs
+either one round a session (a second round as a new run of the stage on the
+written database) or fresh global routes between rounds, a hold margin that
+covers the 22 ps seen twice, and a look at the clock leaves that it
+reroutes.
