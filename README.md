@@ -13,8 +13,13 @@ level on ASAP7 at 1.125 GHz, with a metal-only revision B0 to follow.
 
 The block has been taken to GDS and through the whole sign-off run. The RTL
 and the outline are frozen (core 204.498 x 157.680 um, die 208.818 x 162.000
-um, 33,828.5 um2). It is **not signed off**: after the ECO stage, setup is
-still 32.8 ps short at the slow corner (see Sign-off below).
+um, 33,828.5 um2). It is **not signed off**, and release 1.0 has not been
+made. The last complete sign-off run (r10) left setup 32.8 ps short at the
+slow corner. The later full run r12 halved that miss before its ECO stage and
+took 3,736 hold buffers out of the flow, but its ECO stage has not yet given a
+clean database (see Sign-off below). Revision B0 is planned, reviewed and
+patched at the RTL and testbench level, and its metal-only ECO script has not
+yet been run to the end.
 
 ## Targets and results
 
@@ -45,7 +50,7 @@ variant `a1_eco`) and from the testbench as sign-off runs it.
 | coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | `make bench`, in CI |
 | mutants | 85% of all, 70% of control | 93.3% and 100% | `make bench`, in CI |
 | size | about 50,000 instances | 75,686 synthesised cells, 90,021 placed after the ECO | r10, sign-off |
-| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not started | |
+| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | plan reviewed; RTL and testbench patches pass the B0 bench (both new runs fail on A0); the ECO script has not been run to the end | doc/design_review.rst, bench |
 
 The size is about 50% over the requirements' estimate. The stream count was
 set to 12, the setting nearest the estimate, and the reasons are in
@@ -90,6 +95,41 @@ Things to know about the sign-off run: the DRC deck ran on 72 of the die's
 not judged; equivalence was proved with `scan_en` at 0 and without the scan
 outputs; the SRAM paths are timed on its typical view with a 10% derate, so
 their slack, like the power and IR drop figures, is an estimate.
+
+### Since r10
+
+The ECO stage now applies the flow's barred cells, gives new nets a wire load
+before timing repair, builds new fan-outs above 24 as trees, and repeats after
+extraction while timing is missed. On r09's database (run r11) it predicted
+setup within 0.9 ps of the extracted layout (+10.4 against +9.5 ps), where
+r10 had been 43 ps off, but hold read -17.5 ps after routing against +5.9 ps
+predicted.
+
+Run r12 repeated the flow with the chains ordered by clock leaf after the
+tree and setup repaired to a 30 ps margin. The flow's hold buffers fell from
+9,711 to 5,975 (on scan hops from 4,756 to 1,305) and its standard cells from
+88,416 to 84,938, and the extracted layout read setup -14.6 ps, TNS -37.7 ps
+and hold -12.8 ps before the ECO stage (r09: -22.7 ps, -381 ps, -10.4 ps).
+The ECO stage's first round on r12 met setup (+23.9 ps extracted) and missed
+hold by 16.8 ps, and its detailed route, repeated after the access fault
+DRT-1231 on one packer flop, ended with 251 violations that 64 iterations did
+not clear. Its second round then stopped in slew repair on a broken global
+route (RSZ-0074), so r12 has no final database. No sign-off run has been
+made on r11 or r12, and the pending list still gives r10's figures. Records: `runs/r11_eco_rounds.rst`, `runs/r12_leaf_chains.rst`.
+
+### Revision B0
+
+The B0 plan (doc/plan.rst, Revision B0) uses one spare NOR2 for change 1 and
+two NAND2, two OAI21, one AO22 and one spare scan flop for change 2. Its review
+(doc/design_review.rst, Revision B0) found that rerouting moves vias whose M1
+pads stand outside the pins, so the B0 script must keep every existing wire.
+`eco/b0_rtl.patch` and `eco/b0_tb.patch` make the B0 sources under
+`build/b0/src`. Sign-off's design and bench checks pass on them with twelve
+runs, and the two new runs fail on the A0 RTL. The metal-only ECO script
+(`flow/scripts/b0_eco.tcl`, `make b0-eco`), the spare count with its fault
+case, the XOR (whose fault case passes) and `signoff/awka_dtf_b0.toml` with
+its `[frozen]` table exist, but no B0 database has been finished, so B0 has
+not been through sign-off, the XOR or equivalence.
 ## Using it
 
 The tools are those of the machine image: the `signoff` command, which is the
@@ -108,7 +148,11 @@ fault cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement, the floorplan and scan check and the placement, macro and
 supply check with their fault cases, the scan shift simulation of the placed
 netlist with its fault case, and `signoff run --early` on the placed
-database.
+database. The source checks, the sign-off groups and the flow run side by
+side, then the checks on the placed database together, each part logged in
+`build/ci/` with a summary table at the end. A clean run of `.ci/run` with an empty HOME took 27 min 33 s on commit 2de695f, at low priority beside two routing jobs.
+Global placement alone takes about 13 minutes, so the aim of 20 minutes is
+not met.
 
 Other targets:
 
@@ -129,6 +173,12 @@ Other targets:
 | `make early` | sign-off's early run on the placed database |
 | `make clock-report` | clock insertion and skew at every corner (`CLOCK_STAGE=6_final` for the routed tree) |
 | `make place-image`, `final-image` | layout pictures |
+| `make views`, `views-check` | hand-off views of a routed variant in `build/views/VARIANT` (GDS, LEF, pin order, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode) and their consistency check |
+| `make b0-src`, `b0-synth`, `b0-eco`, `b0-count` | revision B0: patched sources, their synthesis, the metal-only ECO on A0's final database, the spare count |
+| `make xor` | layer-by-layer XOR of the A0 and B0 GDS, failing on any difference through M1 |
+| `make signoff-b0`, `release` | B0 through its ECO, sign-off and own checks; both revisions and then the release bars |
+| `make unit-size` | cells and area by unit of the synthesised netlist and the final database |
+| `make packer-bounds` | the eleven runs with the packer's window bounds checked inside the packer |
 
 `build/` is meant to be a link to a cache folder outside the checkout.
 
@@ -149,12 +199,19 @@ Other targets:
 
 ## Open items
 
-- A second ECO round from r10's database: the flow's list of barred cells
-  (the first round used HB4xp67 hold buffers), parasitics on the nets that the
-  stage creates before timing repair, a balanced tree for the fan-out of 139,
-  and `scan_out[15]`. Then a sign-off run with `--record`.
-- The flow leaves the scan ports unbuffered, because scan is stitched after
-  the flow buffers its ports. The ECO stage adds the buffers.
-- `scan_en` is buffered for slew in long chains rather than in a tree.
-- The size is about 50% over the requirements' estimate.
-- Revision B0.
+- A0 is not signed off. r12's ECO stage met setup but missed hold after
+  routing (-16.8 ps), its detailed route stopped at 251 violations after the
+  DRT-1231 retry, and its second round stopped on RSZ-0074. The stage needs
+  one round a session or fresh global routes between rounds, and a hold
+  margin that covers the 22 ps by which hold twice came out worse than
+  predicted. It reroutes every net whose cells changed master, clock leaves
+  included, and whether that moves the hold figures is not yet shown.
+  `runs/signoff.csv` has no row.
+- The clock spacing rule is fixed in the flow but no routed tree has it yet.
+- B0 has no finished database, so its sign-off, XOR, equivalence and views
+  are open. Release 1.0 has not been made.
+- The packer's window bounds run in `make packer-bounds`, outside sign-off
+  and CI, because sign-off's bench may not reach inside the design; the two
+  mutants that they concern still survive.
+- CI takes longer than the aim of 20 minutes.
+- The size is about 50% over the requirements' estimate (doc/plan.rst, Size).
