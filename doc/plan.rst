@@ -614,14 +614,19 @@ barred cells, gives every net that it creates or reconnects a wire load from
 the half perimeter of its pins before any timing repair, and builds a new
 fan-out above 24 as a tree of buffers by location. After each round it routes
 the changed nets, extracts the layout again and repeats while setup or hold
-is missed, for at most two rounds.
+is missed, for at most two rounds. In runs r11 and r12 the first round met
+setup within 1 ps of its prediction, but hold came out about 22 ps worse than
+predicted once the layout was extracted, and r12's second round stopped on a
+broken global route (RSZ-0074). Hold closure on the routed layout is
+therefore still open.
 
 Hold buffers follow the path classes. On run r10 there were 11,243 of them:
 5,976 on scan hops in shift mode, 2,067 on port paths, 1,820 on SRAM inputs,
 431 on shadow capture and restore, and 949 on other paths. Scan hops between
 flops on one leaf of the tree needed none, and the 9,123 hops across leaves
 took 5,885, so the chains are ordered again leaf by leaf after the tree (see
-Scan and clock gates).
+Scan and clock gates). In run r12 the flow's hold buffers fell from 9,711 to
+5,975, those on scan hops from 4,756 to 1,305.
 
 B0 hooks
 --------
