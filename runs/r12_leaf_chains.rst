@@ -121,3 +121,30 @@ either one round a session (a second round as a new run of the stage on the
 written database) or fresh global routes between rounds, a hold margin that
 covers the 22 ps seen twice, and a look at the clock leaves that it
 reroutes.
+
+Sign-off of the flow's database
+-------------------------------
+
+With no ECO database, the flow's own final database went through the whole
+sign-off run (``signoff run signoff/awka_dtf.toml -j 8 -D variant=a2``, 20
+minutes). 27 checks pass, electrical among them now that the flow buffers
+the scan ports and keeps slew in hand, and ``scan_out[15]`` meets its budget.
+What fails::
+
+  setup/func/SS  -0.014644 ns, g_lane[2].u_coder.pkt_len[0]$_DFF_P_/QN to u_packer.bundle_q[538]$_SDFF_PN0_/D; 6 of 28441 endpoints miss, by 0.0377 ns in all
+  hold/func/FF   -0.008192 ns, u_packer.row_seq[4]$_SDFF_PN0_/QN to u_spec_store.g_macro[7].sram.macro/addr_in[4]; 30 of 27671 endpoints miss, by 0.06816 ns in all
+  hold/shift/FF  the same 30 SRAM address paths
+
+and the record row, which waits for a run that passes slack. Power is
+94.1 mW and IR drop 1.97% (both estimates on the SRAM's typical-only view),
+and DRC and LVS pass.
+
+The own checks on the same database: the floorplan and placement checks
+pass (SLVT 14.3%, spares 1.77%, farthest cell 18.3 um), and the scan shift
+simulation passes through all 17 reordered chains. The clock report reads
+333.0 ps of insertion and 80.1 ps of skew at SS, 0.1 ps over the
+specification's 80 ps (r10: 65.4 ps), and 234.7 ps and 59.0 ps at FF. The
+wider skew is not yet explained; the tree stage's settings did not change.
+
+The pending list now gives these figures, and the row for ``scan_out[15]``
+is gone.

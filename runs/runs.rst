@@ -133,14 +133,14 @@ check), and area is the synthesised cell area with the SRAMs.
 
    * - r12
      - 12
-     - GDS, before the ECO stage
+     - GDS and sign-off; its ECO stage failed
      - -14.6
      - -37.7
-     - -12.8
+     - -8.2
      - 0
      - 0
      - 15,766
-     - 84,938
+     - 84,989
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -148,8 +148,9 @@ parasitics and a built tree. Neither is a baseline: both trees are over the
 insertion limit. Run r08 is the first on the frozen RTL (variant ``a1``), and
 its placement is what CI repeats. The timing of r09 is sign-off's, with
 extracted parasitics, at the slow corner for setup and the worst corner for
-hold. The timing of r11 and r12 is the flow's own extraction, which gave
-sign-off's figures to the picosecond on r09 (r10's record).
+hold. The timing of r11 is the flow's own extraction, which gave sign-off's
+figures to the picosecond on r09 (r10's record), and that of r12 is
+sign-off's on the flow's database before the ECO stage.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and

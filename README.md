@@ -9,48 +9,51 @@ inside a memory transaction are held until it commits and dropped if it
 aborts. Committed rows leave over a 256-bit credit link. The block is one flat
 level on ASAP7 at 1.125 GHz, with a metal-only revision B0 to follow.
 
-![Routed layout of run r10](runs/r10_final.png)
+![Routed layout of run r12](runs/r12_final.png)
 
 The block has been taken to GDS and through the whole sign-off run. The RTL
 and the outline are frozen (core 204.498 x 157.680 um, die 208.818 x 162.000
 um, 33,828.5 um2). It is **not signed off**, and release 1.0 has not been
-made. The last complete sign-off run (r10) left setup 32.8 ps short at the
-slow corner. The later full run r12 halved that miss before its ECO stage and
-took 3,736 hold buffers out of the flow, but its ECO stage has not yet given a
-clean database (see Sign-off below). Revision B0 is planned, reviewed and
-patched at the RTL and testbench level, and its metal-only ECO script has not
-yet been run to the end.
+made. On the latest database (run r12) sign-off passes 27 checks and fails
+setup by 14.6 ps at the slow corner and hold by 8.2 ps at the fast corner on
+SRAM address inputs, and the own clock check finds the skew 0.1 ps over its
+limit. The ECO stage that should close these did not give a clean database
+(see Sign-off below). Revision B0 is planned, reviewed and patched at the RTL
+and testbench level, and its metal-only ECO script has not yet been run to
+the end.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` on the frozen RTL (commit 49d74d8 and
-later; run r10 is flow variant `a1` with the ECO stage of commit b69003d, in
-variant `a1_eco`) and from the testbench as sign-off runs it.
+Figures come from run r12 (flow variant `a2`, commit 8ee14b2, the flow's
+final database before the ECO stage, whose own run failed), from sign-off's
+run on it (`signoff run signoff/awka_dtf.toml -D variant=a2`) and from the
+testbench as sign-off runs it. r10 (variant `a1_eco`) is the last database
+that went through the ECO stage.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack -32.8 ps at SS (14 endpoints), +124.5 ps at TT, +197.0 ps at FF; `scan_out[15]` -20.5 ps against its output budget | r10, sign-off |
-| ring clock | 10 ns, asynchronous | met | r10, sign-off |
-| scan shift | 10 ns on both clocks | setup met with 378.6 ps or more at SS, hold met | r10, sign-off |
-| hold | every corner and mode | met, worst +5.4 ps | r10, sign-off |
-| clock tree | insertion at most 350 ps, skew at most 80 ps | 316.5 ps and 65.4 ps at SS, 234.6 ps and 59.6 ps at FF | r10, `make clock-report CLOCK_STAGE=6_final` |
-| port registers | within 30 ps of the mean arrival | port skew 26.6 ps; sign-off's clocks check passes | r10, sign-off |
-| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r10, sign-off |
-| slew | Liberty's 320 ps | no pin over | r10, sign-off |
-| SLVT share | at most 35% of cells | 13.4% | r10, floorplan check |
-| outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7% at the floorplan | r10, floorplan check |
-| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r10, floorplan check |
-| spare cells | about 2%, every cell within 20 um | 1.67% of the final cells (1.99% at placement), farthest cell 18.1 um | r10, floorplan check |
-| static IR drop | at most 3% per rail | 1.99% (13.9 mV), estimated on the typical-only SRAM model | r10, sign-off |
-| power | | 94.7 mW at TT on the workload, 49.6 mW of it in the SRAMs, estimated on the typical-only SRAM model | r10, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (the DRC deck ran on 72 of 357 windows) | r10, sign-off |
+| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack -14.6 ps at SS (6 endpoints, -37.7 ps in all), +208.3 ps at TT, +254.4 ps at FF | r12, sign-off |
+| ring clock | 10 ns, asynchronous | met | r12, sign-off |
+| scan shift | 10 ns on both clocks | setup met with 378.6 ps or more at SS; hold -8.2 ps at FF on the SRAM address paths | r12, sign-off |
+| hold | every corner and mode | -8.2 ps at FF (30 endpoints, SRAM address inputs); +6.0 ps at SS | r12, sign-off |
+| clock tree | insertion at most 350 ps, skew at most 80 ps | 333.0 ps and 80.1 ps at SS (0.1 ps over), 234.7 ps and 59.0 ps at FF | r12, `make clock-report CLOCK_STAGE=6_final` |
+| port registers | within the port budget's share of the mean arrival | port skew 29.4 ps at SS; sign-off's clocks check passes | r12, sign-off |
+| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass; `scan_out[15]` now meets its budget | r12, sign-off |
+| slew | Liberty's 320 ps | no pin over (worst 281.6 ps at SS), every port buffered | r12, sign-off |
+| SLVT share | at most 35% of cells | 14.3% | r12, floorplan check |
+| outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7% at the floorplan; die 33,828.5 um2 | r12, floorplan check and sign-off goals |
+| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r12, floorplan check |
+| spare cells | about 2%, every cell within 20 um | 1.77% of the final cells, farthest cell 18.3 um | r12, floorplan check |
+| static IR drop | at most 3% per rail | 1.97% (13.8 mV), estimated on the typical-only SRAM model | r12, sign-off |
+| power | | 94.1 mW at TT on the workload, 49.6 mW of it in the SRAMs, estimated on the typical-only SRAM model | r12, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | DRC (258 rules) and LVS pass | r12, sign-off |
 | records per cycle | at least 4.0 | 4.000 | bench, workload |
 | drain rate | at least 32 bytes a cycle | 32.000 | bench, workload |
 | latency | row-completing record on `trace_data` by C12 | 12 cycles at the worst slot | bench, latency |
 | coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | `make bench`, in CI |
 | mutants | 85% of all, 70% of control | 93.3% and 100% | `make bench`, in CI |
-| size | about 50,000 instances | 75,686 synthesised cells, 90,021 placed after the ECO | r10, sign-off |
-| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | plan reviewed; RTL and testbench patches pass the B0 bench (both new runs fail on A0); the ECO script has not been run to the end | doc/design_review.rst, bench |
+| size | about 50,000 instances | 75,686 synthesised cells, 84,989 placed | r12, sign-off |
+| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | plan reviewed; RTL and testbench patches pass the B0 bench (both new runs fail on A0); no B0 database yet | doc/design_review.rst, bench |
 
 The size is about 50% over the requirements' estimate. The stream count was
 set to 12, the setting nearest the estimate, and the reasons are in
@@ -58,41 +61,38 @@ set to 12, the setting nearest the estimate, and the reasons are in
 
 ## Sign-off
 
-The last complete run is `signoff run signoff/awka_dtf.toml -D variant=a1_eco`
-on run r10, the ECO stage's database. It failed on setup slack, on the stale
-rows that `signoff/pending` then held for the misses that r10 had repaired,
-and on the missing record row. What still fails stands in `signoff/pending`
-with its figure and cause:
+The latest complete run is `signoff run signoff/awka_dtf.toml -D variant=a2`
+on run r12, the flow's final database (its ECO stage failed, see below). It
+passed 27 checks and failed on slack and the missing record row, and on a
+stale pending row for `scan_out[15]`, which r12 meets. What fails now stands
+in `signoff/pending` with its figure and cause:
 
-- setup -32.8 ps at SS on 14 packer endpoints, behind a fan-out of 139 that
-  the ECO's slew repair moved behind one BUFx8;
-- `scan_out[15]` 20.5 ps over its output budget, through wire buffers and the
-  new port buffer;
+- setup -14.6 ps at SS on 6 packer endpoints, through the packer's length sum;
+- hold -8.2 ps at FF in both modes on 30 SRAM address inputs;
 - no row yet in `runs/signoff.csv`, which is recorded from the first run that
-  passes slack.
+  passes slack;
+- the own clock report's skew, 80.1 ps at SS against 80 ps.
 
-With the pending list as committed, `--only slack,electrical,record` on the
-same database reads: electrical passes, slack and record are open. The other
-26 checks passed in the complete run, so no check fails outside the pending
-list, but a complete run with this list has not been made.
+With the pending list as committed, `--only slack,record` on the same
+database reads slack and record open (every failing item is on the list) and no item failing outside it.
 
-Run r09 before the ECO had 25 checks passing and failed on crossings (two
-configuration faults, since corrected), slack, slew and the unbuffered scan
-ports. The records are `runs/r09_first_full.rst` and `runs/r10_eco.rst`. The
-design is one flat level, so sign-off's timing is the flat timing and no
-separate flat-timing script is needed.
+The earlier complete runs are r09 (25 checks passed) and r10 after the first
+ECO stage (26 passed; setup -32.8 ps and `scan_out[15]` -20.5 ps). The
+records are `runs/r09_first_full.rst`, `runs/r10_eco.rst` and
+`runs/r12_leaf_chains.rst`. The design is one flat level, so sign-off's timing
+is the flat timing and no separate flat-timing script is needed.
 
-The own checks passed on r10's final database: clock insertion and skew at
-both corners, the floorplan, pin, macro, chain, spare and SLVT check, the
-placement and supply check, and the scan shift simulation of `6_final.v`
-through all 17 chains (210 s). The four-state reset check passes on the RTL.
-The constraints set no slew limit on clock paths, so there is no own
-clock-slew script; sign-off's clocks check reads the clock-pin slew at TT
-against its 60 ps (26.1 ps on r10).
+The own checks on r12's final database: the floorplan, pin, macro, chain,
+spare and SLVT check and the placement and supply check pass, the scan shift
+simulation of `6_final.v` passes through all 17 chains, and the clock report
+fails on skew by 0.1 ps. The four-state reset check passes on the RTL. The
+constraints set no slew limit on clock paths, so there is no own clock-slew
+script; sign-off's clocks check reads the clock-pin slew at TT against its
+60 ps (29.4 ps on r12).
 
-Things to know about the sign-off run: the DRC deck ran on 72 of the die's
-357 windows, and 43,789 markers in 17 rules that stock blocks also break were
-not judged; equivalence was proved with `scan_en` at 0 and without the scan
+Things to know about the sign-off run: on r10 the DRC deck ran on 72 of the
+die's 357 windows and 43,789 markers in 17 rules that stock blocks also break
+were not judged, and on r12 it ran 258 rules; equivalence was proved with `scan_en` at 0 and without the scan
 outputs; the SRAM paths are timed on its typical view with a 10% derate, so
 their slack, like the power and IR drop figures, is an estimate.
 
@@ -114,8 +114,8 @@ The ECO stage's first round on r12 met setup (+23.9 ps extracted) and missed
 hold by 16.8 ps, and its detailed route, repeated after the access fault
 DRT-1231 on one packer flop, ended with 251 violations that 64 iterations did
 not clear. Its second round then stopped in slew repair on a broken global
-route (RSZ-0074), so r12 has no final database. No sign-off run has been
-made on r11 or r12, and the pending list still gives r10's figures. Records: `runs/r11_eco_rounds.rst`, `runs/r12_leaf_chains.rst`.
+route (RSZ-0074), so r12 has no ECO database, and sign-off ran on the flow's
+own database. Records: `runs/r11_eco_rounds.rst`, `runs/r12_leaf_chains.rst`.
 
 ### Revision B0
 
