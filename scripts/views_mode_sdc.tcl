@@ -13,7 +13,7 @@ read_spef $::env(VIEWS_SPEF)
 
 # Mode constraints against the built tree
 # The port budgets take the register nearest the mean clock arrival as their
-# reference pin, so the written file names that pin and needs no helper.
+# reference pin, so the written file names that pin and needs no other file.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]

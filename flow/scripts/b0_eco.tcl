@@ -1,0 +1,1082 @@
+# Revision B0 on the routed A0 database: spare cells rewired, new wires on M2 to M7
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Lookups
+proc find_instances { pattern { sequential 0 } } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [$inst getName]]
+         && (!$sequential || [[$inst getMaster] isSequential]) } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_register { pattern } {
+  set found [find_instances $pattern 1]
+  if { [llength $found] != 1 } {
+    utl::error FLW 1001 "[llength $found] registers match $pattern, where exactly one was expected"
+  }
+  return [lindex $found 0]
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc microns { value } {
+  return [format %.1f [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]]
+}
+
+proc is_buffer { inst } {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+proc is_inverter { inst } {
+  return [string match INVx* [[$inst getMaster] getName]]
+}
+
+proc driver_slack { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    utl::error FLW 1002 "Net [$net getName] has no driver"
+  }
+  set pin [get_pins -quiet [$driver getName]]
+  if { $pin == "" } {
+    utl::error FLW 1003 "No timing pin for [$driver getName]"
+  }
+  return [get_property $pin slack_max]
+}
+
+# The net behind an inverter on this net's loads, which must be the only one
+proc inverted_net { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [is_inverter [$iterm getInst]] } {
+      lappend found [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 1004 "Net [$net getName] drives [llength $found] inverters, where exactly one was expected"
+  }
+  return [lindex $found 0]
+}
+
+# The net and its copies of the same polarity behind buffers
+proc buffered_copies { net } {
+  set copies [list $net]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [is_buffer [$iterm getInst]] } {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if { $output != "NULL" } {
+        lappend copies {*}[buffered_copies $output]
+      }
+    }
+  }
+  return $copies
+}
+
+# Load pins behind a pin, followed through buffers
+proc buffered_loads { iterm } {
+  set inst [$iterm getInst]
+  if { ![is_buffer $inst] } {
+    return [list $iterm]
+  }
+  set loads {}
+  set output [[$inst findITerm Y] getNet]
+  if { $output != "NULL" } {
+    foreach load [$output getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads {*}[buffered_loads $load]
+      }
+    }
+  }
+  return $loads
+}
+
+# Every instance's master, place, orientation and status
+proc instance_snapshot { block } {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $snapshot
+}
+
+# Each net's pins
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+  }
+  return $pins
+}
+
+proc check_instances { block start } {
+  set now [instance_snapshot $block]
+  if { $now == $start } {
+    return
+  }
+  set differing {}
+  foreach name [lsort -unique [concat [dict keys $start] [dict keys $now]]] {
+    if { ![dict exists $start $name] || ![dict exists $now $name]
+         || [dict get $start $name] != [dict get $now $name] } {
+      lappend differing $name
+    }
+  }
+  utl::error FLW 1017 "[llength $differing] instances were added, removed, moved or changed: [lrange $differing 0 9]"
+}
+
+set start_instances [instance_snapshot $block]
+set start_pins [net_pins $block]
+
+# Incremental routing records every change of connection from here on.
+# Signal routing is held to M2 to M7 whatever the flow's settings, so that
+# no wire of B0 lands on M1.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_routing_layers -signal M2-M7
+global_route -start_incremental
+
+# Spare islands
+# Each island has a tie cell spare_NN_tie. A spare gate is free while every
+# input is on the island's tie net and its output is open, and a spare flop
+# while its D is on the tie net.
+set islands [dict create]
+set spares [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^(spare_\d+)_tie$} $name -> island] } {
+    dict set islands $island [list [centre $inst] [[$inst findITerm L] getNet]]
+  } elseif { [regexp {^(spare_\d+)_([a-z0-9]+)_(\d+)$} $name -> island kind index] } {
+    dict lappend spares $island,$kind [list $index $inst]
+  }
+}
+if { [dict size $islands] == 0 } {
+  utl::error FLW 1005 "No spare island found"
+}
+
+proc free_spares { island kind } {
+  if { ![dict exists $::spares $island,$kind] } {
+    return {}
+  }
+  set tie [lindex [dict get $::islands $island] 1]
+  set free {}
+  foreach item [lsort -integer -index 0 [dict get $::spares $island,$kind]] {
+    set inst [lindex $item 1]
+    set unused 1
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in { POWER GROUND } } {
+        continue
+      }
+      if { $kind == "sdfhx1" } {
+        if { [[$iterm getMTerm] getName] == "D" && [$iterm getNet] != $tie } {
+          set unused 0
+        }
+      } elseif { [$iterm isInputSignal] && [$iterm getNet] != $tie } {
+        set unused 0
+      } elseif { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set unused 0
+      }
+    }
+    if { $unused } {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+
+# The island nearest a point that has the cells needed, or the one with the
+# least sum of distances to several points
+proc nearest_island { points needs } {
+  set best ""
+  dict for { island info } $::islands {
+    set ready 1
+    foreach { kind count } $needs {
+      if { [llength [free_spares $island $kind]] < $count } {
+        set ready 0
+      }
+    }
+    if { !$ready } {
+      continue
+    }
+    set sum 0
+    foreach point $points {
+      incr sum [distance [lindex $info 0] $point]
+    }
+    if { $best == "" || $sum < [lindex $best 1] } {
+      set best [list $island $sum]
+    }
+  }
+  return $best
+}
+
+# Change 1 objects
+# The scan flops have only QN, so each accepted event has an inverter that
+# forms its true net.
+set begin_flop [find_register u_txn_ctrl.begin_accepted_q*]
+set abort_flop [find_register u_txn_ctrl.abort_accepted_q*]
+set begin_n [[$begin_flop findITerm QN] getNet]
+set begin_net [inverted_net $begin_n]
+set abort_net [inverted_net [[$abort_flop findITerm QN] getNet]]
+
+set capture_d {}
+foreach flop [find_instances u_txn_ctrl.stream_drive*capture_drive_q* 1] {
+  lappend capture_d [$flop findITerm D]
+}
+if { $capture_d == {} } {
+  utl::error FLW 1007 "No capture drive register found"
+}
+
+# Entry pins: loads of the true begin net whose buffered fan-out holds only
+# capture drive D pins
+set entry_pins {}
+set reached 0
+foreach iterm [$begin_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set loads [buffered_loads $iterm]
+  if { [llength [lmap load $loads { expr { $load in $capture_d ? [continue] : $load } }]] == 0 } {
+    lappend entry_pins $iterm
+    incr reached [llength $loads]
+  }
+}
+if { $reached != [llength $capture_d] } {
+  utl::error FLW 1008 "The capture entry pins reach $reached of [llength $capture_d] capture drive D pins"
+}
+
+set root [list [expr { ([lindex [centre $begin_flop] 0] + [lindex [centre $abort_flop] 0]) / 2 }] \
+  [expr { ([lindex [centre $begin_flop] 1] + [lindex [centre $abort_flop] 1]) / 2 }]]
+lassign [nearest_island [list $root] { nor2x1 1 }] root_island root_distance
+if { $root_island == "" } {
+  utl::error FLW 1009 "No island has a free NOR2x1 for the capture select"
+}
+set select_gate [lindex [free_spares $root_island nor2x1] 0]
+
+# Change 2 objects
+# set = (keep[0] | .. | keep[3]) & !admit_ok & records_in_txn_q, built on
+# the QN side of the source flops, and the flag holds until core reset.
+set keep_flops {}
+foreach flop [find_instances g_lane*.u_filter.keep\$* 1] {
+  regexp {g_lane\\?\[(\d+)\\?\]} [$flop getName] -> lane
+  lappend keep_flops [list $lane $flop]
+}
+set keep_flops [lmap item [lsort -integer -index 0 $keep_flops] { lindex $item 1 }]
+if { [llength $keep_flops] != 4 } {
+  utl::error FLW 1011 "[llength $keep_flops] lane keep registers found, where 4 were expected"
+}
+set admit_flop [find_register u_packer.admit_ok*]
+set records_flop [find_register u_txn_ctrl.records_in_txn_q*]
+set hold_flop [find_register u_regs.txn_loss_q*]
+set tie_cell [[[[$hold_flop findITerm D] getNet] getFirstOutput] getInst]
+if { ![string match TIELO* [[$tie_cell getMaster] getName]] } {
+  utl::error FLW 1012 "[$hold_flop getName]/D is driven by [$tie_cell getName], not by a TIELO cell"
+}
+
+set flag_points [lmap flop [list {*}$keep_flops $admit_flop $records_flop $hold_flop] { centre $flop }]
+lassign [nearest_island $flag_points { nand2x1 2 oai21x1 2 ao22x1 1 sdfhx1 1 }] flag_island flag_sum
+if { $flag_island == "" } {
+  utl::error FLW 1013 "No island has the free cells for the loss flag"
+}
+lassign [free_spares $flag_island nand2x1] lanes_01_gate lanes_23_gate
+lassign [free_spares $flag_island oai21x1] refused_gate loss_gate
+set next_gate [lindex [free_spares $flag_island ao22x1] 0]
+set flag_flop [lindex [free_spares $flag_island sdfhx1] 0]
+set flag_n [[$flag_flop findITerm QN] getNet]
+if { $flag_n == "NULL" } {
+  utl::error FLW 1015 "[$flag_flop getName]/QN is open, so the flop is on no scan chain"
+}
+
+# Each source is tapped at its QN net or a buffered copy of it, whichever
+# has more setup slack, because the keep and admit QN nets are near-critical.
+set taps [dict create]
+foreach flop [list {*}$keep_flops $admit_flop $records_flop] {
+  set best ""
+  foreach net [buffered_copies [[$flop findITerm QN] getNet]] {
+    set slack [driver_slack $net]
+    if { $best == "" || $slack > [lindex $best 1] } {
+      set best [list $net $slack]
+    }
+  }
+  dict set taps [$flop getName] [lindex $best 0]
+  utl::info FLW 1025 "[$flop getName] tapped at [[lindex $best 0] getName], [format %.1f [lindex $best 1]] ps of setup slack"
+}
+
+# Active-low copy of the synchronised core reset nearest the island
+set reset_flop [find_register u_core_reset_sync.q*]
+set island_at [lindex [dict get $islands $flag_island] 0]
+set queue [list [list [[$reset_flop findITerm QN] getNet] 1]]
+set visited {}
+set reset_net ""
+while { $queue != {} } {
+  set queue [lassign $queue item]
+  lassign $item net active_high
+  if { [$net getName] in $visited } {
+    continue
+  }
+  lappend visited [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { !$active_high && ($reset_net == "" || [distance [centre $inst] $island_at] < $reset_distance) } {
+      set reset_net $net
+      set reset_distance [distance [centre $inst] $island_at]
+    }
+    if { [$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst]) } {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr { [is_inverter $inst] ? !$active_high : $active_high }]]
+    }
+  }
+}
+if { $reset_net == "" } {
+  utl::error FLW 1014 "No active-low copy of the core reset found"
+}
+
+# Rewiring
+# Spare gates and tie nets carry dont_touch from the spare placement, which
+# blocks any change of connection. It is lifted where needed and set again
+# once the new wires are routed.
+set ::untouched_insts {}
+set ::untouched_nets {}
+
+proc allow_edit { object kind } {
+  if { [$object isDoNotTouch] } {
+    $object setDoNotTouch 0
+    lappend ::untouched_$kind $object
+  }
+}
+
+proc connect { inst pin net } {
+  allow_edit $inst insts
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if { $old != "NULL" } {
+    allow_edit $old nets
+    $iterm disconnect
+  }
+  allow_edit $net nets
+  $iterm connect $net
+}
+
+proc new_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if { $net == "NULL" } {
+    utl::error FLW 1006 "Net $name already exists"
+  }
+  return $net
+}
+
+# Change 1: the NOR2x1 gives begin and not abort
+set select_net [new_net b0_capture_select]
+connect $select_gate A $begin_n
+connect $select_gate B $abort_net
+connect $select_gate Y $select_net
+foreach iterm $entry_pins {
+  connect [$iterm getInst] [[$iterm getMTerm] getName] $select_net
+}
+utl::info FLW 1010 "Change 1: [$select_gate getName] on island $root_island,\
+  [microns $root_distance] um from the capture root, drives [join [lmap iterm $entry_pins { $iterm getName }] {, }]"
+
+# Change 2: set or hold, cleared by reset
+set kept_01 [new_net b0_kept_lanes_0_1]
+set kept_23 [new_net b0_kept_lanes_2_3]
+set refused_n [new_net b0_kept_refused_n]
+set loss_or_flag [new_net b0_loss_or_flag]
+set flag_next [new_net b0_flag_next]
+
+connect $lanes_01_gate A [dict get $taps [[lindex $keep_flops 0] getName]]
+connect $lanes_01_gate B [dict get $taps [[lindex $keep_flops 1] getName]]
+connect $lanes_01_gate Y $kept_01
+connect $lanes_23_gate A [dict get $taps [[lindex $keep_flops 2] getName]]
+connect $lanes_23_gate B [dict get $taps [[lindex $keep_flops 3] getName]]
+connect $lanes_23_gate Y $kept_23
+
+connect $refused_gate A1 $kept_01
+connect $refused_gate A2 $kept_23
+connect $refused_gate B [dict get $taps [$admit_flop getName]]
+connect $refused_gate Y $refused_n
+
+connect $loss_gate A1 $refused_n
+connect $loss_gate A2 [dict get $taps [$records_flop getName]]
+connect $loss_gate B $flag_n
+connect $loss_gate Y $loss_or_flag
+
+# B1 and B2 stay on the island's tie net
+connect $next_gate A1 $loss_or_flag
+connect $next_gate A2 $reset_net
+connect $next_gate Y $flag_next
+
+# The spare flop and the holding flop load the same next state at the same
+# edge, so that STATE bit 2 moves with REFUSED_IN. CLK, SI and SE of the
+# spare flop are left alone, so it stays clocked and on its chain. The tie
+# keeps its net, which is left with no load.
+connect $flag_flop D $flag_next
+connect $hold_flop D $flag_next
+
+utl::info FLW 1016 "Change 2: island $flag_island, [microns $flag_sum] um to the six sources and the holding flop,\
+  reset copy [$reset_net getName] [microns $reset_distance] um from the island"
+
+set changes [list [list 1 $select_gate]]
+foreach inst [list $lanes_01_gate $lanes_23_gate $refused_gate $loss_gate $next_gate $flag_flop] {
+  lappend changes [list 2 $inst]
+}
+
+# Nothing placed may differ from the start
+check_instances $block $start_instances
+
+# Spare cells by change
+set file [open $::env(RESULTS_DIR)/b0_changes.txt w]
+puts $file "# change cell master"
+foreach change $changes {
+  lassign $change number inst
+  puts $file "$number [$inst getName] [[$inst getMaster] getName]"
+}
+close $file
+
+# Wire shapes
+# A wire is read as a list of shapes, {segment LAYER X1 Y1 X2 Y2 EXT1 EXT2 WIDTH},
+# {via tech|block NAME X Y} and {patch LAYER X Y DX1 DY1 DX2 DY2}, and
+# written back the same way, one path a shape. Tcl gets no patch size from
+# the decoder, so the sizes are read from the raw wire in the same order.
+set tech [ord::get_db_tech]
+set wire_opcodes [dict create]
+foreach name { PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE } {
+  dict set wire_opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+
+proc wire_shapes { wire } {
+  set patch_sizes {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    if { ([$wire getOpcode $index] & 31) == 14 } {
+      lappend patch_sizes [lmap offset { 0 1 2 3 } { $wire getData [expr { $index + $offset }] }]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set point {}
+  set width ""
+  while { 1 } {
+    set opcode [dict get $::wire_opcodes [$decoder next]]
+    switch $opcode {
+      END_DECODE {
+        break
+      }
+      PATH {
+        set point {}
+        set width ""
+      }
+      RULE {
+        set width [[$decoder getRule] getWidth]
+      }
+      POINT - POINT_EXT {
+        set next [$decoder getPoint]
+        if { $point != {} } {
+          lappend shapes [list segment [[$decoder getLayer] getName] {*}[lrange $point 0 1] {*}[lrange $next 0 1] \
+                            [lindex $point 2] [lindex $next 2] $width]
+        }
+        set point $next
+      }
+      TECH_VIA {
+        lappend shapes [list via tech [[$decoder getTechVia] getName] {*}[lrange $point 0 1]]
+      }
+      VIA {
+        lappend shapes [list via block [[$decoder getVia] getName] {*}[lrange $point 0 1]]
+      }
+      RECT {
+        set patch_sizes [lassign $patch_sizes size]
+        lappend shapes [list patch [[$decoder getLayer] getName] {*}[lrange $point 0 1] {*}$size]
+      }
+      ITERM - BTERM {
+      }
+      default {
+        utl::error FLW 1026 "Net [[$wire getNet] getName] has a $opcode in its wire, which this script does not edit"
+      }
+    }
+  }
+  return $shapes
+}
+
+proc write_wire { net shapes } {
+  set wire [$net getWire]
+  if { $shapes == {} } {
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    return
+  }
+  if { $wire == "NULL" } {
+    set wire [odb::dbWire_create $net]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach shape $shapes {
+    switch [lindex $shape 0] {
+      segment {
+        lassign $shape - layer x1 y1 x2 y2 ext1 ext2 width
+        if { $width != "" } {
+          utl::error FLW 1032 "Net [$net getName] has wires of a non-default rule, which this script does not edit"
+        }
+        $encoder newPath [$::tech findLayer $layer] ROUTED
+        $encoder addPoint $x1 $y1 {*}$ext1
+        $encoder addPoint $x2 $y2 {*}$ext2
+      }
+      via {
+        lassign $shape - kind name x y
+        set via [expr { $kind == "tech" ? [$::tech findVia $name] : [[$net getBlock] findVia $name] }]
+        $encoder newPath [$via getBottomLayer] ROUTED
+        $encoder addPoint $x $y
+        if { $kind == "tech" } {
+          $encoder addTechVia $via
+        } else {
+          $encoder addVia $via
+        }
+      }
+      patch {
+        lassign $shape - layer x y dx1 dy1 dx2 dy2
+        $encoder newPath [$::tech findLayer $layer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect $dx1 $dy1 $dx2 $dy2
+      }
+    }
+  }
+  $encoder end
+}
+
+# Boxes of a shape or a pin, as {LAYER XL YL XH YH}
+proc shape_boxes { shape } {
+  switch [lindex $shape 0] {
+    segment {
+      lassign $shape - layer x1 y1 x2 y2 ext1 ext2 width
+      set half [expr { ($width == "" ? [[$::tech findLayer $layer] getWidth] : $width) / 2 }]
+      set ext1 [expr { $ext1 == "" ? $half : $ext1 }]
+      set ext2 [expr { $ext2 == "" ? $half : $ext2 }]
+      if { $x1 > $x2 || $y1 > $y2 } {
+        lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
+      }
+      if { $y1 == $y2 } {
+        return [list [list $layer [expr { $x1 - $ext1 }] [expr { $y1 - $half }] [expr { $x2 + $ext2 }] [expr { $y1 + $half }]]]
+      }
+      return [list [list $layer [expr { $x1 - $half }] [expr { $y1 - $ext1 }] [expr { $x1 + $half }] [expr { $y2 + $ext2 }]]]
+    }
+    via {
+      lassign $shape - kind name x y
+      set via [expr { $kind == "tech" ? [$::tech findVia $name] : [$::block findVia $name] }]
+      set boxes {}
+      foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr { [$box xMin] + $x }] [expr { [$box yMin] + $y }] \
+                         [expr { [$box xMax] + $x }] [expr { [$box yMax] + $y }]]
+      }
+      return $boxes
+    }
+    patch {
+      lassign $shape - layer x y dx1 dy1 dx2 dy2
+      return [list [list $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] [expr { $x + $dx2 }] [expr { $y + $dy2 }]]]
+    }
+  }
+}
+
+# A master's box placed with its instance
+proc placed_box { inst box } {
+  set orient [$inst getOrient]
+  if { $orient ni { R0 MX MY R180 } } {
+    utl::error FLW 1027 "[$inst getName] is placed $orient, which this script does not read"
+  }
+  set xs [list [$box xMin] [$box xMax]]
+  set ys [list [$box yMin] [$box yMax]]
+  if { $orient in { MY R180 } } {
+    set xs [lmap x $xs { expr { [[$inst getMaster] getWidth] - $x } }]
+  }
+  if { $orient in { MX R180 } } {
+    set ys [lmap y $ys { expr { [[$inst getMaster] getHeight] - $y } }]
+  }
+  set origin [$inst getBBox]
+  return [list [[$box getTechLayer] getName] \
+            [expr { [$origin xMin] + [tcl::mathfunc::min {*}$xs] }] [expr { [$origin yMin] + [tcl::mathfunc::min {*}$ys] }] \
+            [expr { [$origin xMin] + [tcl::mathfunc::max {*}$xs] }] [expr { [$origin yMin] + [tcl::mathfunc::max {*}$ys] }]]
+}
+
+proc pin_boxes { iterm } {
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if { $layer != "NULL" && [$layer getType] == "ROUTING" } {
+        lappend boxes [placed_box [$iterm getInst] $box]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc touching { boxes others } {
+  foreach box $boxes {
+    lassign $box layer xl yl xh yh
+    foreach other $others {
+      lassign $other other_layer other_xl other_yl other_xh other_yh
+      if { $layer == $other_layer && $xl <= $other_xh && $other_xl <= $xh && $yl <= $other_yh && $other_yl <= $yh } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A box lies inside the union of others when nothing is left of it after
+# taking away each of them in turn
+proc covered { box others } {
+  if { $others == {} } {
+    return 0
+  }
+  set others [lassign $others other]
+  lassign $box layer xl yl xh yh
+  lassign $other other_layer other_xl other_yl other_xh other_yh
+  if { $layer != $other_layer || $other_xl >= $xh || $xl >= $other_xh || $other_yl >= $yh || $yl >= $other_yh } {
+    return [covered $box $others]
+  }
+  set pieces {}
+  if { $xl < $other_xl } {
+    lappend pieces [list $layer $xl $yl $other_xl $yh]
+  }
+  if { $other_xh < $xh } {
+    lappend pieces [list $layer $other_xh $yl $xh $yh]
+  }
+  set middle_xl [expr { max($xl, $other_xl) }]
+  set middle_xh [expr { min($xh, $other_xh) }]
+  if { $yl < $other_yl } {
+    lappend pieces [list $layer $middle_xl $yl $middle_xh $other_yl]
+  }
+  if { $other_yh < $yh } {
+    lappend pieces [list $layer $middle_xl $other_yh $middle_xh $yh]
+  }
+  foreach piece $pieces {
+    if { ![covered $piece $others] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# M1 boxes of every wire with the count of each, and the M2 and V1 boxes
+# of every wire that lie in the windows given, with their nets
+proc wire_scan { block windows } {
+  set m1 [dict create]
+  set nearby {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      foreach box [shape_boxes $shape] {
+        set layer [lindex $box 0]
+        if { $layer == "M1" } {
+          dict incr m1 $box
+        } elseif { $layer in { M2 V1 } && [touching [list [lreplace $box 0 0 M2]] $windows] } {
+          lappend nearby [list [$net getName] $box]
+        }
+      }
+    }
+  }
+  return [list $m1 $nearby]
+}
+
+# Wire surgery
+# The router moves the VIA12 of a pin whose net it takes up, and a third of
+# the VIA12 enclosures reach outside the cell's own M1. Each changed net
+# therefore keeps the vias on its pins, with any patch on them, and loses
+# the rest of its wire. A pin that leaves a net takes its vias to the new
+# net. The router then joins the vias on M2 and above. A trial that kept the
+# whole wire of a net and added a via for a new pin left that pin open,
+# because the router does not extend a net that it takes as routed.
+set now_pins [net_pins $block]
+set changed {}
+set windows {}
+dict for { name pins } $now_pins {
+  if { [dict exists $start_pins $name] && [dict get $start_pins $name] == $pins } {
+    continue
+  }
+  lappend changed $name
+  foreach pin $pins {
+    if { ![dict exists $start_pins $name] || $pin ni [dict get $start_pins $name] } {
+      set box [[[$block findITerm $pin] getInst] getBBox]
+      lappend windows [list M2 [expr { [$box xMin] - $dbu }] [expr { [$box yMin] - $dbu }] \
+                         [expr { [$box xMax] + $dbu }] [expr { [$box yMax] + $dbu }]]
+    }
+  }
+}
+lassign [wire_scan $block $windows] start_m1 nearby
+
+# M2 of the cells in those windows, pins and obstructions
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { ![touching [list [list M2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $windows] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set owner [expr { [$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName] }]
+    foreach pin_box [pin_boxes $iterm] {
+      if { [lindex $pin_box 0] == "M2" } {
+        lappend nearby [list $owner $pin_box]
+      }
+    }
+  }
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if { [$obstruction getTechLayer] != "NULL" && [[$obstruction getTechLayer] getName] in { M2 V1 } } {
+      lappend nearby [list "" [placed_box $inst $obstruction]]
+    }
+  }
+}
+
+set shapes [dict create]
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  dict set shapes $name [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
+}
+
+set incoming [dict create]
+set moved_vias 0
+set removed_shapes 0
+foreach name $changed {
+  if { ![dict exists $start_pins $name] } {
+    continue
+  }
+  set kept {}
+  foreach pin [dict get $start_pins $name] {
+    set iterm [$block findITerm $pin]
+    set pin_at [pin_boxes $iterm]
+    set vias {}
+    foreach shape [dict get $shapes $name] {
+      if { [lindex $shape 0] != "via" } {
+        continue
+      }
+      lassign $shape - kind via_name
+      set via [expr { $kind == "tech" ? [$tech findVia $via_name] : [$block findVia $via_name] }]
+      set bottom [[$via getBottomLayer] getName]
+      if { [touching [lsearch -all -inline -index 0 [shape_boxes $shape] $bottom] $pin_at] } {
+        lappend vias $shape
+      }
+    }
+    set vias_at [concat {*}[lmap shape $vias { shape_boxes $shape }]]
+    foreach shape [dict get $shapes $name] {
+      if { [lindex $shape 0] == "patch" && [touching [shape_boxes $shape] $vias_at] } {
+        lappend vias $shape
+      }
+    }
+    if { $pin in [dict get $now_pins $name] } {
+      lappend kept {*}$vias
+    } elseif { [$iterm getNet] != "NULL" } {
+      dict lappend incoming [[$iterm getNet] getName] {*}$vias
+      incr moved_vias [llength [lsearch -all -index 0 $vias via]]
+    }
+  }
+  incr removed_shapes [expr { [llength [dict get $shapes $name]] - [llength $kept] }]
+  dict set shapes $name $kept
+}
+
+# A pin that has no via yet gets a VIA12 whose M1 enclosure lies inside the
+# pin's own M1, on an M2 track and clear of the M2 and V1 of other nets,
+# nearest the middle of the pin's M1
+set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+set spacing [[$tech findLayer M2] getSpacing]
+set placed_vias {}
+foreach name $changed {
+  set obstacles {}
+  foreach item $nearby {
+    lassign $item owner box
+    if { $owner != $name && $owner ni $changed } {
+      lappend obstacles $box
+    }
+  }
+  foreach other $changed {
+    if { $other == $name } {
+      continue
+    }
+    foreach shape [concat [dict get $shapes $other] [expr { [dict exists $incoming $other] ? [dict get $incoming $other] : {} }]] {
+      lappend obstacles {*}[shape_boxes $shape]
+    }
+  }
+  set net_shapes [concat [dict get $shapes $name] [expr { [dict exists $incoming $name] ? [dict get $incoming $name] : {} }]]
+  set net_at [concat {*}[lmap shape $net_shapes { shape_boxes $shape }]]
+  foreach pin [dict get $now_pins $name] {
+    set iterm [$block findITerm $pin]
+    set pin_at [pin_boxes $iterm]
+    if { [touching $net_at $pin_at] || [lsearch -index 0 -not $pin_at M1] >= 0 } {
+      continue
+    }
+    set middle_x [expr { [tcl::mathfunc::min {*}[lmap box $pin_at { lindex $box 1 }]]
+                         + [tcl::mathfunc::max {*}[lmap box $pin_at { lindex $box 3 }]] }]
+    set middle_y [expr { [tcl::mathfunc::min {*}[lmap box $pin_at { lindex $box 2 }]]
+                         + [tcl::mathfunc::max {*}[lmap box $pin_at { lindex $box 4 }]] }]
+    set candidates {}
+    foreach box $pin_at {
+      lassign $box - xl yl xh yh
+      set x [expr { ($xl + $xh) / 2 }]
+      foreach y $m2_tracks {
+        if { $y < $yl || $y > $yh } {
+          continue
+        }
+        set candidate [list via tech VIA12 $x $y]
+        set clear 1
+        foreach via_box [shape_boxes $candidate] {
+          lassign $via_box layer via_xl via_yl via_xh via_yh
+          if { $layer == "M1" && ![covered $via_box $pin_at] } {
+            set clear 0
+          }
+          set grown [list $layer [expr { $via_xl - $spacing + 1 }] [expr { $via_yl - $spacing + 1 }] \
+                       [expr { $via_xh + $spacing - 1 }] [expr { $via_yh + $spacing - 1 }]]
+          if { $layer != "M1" && [touching [list $grown] $obstacles] } {
+            set clear 0
+          }
+        }
+        if { $clear } {
+          lappend candidates [list [expr { abs(2 * $y - $middle_y) + abs(2 * $x - $middle_x) }] $candidate]
+        }
+      }
+    }
+    if { $candidates == {} } {
+      utl::error FLW 1028 "$pin has no place for a VIA12 inside its M1 and clear of other nets"
+    }
+    set access [lindex [lsort -integer -index 0 $candidates] 0 1]
+    dict lappend incoming $name $access
+    lappend placed_vias $access
+    lappend net_at {*}[shape_boxes $access]
+  }
+}
+
+# Global routing of the changed nets drops their wires, so the edited ones
+# are written after it
+global_route -end_incremental
+foreach name $changed {
+  set net [$block findNet $name]
+  write_wire $net [concat [dict get $shapes $name] [expr { [dict exists $incoming $name] ? [dict get $incoming $name] : {} }]]
+}
+utl::info FLW 1018 "[llength $changed] nets to route: [join [lsort $changed] {, }]"
+utl::info FLW 1029 "$moved_vias vias moved with their pins, $removed_shapes shapes taken up,\
+  [llength $placed_vias] VIA12 placed on new pins"
+
+# A pin that loses its access point stops the router (DRT-1231). The wires
+# of every net on that pin's cell are then taken up and the route repeated.
+proc access_failures { log } {
+  set pins {}
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+# Detailed routing is given guides for the changed nets only, so that it
+# leaves every other wire alone and holds far less in memory
+foreach net [$block getNets] {
+  if { [$net getName] ni $changed } {
+    $net clearGuides
+  }
+}
+
+set rerouted [lmap name $changed { $block findNet $name }]
+set route_log $::env(LOG_DIR)/7_b0_eco.log
+set drc_report $::env(REPORTS_DIR)/7_b0_eco_drc.rpt
+set route_start [clock seconds]
+for { set attempt 1 } { 1 } { incr attempt } {
+  set seen [access_failures $route_log]
+  if { ![catch { detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 64 -verbose 1 } message] } {
+    break
+  }
+  set failed [lmap pin [access_failures $route_log] { expr { $pin in $seen ? [continue] : $pin } }]
+  if { $attempt == 3 || $failed == {} } {
+    utl::error FLW 1019 "Detailed routing failed: $message"
+  }
+  foreach pin $failed {
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $net
+      }
+    }
+    utl::info FLW 1020 "Wires on [$inst getName] taken up after DRT-1231"
+  }
+}
+set route_seconds [expr { [clock seconds] - $route_start }]
+
+set violations 0
+if { [file exists $drc_report] } {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+
+# Every routed net must join all its pins, and M1 must be as in A0 but for
+# the VIA12 placed above
+proc net_joined { net } {
+  set items {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [llength $items]
+    lappend items [pin_boxes $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [llength $items]
+    lappend items $boxes
+  }
+  if { [llength $pins] < 2 } {
+    return 1
+  }
+  if { [$net getWire] != "NULL" } {
+    foreach shape [wire_shapes [$net getWire]] {
+      lappend items [shape_boxes $shape]
+    }
+  }
+  set reached [lrange $pins 0 0]
+  set queue $reached
+  while { $queue != {} } {
+    set queue [lassign $queue index]
+    for { set other 0 } { $other < [llength $items] } { incr other } {
+      if { $other ni $reached && [touching [lindex $items $index] [lindex $items $other]] } {
+        lappend reached $other
+        lappend queue $other
+      }
+    }
+  }
+  foreach pin $pins {
+    if { $pin ni $reached } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set open_nets [lmap net [lsort -unique $rerouted] { expr { [net_joined $net] ? [continue] : [$net getName] } }]
+if { $open_nets != {} } {
+  utl::error FLW 1021 "Nets left open after routing: $open_nets"
+}
+utl::info FLW 1022 "[llength [lsort -unique $rerouted]] nets routed in $route_seconds s on M2 to M7,\
+  $violations routing violations left"
+if { $violations > 0 } {
+  utl::warn FLW 1023 "$violations routing violations remain, listed in $drc_report"
+}
+
+set end_m1 [lindex [wire_scan $block {}] 0]
+set allowed [dict create]
+foreach via $placed_vias {
+  dict incr allowed [lsearch -inline -index 0 [shape_boxes $via] M1]
+}
+set differences {}
+foreach box [lsort -unique [concat [dict keys $start_m1] [dict keys $end_m1]]] {
+  set before [expr { [dict exists $start_m1 $box] ? [dict get $start_m1 $box] : 0 }]
+  set after [expr { [dict exists $end_m1 $box] ? [dict get $end_m1 $box] : 0 }]
+  set new [expr { [dict exists $allowed $box] ? [dict get $allowed $box] : 0 }]
+  if { $after != $before + $new } {
+    lappend differences "$box: $before in A0, $after in B0"
+  }
+}
+if { $differences != {} } {
+  utl::error FLW 1030 "[llength $differences] M1 wire boxes differ from A0: [lrange $differences 0 9]"
+}
+utl::info FLW 1031 "M1 of the wires is as in A0, with [llength $placed_vias] VIA12 added inside pins"
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_b0_eco_antenna.log]
+if { $antenna_nets > 0 } {
+  utl::warn FLW 1024 "$antenna_nets nets break the antenna rule"
+}
+
+foreach inst $::untouched_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $::untouched_nets {
+  $net setDoNotTouch 1
+}
+
+# Timing of the changed paths
+# The new layout is extracted with the flow's rules and timed at SS for
+# setup and at SS and FF for hold.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_b0_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_b0_eco.spef
+}
+
+proc pin_of { inst pin } {
+  return [get_pins "[$inst getName]/$pin"]
+}
+
+proc worst_path_slack { delay corner arguments } {
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 {*}$arguments]
+  if { $paths == {} } {
+    return "-"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+set capture_pins [lmap iterm $capture_d { get_pins [$iterm getName] }]
+set paths [list \
+  "begin flop to capture drive D" [list -from [pin_of $begin_flop CLK] -to $capture_pins] \
+  "abort flop to capture drive D" [list -from [pin_of $abort_flop CLK] -to $capture_pins] \
+  "other loads of the begin QN" [list -through [pin_of $begin_flop QN]]]
+foreach flop $keep_flops {
+  lappend paths "[$flop getName] to the flag flop" [list -from [pin_of $flop CLK] -to [pin_of $flag_flop D]]
+}
+lappend paths \
+  "admit_ok to the flag flop" [list -from [pin_of $admit_flop CLK] -to [pin_of $flag_flop D]] \
+  "records_in_txn_q to the flag flop" [list -from [pin_of $records_flop CLK] -to [pin_of $flag_flop D]] \
+  "core reset to the flag flop" [list -through [pin_of $next_gate A2] -to [pin_of $flag_flop D]] \
+  "core reset to the holding flop" [list -through [pin_of $next_gate A2] -to [pin_of $hold_flop D]] \
+  "flag flop to itself" [list -from [pin_of $flag_flop CLK] -to [pin_of $flag_flop D]] \
+  "flag flop to the holding flop" [list -from [pin_of $flag_flop CLK] -to [pin_of $hold_flop D]]
+foreach flop [list {*}$keep_flops $admit_flop $records_flop] {
+  lappend paths "other loads of [$flop getName]" [list -through [pin_of $flop QN]]
+}
+
+set report [open $::env(REPORTS_DIR)/7_b0_eco_timing.rpt w]
+puts $report [format "%-64s %10s %10s %10s" path "setup SS" "hold SS" "hold FF"]
+foreach { label arguments } $paths {
+  set line [format "%-64s %10s %10s %10s" $label [worst_path_slack max slow $arguments] \
+              [worst_path_slack min slow $arguments] [worst_path_slack min fast $arguments]]
+  puts $report $line
+  puts "B0 timing (ps): $line"
+}
+close $report
+report_checks -path_delay max -corner slow -through [pin_of $select_gate Y] -fields { slew cap } -digits 1 \
+  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
+report_checks -path_delay max -corner slow -to [pin_of $flag_flop D] -fields { slew cap } -digits 1 \
+  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
+report_checks -path_delay min -corner fast -to [pin_of $flag_flop D] -fields { slew cap } -digits 1 \
+  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
+report_checks -path_delay max -corner slow -to [pin_of $hold_flop D] -fields { slew cap } -digits 1 \
+  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
+puts "B0 design: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Results for the flow's final report
+check_instances $block $start_instances
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,97 @@
+# Revision B0: patched sources, their synthesis, and the metal-only ECO on A0's final database
+A0_VARIANT ?= $(FLOW_VARIANT)_eco
+B0_VARIANT ?= $(A0_VARIANT)_b0
+B0_SYNTH_VARIANT := $(B0_VARIANT)_synth
+
+B0_WORK := build/b0
+B0_SRC := $(B0_WORK)/src
+A0_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(A0_VARIANT)
+B0_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(B0_VARIANT)
+B0_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(B0_VARIANT)
+B0_REPORTS := $(FLOW_WORK)/reports/asap7/awka_dtf/$(B0_VARIANT)
+B0_SYNTH_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(B0_SYNTH_VARIANT)
+
+B0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: b0-src b0-synth b0-eco b0-count b0-count-fault b0-force
+
+# Patched copy of the RTL and testbench
+b0-src: $(B0_SRC)/patched
+
+$(B0_SRC)/patched: eco/b0_rtl.patch $(wildcard eco/b0_tb.patch) $(wildcard rtl/* tb/*)
+	rm -rf $(B0_SRC)
+	mkdir -p $(B0_SRC)
+	cp -r rtl tb $(B0_SRC)/
+	for patch in $(filter %.patch,$^); do \
+		patch -p1 -d $(B0_SRC) --batch --forward --no-backup-if-mismatch -i $(CURDIR)/$$patch || \
+			{ echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL with the flow's own settings
+B0_RTL_FILES = $(sort $(wildcard $(CURDIR)/$(B0_SRC)/rtl/*.sv))
+
+b0-synth: $(B0_SYNTH_RESULTS)/1_2_yosys.v
+
+$(B0_SYNTH_RESULTS)/1_2_yosys.v: $(B0_SRC)/patched flow/config.mk
+	$(B0_ORFS) FLOW_VARIANT=$(B0_SYNTH_VARIANT) clean_synth
+	$(B0_ORFS) FLOW_VARIANT=$(B0_SYNTH_VARIANT) VERILOG_FILES='$(B0_RTL_FILES)' $@
+
+# Checksums of A0's final results
+# The stamp is rewritten only when a checksum changes, so a copy or a rerun
+# of A0 that leaves the database as it was does not start the ECO again.
+A0_FINAL := 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 2_floorplan.odb scan_chains.txt
+B0_STAMP := $(B0_WORK)/$(A0_VARIANT)_final.md5
+
+$(B0_STAMP): b0-force
+	mkdir -p $(@D)
+	cd $(A0_RESULTS) && md5sum $(A0_FINAL) > $(CURDIR)/$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+b0-force:
+
+# Metal-only ECO in a variant of its own, then the flow's final report and GDS
+# a0_final.odb keeps A0's database beside B0's for the frozen comparison.
+b0-eco: $(B0_RESULTS)/6_final.gds
+
+$(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl
+	rm -rf $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
+	mkdir -p $(B0_RESULTS) $(B0_LOGS)
+	cp $(addprefix $(A0_RESULTS)/,$(A0_FINAL)) $(B0_RESULTS)/
+	cp $(A0_RESULTS)/6_final.odb $(B0_RESULTS)/a0_final.odb
+	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	test -f $(B0_RESULTS)/6_1_fill.odb
+	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
+	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) do-6_report do-gds
+	test -f $@
+
+# Spare cells that each change takes, against the final database
+b0-count: $(B0_RESULTS)/6_final.gds
+	openroad -python scripts/b0_spare_count.py $(B0_RESULTS)/b0_changes.txt --odb $(B0_RESULTS)/6_final.odb
+
+# The count must fail on a change 1 of 31 gates, on a cell outside the
+# islands, and on B0's list held against A0's database, where no spare is used
+b0-count-fault: $(B0_RESULTS)/6_final.gds
+	@for case in "tests/cases/b0_changes_over.txt|change 1 uses 31 spare cells" \
+		"tests/cases/b0_changes_not_spare.txt|is not a spare cell"; do \
+		file=$${case%%|*}; expected=$${case#*|}; \
+		$(PYTHON) scripts/b0_spare_count.py $$file > $(B0_WORK)/count_fault.log 2>&1; status=$$?; \
+		cat $(B0_WORK)/count_fault.log; \
+		if [ $$status -ne 0 ] && grep -q "$$expected" $(B0_WORK)/count_fault.log; then \
+			echo "spare count failed on $$file, as it must"; \
+		else \
+			echo "spare count did not fail on $$file"; exit 1; \
+		fi; \
+	done
+	@openroad -python scripts/b0_spare_count.py $(B0_RESULTS)/b0_changes.txt --odb $(B0_RESULTS)/a0_final.odb \
+		> $(B0_WORK)/count_fault.log 2>&1; status=$$?; \
+		cat $(B0_WORK)/count_fault.log; \
+		if [ $$status -ne 0 ] && grep -q "not used in the database" $(B0_WORK)/count_fault.log; then \
+			echo "spare count failed against A0's database, as it must"; \
+		else \
+			echo "spare count did not fail against A0's database"; exit 1; \
+		fi
