@@ -183,12 +183,18 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 eco: finish
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 2_floorplan.odb scan_chains.txt 6_final.odb 6_final.sdc 6_final.spef) \
+	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 2_floorplan.odb scan_chains.txt 6_final.odb 6_final.sdc) \
 		$(ECO_RESULTS)/
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=7_0_extract
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_1_setup
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_2_hold
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_3_clock
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=7_4_hold_vt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=7_5_close
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/7_2_hold.spef $(ECO_RESULTS)/6_final.spef
 	test -f $(ECO_RESULTS)/6_final.gds
 
 # Whole sign-off from a clean checkout: the flow to GDS and the ECO stage,
