@@ -591,9 +591,15 @@ may run at minimum spacing beside any of its 33.2 mm. Sign-off does not judge
 crosstalk, so coupling onto the clock at 1.125 GHz is not checked, and the
 insertion and skew measured on r10 (316.5 ps and 65.4 ps at the slow corner)
 leave it out. The rule is now given in the accepted form, with each layer's
-doubled spacing. Run r12's tree stage had read ``post_cts.tcl`` before that
-change, so r12 is routed like r10, and no run has yet shown insertion and
-skew on a routed tree with the rule.
+doubled spacing, and run r14 put it on every clock net. Global routing took
+it without overflow (M2 at 44.9% against 43.4% without), but detailed routing
+had 66,078 violations after its first iteration against r12's 36,580, spent
+95 minutes on its first two iterations against 59, and had not finished
+after 1 h 54 min, when it was stopped. The rule is therefore off by default
+(``CLOCK_SPACING_RULE`` in ``flow/config.mk``), and the released tree is
+routed at the default width and spacing, like r10's and r12's. A rule on the
+trunk and the upper levels only, which carry a small part of the clock wire,
+has not been tried.
 
 Timing closure
 --------------

@@ -141,6 +141,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0
      - 15,766
      - 84,989
+   * - r14
+     - 12
+     - detailed routing, stopped after 1 h 54 min
+     - +30.4 (global route)
+     - 0 (global route)
+     - not measured
+     - 0
+     - 14,682 after iteration 1
+     - not recorded
+     - not counted
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -150,7 +160,8 @@ its placement is what CI repeats. The timing of r09 is sign-off's, with
 extracted parasitics, at the slow corner for setup and the worst corner for
 hold. The timing of r11 is the flow's own extraction, which gave sign-off's
 figures to the picosecond on r09 (r10's record), and that of r12 is
-sign-off's on the flow's database before the ECO stage.
+sign-off's on the flow's database before the ECO stage. r14's timing is the
+flow's own at global route, since detailed routing did not finish.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -159,6 +170,7 @@ picosecond, so it is not listed apart.
 Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``,
 ``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``,
-``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``,
+``r14_clock_rule.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, and r10's routed layout is ``r10_final.png``.

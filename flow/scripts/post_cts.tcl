@@ -167,6 +167,10 @@ report_worst_slack -min
 # to M7, so clock nets keep the minimum width and get double spacing. The
 # rule takes layer and spacing pairs in um; a "2*" form is refused with
 # ODB-1009 and left clock nets at minimum spacing up to run r10.
-create_ndr -name clock_double_spacing \
-  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-assign_ndr -ndr clock_double_spacing -all_clocks
+# The rule is off by default (CLOCK_SPACING_RULE): on every clock net it
+# doubled detailed routing's violations in run r14.
+if { $::env(CLOCK_SPACING_RULE) } {
+  create_ndr -name clock_double_spacing \
+    -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  assign_ndr -ndr clock_double_spacing -all_clocks
+}
