@@ -4,8 +4,6 @@ source [file dirname [info script]]/eco_load.tcl
 eco_load 7_2_hold.odb slow 7_2_hold.spef
 eco_report "start, slow"
 
-eco_allow_swaps
-
 # Earliest leaves
 # The tree builder can leave a leaf or two a few ps ahead of the rest (r12:
 # two leaves of spare and trace flops at 252.9 ps, the next leaf at 255.5,
@@ -53,10 +51,10 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     utl::warn FLW 997 "Earliest leaf [get_full_name $leaf] is $master, which has no slower flavour"
     break
   }
-  replace_cell $leaf $slower
-  utl::info FLW 998 "[get_full_name $leaf] $master -> $slower"
+  swap_flavour [get_full_name $leaf] SL L
 }
 
 eco_report "after the clock swaps, slow"
 
+check_wires [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/7_3_clock.odb

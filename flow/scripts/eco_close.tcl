@@ -6,12 +6,20 @@ eco_load 7_4_hold_vt.odb slow 7_2_hold.spef
 eco_report "start, slow"
 
 set margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 15 }]
-if { [worst_slack -max] < $margin } {
-  eco_allow_swaps
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $margin -repair_tns 100
-  eco_report "after Vt swaps, slow"
+set swapped 0
+foreach entry [short_endpoints max $margin] {
+  lassign $entry endpoint cells
+  foreach name $cells {
+    if { [get_property [get_pins $endpoint] slack_max] >= $margin } {
+      break
+    }
+    incr swapped [swap_flavour $name L SL]
+  }
 }
+utl::info FLW 991 "$swapped cells swapped to SLVT for setup"
+eco_report "after Vt swaps, slow"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
+check_wires [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -136,10 +136,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written ahead of extraction, which reorders every wire in
+# memory and leaves slivers at line ends in a GDS written afterwards.
+check_wires [ord::get_db_block]
+write_db $::env(RESULTS_DIR)/7_2_hold.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_2_hold.sdc
+
 eco_extract 7_2_hold.spef
 read_spef $::env(RESULTS_DIR)/7_2_hold.spef
 eco_report "after hold buffers, extracted, fast"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
-
-write_db $::env(RESULTS_DIR)/7_2_hold.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/7_2_hold.sdc

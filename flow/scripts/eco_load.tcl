@@ -26,14 +26,6 @@ proc eco_load { db corner spef } {
   read_spef $::env(RESULTS_DIR)/$spef
 }
 
-# The resizer reports each cell swap to the global router, which must be set
-# up even where no wire is routed again.
-proc eco_allow_swaps { } {
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -start_incremental
-}
-
 proc eco_report { label } {
   puts "ECO $label: setup [format %.2f [worst_slack -max]] ps, TNS [format %.2f [total_negative_slack -max]] ps,\
     hold [format %.2f [worst_slack -min]] ps"
@@ -90,10 +82,76 @@ proc changed_nets { block before } {
   return $changed
 }
 
+# Cells on a path that may change flavour: off the clock network, and not
+# the endpoint's own cell. Paths are read in full before any swap, because a
+# swap invalidates them.
+proc drives_clock { name } {
+  foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc path_cells { path_end } {
+  set endpoint_cell [get_full_name [get_cells -of_objects [$path_end pin]]]
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if { $cell != $endpoint_cell && $cell ni $cells && ![drives_clock $cell] } {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# Endpoints under a margin with the cells of their worst path
+proc short_endpoints { delay margin } {
+  set endpoints {}
+  foreach path_end [sta::find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [list [get_full_name [$path_end pin]] [path_cells $path_end]]
+  }
+  return $endpoints
+}
+
+# Swaps between flavours keep each cell's footprint and pins, so the wires
+# stay as routed. repair_timing is not used for them: it takes up the wires
+# of every net on a cell that it swaps.
+proc swap_flavour { name from to } {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if { ![regsub "_${from}\$" $master "_$to" other] } {
+    return 0
+  }
+  replace_cell $cell $other
+  utl::info FLW 987 "$name $master -> $other"
+  return 1
+}
+
 proc masters { block } {
   set result [dict create]
   foreach inst [$block getInsts] {
     dict set result [$inst getName] [[$inst getMaster] getName]
   }
   return $result
+}
+
+# Every signal net with a driver and a load must have wires
+proc check_wires { block } {
+  set bare {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
+      lappend bare [$net getName]
+    }
+  }
+  if { $bare != {} } {
+    utl::error FLW 989 "[llength $bare] nets have no wires: [lrange $bare 0 9]"
+  }
 }
