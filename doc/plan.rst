@@ -615,16 +615,30 @@ The same run ended with 51 pins over the slew limit and a fan-out of 140 at
 364 ps, which the global routes had shown within the limit, so repair also
 keeps 20% of slew and 10% of capacitance in hand.
 
-The ECO stage then works on the extracted layout. It applies the flow's
-barred cells, gives every net that it creates or reconnects a wire load from
-the half perimeter of its pins before any timing repair, and builds a new
-fan-out above 24 as a tree of buffers by location. After each round it routes
-the changed nets, extracts the layout again and repeats while setup or hold
-is missed, for at most two rounds. In runs r11 and r12 the first round met
-setup within 1 ps of its prediction, but hold came out about 22 ps worse than
-predicted once the layout was extracted, and r12's second round stopped on a
-broken global route (RSZ-0074). Hold closure on the routed layout is
-therefore still open.
+The ECO stage then works on the extracted layout, one corner a session,
+since a session with both corners loaded read hold at the fast corner up to
+4.6 ps worse than sign-off on r12, while a fast-only session read sign-off's
+figure exactly. It extracts with the platform's via resistances, which the
+tech LEF leaves out of the database, and its parasitics then equal
+sign-off's. Setup is repaired by swapping cells on the worst paths from LVT
+to SLVT, which keeps every footprint, pin and wire, so nothing is routed
+again for it. Hold gets one BUFx2 in front of each endpoint under 5 ps at the
+fast corner, and only the nets that these cells split are routed again. The
+margin covers neighbouring nets that detailed routing takes up while it
+clears the new cells' pins: in a first r13 trial one such net came back
+4.7 ps faster. What hold is still short after routing is taken by SLVT to LVT
+swaps on the data path, and a last slow-corner session swaps again for any
+setup endpoint under 15 ps. The stage also moves the one or two leaves of
+the clock tree that arrive earliest to LVT while the skew is over 78 ps.
+
+The earlier stage of r10 to r12 repaired both corners in one session
+through ``repair_timing``, which takes up the wires of every net on a cell
+that it swaps, so each round routed about two thousand nets again and came
+out 22 ps worse on hold than it predicted. In run r13 the new stage took
+r12's database from -14.64 ps of setup and -8.19 ps of hold to +15.3 ps and
++2.7 ps at sign-off, with 31 cells swapped for setup, 176 hold buffers,
+336 nets routed again and the clock skew at the slow corner from 80.1 to
+77.5 ps (run record r13).
 
 Hold buffers follow the path classes. On run r10 there were 11,243 of them:
 5,976 on scan hops in shift mode, 2,067 on port paths, 1,820 on SRAM inputs,

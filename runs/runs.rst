@@ -7,7 +7,9 @@ clocks. Hold there is at the fast corner before the clock tree, so it only
 shows what the tree and repair will have to fix. Runs r06 to r08 end at the
 clock tree and its repair, and r09 and r10 go to GDS and through the whole
 sign-off run, r10 after the ECO stage. r11 is a trial of the ECO stage in
-rounds, and r12 the full flow with chains by clock leaf and a setup margin. Cells are placed standard cells without
+rounds, r12 the full flow with chains by clock leaf and a setup margin, r13
+the reworked ECO stage on r12's database, the first to pass sign-off, and r14
+the flow with the clock spacing rule, stopped in detailed routing. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -141,6 +143,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0
      - 15,766
      - 84,989
+   * - r13
+     - 12
+     - ECO on r12's database, sign-off pass
+     - +15.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 15,766
+     - 85,165
    * - r14
      - 12
      - detailed routing, stopped after 1 h 54 min
@@ -160,7 +172,8 @@ its placement is what CI repeats. The timing of r09 is sign-off's, with
 extracted parasitics, at the slow corner for setup and the worst corner for
 hold. The timing of r11 is the flow's own extraction, which gave sign-off's
 figures to the picosecond on r09 (r10's record), and that of r12 is
-sign-off's on the flow's database before the ECO stage. r14's timing is the
+sign-off's on the flow's database before the ECO stage, and that of r13 is
+sign-off's on the ECO's database. r14's timing is the
 flow's own at global route, since detailed routing did not finish.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
@@ -171,6 +184,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``,
 ``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``,
 ``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``,
-``r14_clock_rule.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
-``r09_congestion.png``, and r10's routed layout is ``r10_final.png``.
+``r09_congestion.png``, r10's routed layout is ``r10_final.png``, and that of r13, the signed-off
+database, is ``r13_final.png``.
