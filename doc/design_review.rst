@@ -163,6 +163,77 @@ testbench by its plusarg.
      - The flag is cleared only by core reset.
      - B0 bench run ``b0_loss_flag`` (holds across a ring reset alone)
 
+Review of run r10
+-----------------
+
+The first database through the whole sign-off run (r10) was reviewed as a
+hand-off. The cases below came from that review, each with the run or check
+that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - Setup missed by 32.8 ps at SS. The flow's repair at global route had
+       reached +0.04 ps, and the ECO stage built a fan-out of 139 behind one
+       buffer with no wire load on the new net.
+     - high
+     - A 30 ps setup margin in the flow (r12), then an ECO stage that times
+       one corner a session on sign-off's extraction and repairs setup by Vt
+       swaps that keep every wire (r13).
+     - sign-off on r13: setup +15.3 ps at SS
+   * - RR-2
+     - ``scan_out[15]`` missed its func budget by 20.5 ps, because a spare
+       flop far from the south edge ended chain 15.
+     - medium
+     - Chains end on the flop nearest their port, and the scan ports are
+       buffered.
+     - sign-off on r12 and r13 (electrical, slack)
+   * - RR-3
+     - About 11,200 hold buffers, 12% of the cells, half of them on scan hops
+       across clock leaves.
+     - medium
+     - Chains ordered again leaf by leaf after the tree.
+     - run record r12 (hold buffers by class, 9,711 to 5,975)
+   * - RR-4
+     - The plan's clock rule was never applied: the tool refused its form and
+       the tree was built with ``-apply_ndr none``.
+     - medium
+     - The rule is written in the accepted form. On every clock net it nearly
+       doubled detailed routing's violations and did not finish (r14), so it
+       is off by default and the plan says what that leaves unjudged.
+     - run record r14; the plan's Clock tree section
+   * - RR-5
+     - The synthesised size is about 50% over the requirements' estimate with
+       no breakdown.
+     - low
+     - A table of cells and area by unit from the frozen netlist.
+     - ``make unit-size``; the plan's Size section
+   * - RR-6
+     - Figures that rest on the SRAM's typical-only view were not marked.
+     - low
+     - SRAM path timing, power and IR drop are marked as estimates.
+     - README, the plan, the integration notes
+   * - RR-7
+     - Two surviving packer mutants rested on written arguments only.
+     - low
+     - The arguments became bounds checked inside the packer in eleven
+       runs. Sign-off's bench may not reach inside the design, so they run
+       outside it, and both mutants still survive.
+     - ``make packer-bounds`` and its fault case
+   * - RR-8
+     - CI took about 48 minutes against an aim of 20.
+     - low
+     - Its parts run side by side.
+     - ``.ci/run``: 33 min 24 s under load on commit 4d6d20a; the aim is not
+       met
+
 Revision B0
 -----------
 
