@@ -37,7 +37,7 @@ B0_RTL_FILES = $(sort $(wildcard $(CURDIR)/$(B0_SRC)/rtl/*.sv))
 
 b0-synth: $(B0_SYNTH_RESULTS)/1_2_yosys.v
 
-$(B0_SYNTH_RESULTS)/1_2_yosys.v: $(B0_SRC)/patched flow/config.mk
+$(B0_SYNTH_RESULTS)/1_2_yosys.v: eco/b0_rtl.patch $(wildcard rtl/*) flow/config.mk | $(B0_SRC)/patched
 	$(B0_ORFS) FLOW_VARIANT=$(B0_SYNTH_VARIANT) clean_synth
 	$(B0_ORFS) FLOW_VARIANT=$(B0_SYNTH_VARIANT) VERILOG_FILES='$(B0_RTL_FILES)' $@
 
@@ -55,15 +55,23 @@ $(B0_STAMP): b0-force
 b0-force:
 
 # Metal-only ECO in a variant of its own, then the flow's final report and GDS
-# a0_final.odb keeps A0's database beside B0's for the frozen comparison.
+# The ECO script edits A0's database twice. The first pass writes the DEF
+# for the route of the changed nets alone, and the second takes the new
+# wires from that route. a0_final.odb keeps A0's database beside B0's for
+# the frozen comparison.
 b0-eco: $(B0_RESULTS)/6_final.gds
 
-$(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl
+$(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl flow/scripts/b0_route.tcl
 	rm -rf $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
-	mkdir -p $(B0_RESULTS) $(B0_LOGS)
+	mkdir -p $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	cp $(addprefix $(A0_RESULTS)/,$(A0_FINAL)) $(B0_RESULTS)/
 	cp $(A0_RESULTS)/6_final.odb $(B0_RESULTS)/a0_final.odb
-	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl RUN_LOG_NAME_STEM=7_b0_eco
+	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
+		RUN_LOG_NAME_STEM=7_b0_prepare B0_STEP=prepare
+	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_route.tcl \
+		RUN_LOG_NAME_STEM=7_b0_route
+	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
+		RUN_LOG_NAME_STEM=7_b0_eco B0_STEP=finish
 	test -f $(B0_RESULTS)/6_1_fill.odb
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
 	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) do-6_report do-gds

@@ -9,7 +9,8 @@ clock tree and its repair, and r09 and r10 go to GDS and through the whole
 sign-off run, r10 after the ECO stage. r11 is a trial of the ECO stage in
 rounds, r12 the full flow with chains by clock leaf and a setup margin, r13
 the reworked ECO stage on r12's database, the first to pass sign-off, and r14
-the flow with the clock spacing rule, stopped in detailed routing. Cells are placed standard cells without
+the flow with the clock spacing rule, stopped in detailed routing. r15 is
+the metal-only B0 ECO on r13's database. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -163,6 +164,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 14,682 after iteration 1
      - not recorded
      - not counted
+   * - r15
+     - 12
+     - B0 metal-only ECO on r13's database, sign-off fail
+     - +15.2
+     - 0
+     - +3.3
+     - not run
+     - 17 router violations, 2 shorts
+     - 15,766
+     - unchanged
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -184,7 +195,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r03_stream_count.rst``, ``r05_placement.rst``, ``r06_cts_trial.rst``,
 ``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``,
 ``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``,
-``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``, ``r15_b0.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, and that of r13, the signed-off
 database, is ``r13_final.png``.

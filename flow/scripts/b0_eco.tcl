@@ -151,14 +151,6 @@ proc check_instances { block start } {
 set start_instances [instance_snapshot $block]
 set start_pins [net_pins $block]
 
-# Incremental routing records every change of connection from here on.
-# Signal routing is held to M2 to M7 whatever the flow's settings, so that
-# no wire of B0 lands on M1.
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-set_routing_layers -signal M2-M7
-global_route -start_incremental
-
 # Spare islands
 # Each island has a tie cell spare_NN_tie. A spare gate is free while every
 # input is on the island's tie net and its output is open, and a spare flop
@@ -645,15 +637,19 @@ proc touching { boxes others } {
 # A box lies inside the union of others when nothing is left of it after
 # taking away each of them in turn
 proc covered { box others } {
-  if { $others == {} } {
+  lassign $box layer xl yl xh yh
+  set overlapping {}
+  foreach other $others {
+    lassign $other other_layer other_xl other_yl other_xh other_yh
+    if { $layer == $other_layer && $other_xl < $xh && $xl < $other_xh && $other_yl < $yh && $yl < $other_yh } {
+      lappend overlapping $other
+    }
+  }
+  if { $overlapping == {} } {
     return 0
   }
-  set others [lassign $others other]
-  lassign $box layer xl yl xh yh
-  lassign $other other_layer other_xl other_yl other_xh other_yh
-  if { $layer != $other_layer || $other_xl >= $xh || $xl >= $other_xh || $other_yl >= $yh || $yl >= $other_yh } {
-    return [covered $box $others]
-  }
+  set overlapping [lassign $overlapping other]
+  lassign $other - other_xl other_yl other_xh other_yh
   set pieces {}
   if { $xl < $other_xl } {
     lappend pieces [list $layer $xl $yl $other_xl $yh]
@@ -670,7 +666,7 @@ proc covered { box others } {
     lappend pieces [list $layer $middle_xl $other_yh $middle_xh $yh]
   }
   foreach piece $pieces {
-    if { ![covered $piece $others] } {
+    if { ![covered $piece $overlapping] } {
       return 0
     }
   }
@@ -704,10 +700,9 @@ proc wire_scan { block windows } {
 # The router moves the VIA12 of a pin whose net it takes up, and a third of
 # the VIA12 enclosures reach outside the cell's own M1. Each changed net
 # therefore keeps the vias on its pins, with any patch on them, and loses
-# the rest of its wire. A pin that leaves a net takes its vias to the new
-# net. The router then joins the vias on M2 and above. A trial that kept the
-# whole wire of a net and added a via for a new pin left that pin open,
-# because the router does not extend a net that it takes as routed.
+# the rest of its wire. A net that only gains pins keeps its whole wire. A
+# pin that leaves a net takes its vias to the new net. The router then joins
+# what is kept on M2 and above.
 set now_pins [net_pins $block]
 set changed {}
 set windows {}
@@ -754,8 +749,6 @@ foreach name $changed {
 }
 
 set incoming [dict create]
-set moved_vias 0
-set removed_shapes 0
 foreach name $changed {
   if { ![dict exists $start_pins $name] } {
     continue
@@ -786,11 +779,11 @@ foreach name $changed {
       lappend kept {*}$vias
     } elseif { [$iterm getNet] != "NULL" } {
       dict lappend incoming [[$iterm getNet] getName] {*}$vias
-      incr moved_vias [llength [lsearch -all -index 0 $vias via]]
     }
   }
-  incr removed_shapes [expr { [llength [dict get $shapes $name]] - [llength $kept] }]
-  dict set shapes $name $kept
+  if { [lmap pin [dict get $start_pins $name] { expr { $pin in [dict get $now_pins $name] ? [continue] : $pin } }] != {} } {
+    dict set shapes $name $kept
+  }
 }
 
 # A pin that has no via yet gets a VIA12 whose M1 enclosure lies inside the
@@ -863,75 +856,154 @@ foreach name $changed {
   }
 }
 
-# Global routing of the changed nets drops their wires, so the edited ones
-# are written after it
-global_route -end_incremental
-foreach name $changed {
+# A changed net left with one pin keeps its vias as a stub and is not routed
+set routed_nets [lmap name $changed {
   set net [$block findNet $name]
-  write_wire $net [concat [dict get $shapes $name] [expr { [dict exists $incoming $name] ? [dict get $incoming $name] : {} }]]
-}
-utl::info FLW 1018 "[llength $changed] nets to route: [join [lsort $changed] {, }]"
-utl::info FLW 1029 "$moved_vias vias moved with their pins, $removed_shapes shapes taken up,\
-  [llength $placed_vias] VIA12 placed on new pins"
+  expr { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $name : [continue] }
+}]
 
-# A pin that loses its access point stops the router (DRT-1231). The wires
-# of every net on that pin's cell are then taken up and the route repeated.
-proc access_failures { log } {
-  set pins {}
-  set file [open $log]
-  foreach line [split [read $file] "\n"] {
-    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
-      lappend pins $pin
+set kept_shapes [dict create]
+foreach name $changed {
+  set net_shapes [dict get $shapes $name]
+  if { [dict exists $incoming $name] } {
+    lappend net_shapes {*}[dict get $incoming $name]
+  }
+  dict set kept_shapes $name $net_shapes
+  write_wire [$block findNet $name] $net_shapes
+}
+
+# Route input
+# The detailed router moves wires of nets that it was not asked to route,
+# with their VIA12s, and on a database that was routed before it crashes
+# as it writes the access points. The changed nets are therefore routed in
+# a session of their own from a DEF, in which every other net is special
+# wiring that the router keeps as it is.
+if { $::env(B0_STEP) == "prepare" } {
+  set layers [dict create]
+  foreach layer [$tech getLayers] {
+    dict set layers [$layer getName] $layer
+  }
+
+  # Kept shapes as terminals
+  # The router takes up every wire of a net that it routes, so a kept via
+  # that is put back afterwards can short to the new wire of another changed
+  # net. Each group of touching kept shapes is therefore a terminal of its
+  # net from M2 up, the M1 pins under it leave the net for the route, and
+  # its cuts and M1 are blockages. The router then lays no VIA12 on those
+  # pins. A pin with M2 of its own stays on the net, since its M2 would
+  # otherwise be an obstacle under the terminal.
+  set terminals 0
+  set held_pins 0
+  foreach name $routed_nets {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    set items [lmap shape [dict get $kept_shapes $name] { list "" [shape_boxes $shape] }]
+    foreach iterm [$net getITerms] {
+      lappend items [list $iterm [pin_boxes $iterm]]
     }
-  }
-  close $file
-  return [lsort -unique $pins]
-}
-
-# Detailed routing is given guides for the changed nets only, so that it
-# leaves every other wire alone and holds far less in memory
-foreach net [$block getNets] {
-  if { [$net getName] ni $changed } {
-    $net clearGuides
-  }
-}
-
-set rerouted [lmap name $changed { $block findNet $name }]
-set route_log $::env(LOG_DIR)/7_b0_eco.log
-set drc_report $::env(REPORTS_DIR)/7_b0_eco_drc.rpt
-set route_start [clock seconds]
-for { set attempt 1 } { 1 } { incr attempt } {
-  set seen [access_failures $route_log]
-  if { ![catch { detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 64 -verbose 1 } message] } {
-    break
-  }
-  set failed [lmap pin [access_failures $route_log] { expr { $pin in $seen ? [continue] : $pin } }]
-  if { $attempt == 3 || $failed == {} } {
-    utl::error FLW 1019 "Detailed routing failed: $message"
-  }
-  foreach pin $failed {
-    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        lappend rerouted $net
+    set count [llength $items]
+    set group [lrepeat $count -1]
+    set groups 0
+    for { set first 0 } { $first < $count } { incr first } {
+      if { [lindex $group $first] >= 0 } {
+        continue
       }
+      lset group $first $groups
+      set queue [list $first]
+      while { $queue != {} } {
+        set queue [lassign $queue index]
+        for { set other 0 } { $other < $count } { incr other } {
+          if { [lindex $group $other] < 0 && [touching [lindex $items $index 1] [lindex $items $other 1]] } {
+            lset group $other $groups
+            lappend queue $other
+          }
+        }
+      }
+      incr groups
     }
-    utl::info FLW 1020 "Wires on [$inst getName] taken up after DRT-1231"
+
+    for { set number 0 } { $number < $groups } { incr number } {
+      set members [lsearch -all -exact $group $number]
+      set boxes {}
+      set pins {}
+      foreach index $members {
+        lassign [lindex $items $index] iterm item_boxes
+        if { $iterm == "" } {
+          lappend boxes {*}$item_boxes
+        } elseif { [lsearch -index 0 -not $item_boxes M1] < 0 } {
+          lappend pins $iterm
+        }
+      }
+      if { $boxes == {} } {
+        continue
+      }
+      set bterm [odb::dbBTerm_create $net b0_terminal_$terminals]
+      $bterm setSigType SIGNAL
+      $bterm setIoType INOUT
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box [lsort -unique $boxes] {
+        lassign $box layer xl yl xh yh
+        if { $layer != "M1" && [[dict get $layers $layer] getType] == "ROUTING" } {
+          odb::dbBox_create $bpin [dict get $layers $layer] $xl $yl $xh $yh
+        } else {
+          odb::dbObstruction_create $block [dict get $layers $layer] $xl $yl $xh $yh
+        }
+      }
+      $bpin setPlacementStatus FIRM
+      foreach iterm $pins {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+        incr held_pins
+      }
+      incr terminals
+    }
+    write_wire $net {}
   }
-}
-set route_seconds [expr { [clock seconds] - $route_start }]
+  utl::info FLW 1034 "[llength $routed_nets] nets to route with $terminals terminals of kept shapes over $held_pins pins"
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getName] in $routed_nets } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      set copy [odb::dbSWire_create $net ROUTED]
+      foreach shape [wire_shapes [$net getWire]] {
+        if { [lindex $shape 0] == "via" } {
+          lassign $shape - kind name x y
+          set via [expr { $kind == "tech" ? [$tech findVia $name] : [$block findVia $name] }]
+          odb::dbSBox_create $copy $via $x $y NONE
+        } else {
+          lassign [lindex [shape_boxes $shape] 0] layer xl yl xh yh
+          odb::dbSBox_create $copy [dict get $layers $layer] $xl $yl $xh $yh NONE
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setSpecial
+  }
 
-set violations 0
-if { [file exists $drc_report] } {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+  write_def $::env(RESULTS_DIR)/7_b0_route.def
+  exit
 }
 
-# Every routed net must join all its pins, and M1 must be as in A0 but for
-# the VIA12 placed above
+# New wires from the route session
+set route_db [odb::dbDatabase_create]
+odb::read_db $route_db $::env(RESULTS_DIR)/7_b0_route.odb
+set route_block [[$route_db getChip] getBlock]
+set restored 0
+foreach name $routed_nets {
+  set wire [[$route_block findNet $name] getWire]
+  set routed [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
+  set missing [lmap shape [dict get $kept_shapes $name] { expr { $shape in $routed ? [continue] : $shape } }]
+  incr restored [llength $missing]
+  write_wire [$block findNet $name] [concat $routed $missing]
+}
+utl::info FLW 1020 "$restored kept shapes joined to the new wires"
+
+set file [open $::env(RESULTS_DIR)/7_b0_route.txt]
+lassign [read $file] violations route_seconds
+close $file
+
+# Every routed net must join all its pins
 proc net_joined { net } {
   set items {}
   set pins {}
@@ -976,37 +1048,80 @@ proc net_joined { net } {
   return 1
 }
 
-set open_nets [lmap net [lsort -unique $rerouted] { expr { [net_joined $net] ? [continue] : [$net getName] } }]
+set failures {}
+set open_nets [lmap name $changed { expr { [net_joined [$block findNet $name]] ? [continue] : $name } }]
 if { $open_nets != {} } {
-  utl::error FLW 1021 "Nets left open after routing: $open_nets"
+  lappend failures "nets left open after routing: $open_nets"
 }
-utl::info FLW 1022 "[llength [lsort -unique $rerouted]] nets routed in $route_seconds s on M2 to M7,\
-  $violations routing violations left"
+utl::info FLW 1022 "[llength $routed_nets] nets routed in $route_seconds s on M2 to M7, $violations routing violations left"
 if { $violations > 0 } {
-  utl::warn FLW 1023 "$violations routing violations remain, listed in $drc_report"
+  lappend failures "$violations routing violations, listed in 7_b0_eco_drc.rpt"
+}
+
+# A wire's M1 box that came or went leaves M1 as it was only where the
+# cells' own M1 covers it
+set cell_bins [dict create]
+set bin [expr { 5 * $dbu }]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for { set i [expr { [$box xMin] / $bin }] } { $i <= [$box xMax] / $bin } { incr i } {
+    for { set j [expr { [$box yMin] / $bin }] } { $j <= [$box yMax] / $bin } { incr j } {
+      dict lappend cell_bins $i,$j $inst
+    }
+  }
+}
+
+proc cell_m1 { box } {
+  lassign $box - xl yl xh yh
+  set insts {}
+  for { set i [expr { $xl / $::bin }] } { $i <= $xh / $::bin } { incr i } {
+    for { set j [expr { $yl / $::bin }] } { $j <= $yh / $::bin } { incr j } {
+      if { [dict exists $::cell_bins $i,$j] } {
+        lappend insts {*}[dict get $::cell_bins $i,$j]
+      }
+    }
+  }
+  set boxes {}
+  foreach inst [lsort -unique $insts] {
+    foreach iterm [$inst getITerms] {
+      lappend boxes {*}[lsearch -all -inline -index 0 [pin_boxes $iterm] M1]
+    }
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if { [$obstruction getTechLayer] != "NULL" && [[$obstruction getTechLayer] getName] == "M1" } {
+        lappend boxes [placed_box $inst $obstruction]
+      }
+    }
+  }
+  return $boxes
 }
 
 set end_m1 [lindex [wire_scan $block {}] 0]
-set allowed [dict create]
-foreach via $placed_vias {
-  dict incr allowed [lsearch -inline -index 0 [shape_boxes $via] M1]
-}
 set differences {}
+set outside {}
 foreach box [lsort -unique [concat [dict keys $start_m1] [dict keys $end_m1]]] {
   set before [expr { [dict exists $start_m1 $box] ? [dict get $start_m1 $box] : 0 }]
   set after [expr { [dict exists $end_m1 $box] ? [dict get $end_m1 $box] : 0 }]
-  set new [expr { [dict exists $allowed $box] ? [dict get $allowed $box] : 0 }]
-  if { $after != $before + $new } {
-    lappend differences "$box: $before in A0, $after in B0"
+  if { $after == $before } {
+    continue
   }
+  set line "$box: $before in A0, $after in B0"
+  if { ![covered $box [cell_m1 $box]] } {
+    append line ", outside the cells' M1"
+    lappend outside $box
+  }
+  lappend differences $line
 }
-if { $differences != {} } {
-  utl::error FLW 1030 "[llength $differences] M1 wire boxes differ from A0: [lrange $differences 0 9]"
+set file [open $::env(REPORTS_DIR)/7_b0_eco_m1.rpt w]
+puts $file [join $differences "\n"]
+close $file
+utl::info FLW 1031 "[llength $differences] M1 wire boxes came or went, [llength $outside] of them outside the cells' M1"
+if { $outside != {} } {
+  lappend failures "[llength $outside] M1 wire boxes that came or went lie outside the cells' M1, listed in 7_b0_eco_m1.rpt"
 }
-utl::info FLW 1031 "M1 of the wires is as in A0, with [llength $placed_vias] VIA12 added inside pins"
+
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_b0_eco_antenna.log]
 if { $antenna_nets > 0 } {
-  utl::warn FLW 1024 "$antenna_nets nets break the antenna rule"
+  lappend failures "$antenna_nets nets break the antenna rule, listed in 7_b0_eco_antenna.log"
 }
 
 foreach inst $::untouched_insts {
@@ -1015,6 +1130,14 @@ foreach inst $::untouched_insts {
 foreach net $::untouched_nets {
   $net setDoNotTouch 1
 }
+
+# Results for the flow's final report
+# They are written before the extraction, which rewrites every wire in its
+# own order and moves line ends, and even when a check above failed, for
+# inspection. The step then fails and the flow stops.
+check_instances $block $start_instances
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Timing of the changed paths
 # The new layout is extracted with the flow's rules and timed at SS for
@@ -1076,7 +1199,6 @@ report_checks -path_delay max -corner slow -to [pin_of $hold_flop D] -fields { s
   >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
 puts "B0 design: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
-# Results for the flow's final report
-check_instances $block $start_instances
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+if { $failures != {} } {
+  utl::error FLW 1030 "B0 failed its checks: [join $failures {; }]"
+}

@@ -1,0 +1,35 @@
+# Route of the B0 nets alone, from the DEF that b0_eco.tcl prepares
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/7_b0_route.def
+set block [ord::get_db_block]
+
+set routed_nets [lmap net [$block getNets] { expr { [$net isSpecial] ? [continue] : $net } }]
+
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal M2-M7
+global_route -allow_congestion
+
+foreach net $routed_nets {
+  if { [llength [$net getGuides]] == 0 } {
+    utl::error FLW 1033 "Global routing left [$net getName] without guides"
+  }
+}
+
+# A new VIA12 must lie inside the pin's M1, so that the base layers keep
+# their shapes. Note that the router's via-in-pin rule still lets a VIA12
+# sit on a short horizontal stub of a pin, with its enclosure outside, which
+# the M1 check of b0_eco.tcl reports. Pins under kept vias are terminals
+# on M2 and get no new VIA12.
+set start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/7_b0_eco_drc.rpt -via_in_pin_bottom_layer M1 \
+  -via_in_pin_top_layer M1 -droute_end_iter 16 -verbose 1
+set file [open $::env(RESULTS_DIR)/7_b0_route.txt w]
+puts $file "[drt::detailed_route_num_drvs] [expr { [clock seconds] - $start }]"
+close $file
+
+write_db $::env(RESULTS_DIR)/7_b0_route.odb
