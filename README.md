@@ -48,7 +48,7 @@ recorded figures.
 | coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | `make bench`, in CI |
 | mutants | 85% of all, 70% of control | 93.3% and 100% | `make bench`, in CI |
 | size | about 50,000 instances | 75,686 synthesised cells, 85,165 placed | r13, sign-off |
-| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not met, see Revision B0 | B0 runs on r12's database |
+| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | equivalence proved and XOR clean through M1, but 2 shorts and 17 routing markers at the spare islands: not signed off | r15, sign-off and `make xor` |
 
 The size is about 50% over the requirements' estimate. The stream count was
 set to 12, the setting nearest the estimate, and the reasons are in
@@ -116,12 +116,20 @@ it keeps every existing wire, routes the changed nets in a session where all
 other nets are held as special wiring, and checks that no cell moved and that
 M1 is unchanged outside the cells' own M1.
 
-B0 is not signed off. On r12's and r13's databases the B0 route still ends
-with router violations at the two spare islands, and sign-off's frozen check
-counts every new VIA12 on M1 as a change to M1, even where its enclosure lies
-inside the pin, while the spare outputs have no VIA12 in A0. Equivalence of
-B0's netlist against the patched RTL passes. The state of each check is in
-`signoff/pending` and the B0 run record.
+B0 is not signed off. Run r15 applied it to r13's signed-off database
+(variant `a2_eco_b0`): 7 spare cells (change 1 one NOR2x1, change 2 two
+NAND2x1, two OAI21x1, one AO22x1 and one SDFHx1, `make b0-count` and its
+fault cases pass), 19 nets routed, and the GDS XOR against A0 is clean
+through M1 (`make xor`). Sign-off on it (`signoff run
+signoff/awka_dtf_b0.toml -D variant=a2_eco_b0`) passes equivalence against
+the patched RTL, rtl, slack (+15.2 ps setup at SS, +3.3 ps hold at FF) and
+the other timing, power and bench checks, but the B0 route leaves 17
+violations and 2 shorts at the two spare islands, so lvs and routing fail.
+Sign-off's frozen check counted the 7 new VIA12s, each with its M1 inside
+the pin, as M1 changes; they are now listed under `except` with the XOR as
+the mask-level check, and frozen has not been rerun with the list. B0's
+views have not been built. Run record r15 has the detail.
+
 ## Using it
 
 The tools are those of the machine image: the `signoff` command, which is the
