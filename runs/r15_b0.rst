@@ -260,8 +260,10 @@ The whole sign-off run on r15 (``signoff run signoff/awka_dtf_b0.toml -j 4
        ``net10347``, ``_001078_`` to ``_033478_``), routing (those 2 shorts
        and 17 spacing, end-of-line and minimum-area markers, all at
        ``spare_18`` and ``spare_44``)
-   * - not finished when this record was written
-     - mutants, gatesim, drc, levels, goals, faults, record
+   * - not finished
+     - mutants, gatesim, drc, levels, goals, faults, record: the run was
+       stopped after routing, at 2,122 s, and these have not been run on
+       B0
 
 The frozen check flagged exactly the 7 placed VIA12s::
 
