@@ -231,8 +231,7 @@ that now covers it.
      - CI took about 48 minutes against an aim of 20.
      - low
      - Its parts run side by side.
-     - ``.ci/run``: 33 min 24 s under load on commit 4d6d20a; the aim is not
-       met
+     - ``.ci/run``: 29 min 43 s on commit 265b0e8; the aim is not met
 
 Revision B0
 -----------

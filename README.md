@@ -150,8 +150,8 @@ supply check with their fault cases, the scan shift simulation of the placed
 netlist with its fault case, and `signoff run --early` on the placed
 database. The source checks, the sign-off groups and the flow run side by
 side, then the checks on the placed database together, each part logged in
-`build/ci/` with a summary table at the end. A clean run of `.ci/run` with an empty HOME took 33 min 24 s on commit
-4d6d20a, at low priority beside a sign-off run and a B0 routing job.
+`build/ci/` with a summary table at the end. A clean run of `.ci/run` with an empty HOME took 29 min 43 s on commit
+265b0e8 (CI PASS), of which the flow through placement took 27 minutes.
 Global placement alone takes about 13 minutes, so the aim of 20 minutes is
 not met.
 
