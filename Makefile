@@ -203,27 +203,42 @@ eco: finish
 SIGNOFF_RUN := $(SIGNOFF_OUT)/$(FLOW_VARIANT)
 
 signoff: eco
-	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT) \
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	$(MAKE) --no-print-directory -j1 -k FLOW_VARIANT=$(ECO_VARIANT) \
 		signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check views views-check
 
 # Revision B0 from the ECO's final database: the patched sources and their
 # synthesis, the metal-only ECO, the sign-off command and every own check on
 # B0, the XOR against A0, and B0's views
 signoff-b0:
-	$(MAKE) --no-print-directory -k A0_VARIANT=$(ECO_VARIANT) B0_VARIANT=$(ECO_VARIANT)_b0 \
+	$(MAKE) --no-print-directory -j1 -k A0_VARIANT=$(ECO_VARIANT) B0_VARIANT=$(ECO_VARIANT)_b0 \
 		b0-src b0-synth b0-eco b0-count xor
-	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT)_b0 \
+	$(MAKE) --no-print-directory -j1 -k FLOW_VARIANT=$(ECO_VARIANT)_b0 \
 		signoff-b0-command signoff-clock signoff-floorplan signoff-placed scan-sim views views-check
 
 signoff-b0-command:
 	signoff run signoff/awka_dtf_b0.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
 
-# Release 1.0: everything above, then the release bars on both revisions
-release:
-	$(MAKE) --no-print-directory -k signoff signoff-b0; status=$$?; \
-	signoff run signoff/awka_dtf.toml -j $(THREADS) -D variant=$(ECO_VARIANT) --release \
+# Release 1.0: the flow and the ECO stage, then A0's checks and all of B0
+# side by side, each ending with the release bars of its revision. The two
+# branches share the machine, so each gets RELEASE_JOBS sign-off jobs.
+RELEASE_JOBS ?= 6
+
+.PHONY: signoff-checks release-a0 release-b0
+release: eco
+	$(MAKE) --no-print-directory -j2 -k release-a0 release-b0
+
+release-a0:
+	$(MAKE) --no-print-directory -j1 signoff-checks THREADS=$(RELEASE_JOBS); status=$$?; \
+	signoff run signoff/awka_dtf.toml -j $(RELEASE_JOBS) -D variant=$(ECO_VARIANT) --release \
 		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_release || status=1; \
-	signoff run signoff/awka_dtf_b0.toml -j $(THREADS) -D variant=$(ECO_VARIANT)_b0 --release \
+	exit $$status
+
+release-b0:
+	$(MAKE) --no-print-directory -j1 signoff-b0 THREADS=$(RELEASE_JOBS); status=$$?; \
+	signoff run signoff/awka_dtf_b0.toml -j $(RELEASE_JOBS) -D variant=$(ECO_VARIANT)_b0 --release \
 		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_b0_release || status=1; \
 	exit $$status
 

@@ -11,10 +11,14 @@ B0_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(B0_VARIANT)
 B0_REPORTS := $(FLOW_WORK)/reports/asap7/awka_dtf/$(B0_VARIANT)
 B0_SYNTH_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(B0_SYNTH_VARIANT)
 
+# Runs repeat exactly only at a fixed thread count, so B0 runs at 4 threads
+# whatever THREADS the rest of the build uses
+B0_THREADS := 4
+
 B0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(B0_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: b0-src b0-synth b0-eco b0-count b0-count-fault b0-force
@@ -57,8 +61,10 @@ b0-force:
 # Metal-only ECO in a variant of its own, then the flow's final report and GDS
 # The ECO script edits A0's database twice. The first pass writes the DEF
 # for the route of the changed nets alone, and the second takes the new
-# wires from that route. a0_final.odb keeps A0's database beside B0's for
-# the frozen comparison.
+# wires from that route. Where the route leaves violations against held
+# nets, those nets join the route in another round (at most three).
+# a0_final.odb keeps A0's database beside B0's for the frozen comparison.
+B0_ROUNDS := 1 2 3
 b0-eco: $(B0_RESULTS)/6_final.gds
 
 $(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl flow/scripts/b0_route.tcl
@@ -66,10 +72,14 @@ $(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl flow/scripts/b0_r
 	mkdir -p $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	cp $(addprefix $(A0_RESULTS)/,$(A0_FINAL)) $(B0_RESULTS)/
 	cp $(A0_RESULTS)/6_final.odb $(B0_RESULTS)/a0_final.odb
-	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
-		RUN_LOG_NAME_STEM=7_b0_prepare B0_STEP=prepare
-	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_route.tcl \
-		RUN_LOG_NAME_STEM=7_b0_route
+	for round in $(B0_ROUNDS); do \
+		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
+			RUN_LOG_NAME_STEM=7_b0_prepare_$$round B0_STEP=prepare || exit 1; \
+		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_route.tcl \
+			RUN_LOG_NAME_STEM=7_b0_route_$$round || exit 1; \
+		test -f $(B0_RESULTS)/7_b0_rip_next.txt || break; \
+		mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; \
+	done
 	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
 		RUN_LOG_NAME_STEM=7_b0_eco B0_STEP=finish
 	test -f $(B0_RESULTS)/6_1_fill.odb

@@ -700,14 +700,31 @@ proc wire_scan { block windows } {
 # The router moves the VIA12 of a pin whose net it takes up, and a third of
 # the VIA12 enclosures reach outside the cell's own M1. Each changed net
 # therefore keeps the vias on its pins, with any patch on them, and loses
-# the rest of its wire. A net that only gains pins keeps its whole wire. A
-# pin that leaves a net takes its vias to the new net. The router then joins
-# what is kept on M2 and above.
+# the rest of its wire. A net that only gains pins keeps its whole wire, and
+# a net that only loses pins keeps what still joins the pins that stay (see
+# prune_wire). A pin that leaves a net takes its vias to the new net. The
+# router then joins what is kept on M2 and above.
 set now_pins [net_pins $block]
+# Nets that an earlier route of the changed nets found in its way, one a
+# line, written by b0_route.tcl: they are routed again, from the vias on
+# their pins, like nets that lose pins
+set ripped {}
+if { [file exists $::env(RESULTS_DIR)/7_b0_rip.txt] } {
+  set file [open $::env(RESULTS_DIR)/7_b0_rip.txt]
+  set ripped [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $ripped {
+    if { [$block findNet $name] == "NULL" } {
+      utl::error FLW 1037 "Net $name of 7_b0_rip.txt is not in the database"
+    }
+  }
+  utl::info FLW 1038 "[llength $ripped] nets in the way of the changed nets are routed again: $ripped"
+}
+
 set changed {}
 set windows {}
 dict for { name pins } $now_pins {
-  if { [dict exists $start_pins $name] && [dict get $start_pins $name] == $pins } {
+  if { [dict exists $start_pins $name] && [dict get $start_pins $name] == $pins && $name ni $ripped } {
     continue
   }
   lappend changed $name
@@ -748,12 +765,108 @@ foreach name $changed {
   dict set shapes $name [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
 }
 
+# A net that only loses pins keeps the part of its wire that still joins
+# the pins that stay. Every shape that touches a pin that left, or that
+# pin's vias, goes first, since such a pin often lies under a wire that
+# passes on to other pins. Then a shape goes when it touches no pin that
+# stays and the shapes that it touches still touch one another without it;
+# patches go with the last shape that they touch. Where what is left joins
+# every pin, the net is not routed at all; otherwise it is routed from it.
+proc prune_wire { shapes pins { fixed {} } } {
+  set count [llength $shapes]
+  set boxes [lmap shape $shapes { shape_boxes $shape }]
+  set patch [lmap shape $shapes { expr { [lindex $shape 0] == "patch" } }]
+  set anchored [lmap item $boxes { touching $item [concat {*}$pins] }]
+  set neighbours [lrepeat $count {}]
+  for { set i 0 } { $i < $count } { incr i } {
+    for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+      if { ![lindex $patch $i] && ![lindex $patch $j] && [touching [lindex $boxes $i] [lindex $boxes $j]] } {
+        lset neighbours $i [concat [lindex $neighbours $i] $j]
+        lset neighbours $j [concat [lindex $neighbours $j] $i]
+      }
+    }
+  }
+  set live [lrepeat $count 1]
+  set again 1
+  while { $again } {
+    set again 0
+    for { set i 0 } { $i < $count } { incr i } {
+      if { ![lindex $live $i] || [lindex $patch $i] || [lindex $anchored $i] || [lindex $shapes $i] in $fixed } {
+        continue
+      }
+      set around [lmap j [lindex $neighbours $i] { expr { [lindex $live $j] ? $j : [continue] } }]
+      # the shapes around must still touch one another without this one
+      set reached [lrange $around 0 0]
+      set queue $reached
+      while { $queue != {} } {
+        set queue [lassign $queue k]
+        foreach j $around {
+          if { $j ni $reached && $j in [lindex $neighbours $k] } {
+            lappend reached $j
+            lappend queue $j
+          }
+        }
+      }
+      if { [llength $reached] == [llength $around] } {
+        lset live $i 0
+        set again 1
+      }
+    }
+  }
+  set result {}
+  for { set i 0 } { $i < $count } { incr i } {
+    if { [lindex $patch $i] } {
+      set held 0
+      for { set j 0 } { $j < $count } { incr j } {
+        if { [lindex $live $j] && ![lindex $patch $j] && [touching [lindex $boxes $i] [lindex $boxes $j]] } {
+          set held 1
+          break
+        }
+      }
+      if { $held } {
+        lappend result [lindex $shapes $i]
+      }
+    } elseif { [lindex $live $i] } {
+      lappend result [lindex $shapes $i]
+    }
+  }
+  return $result
+}
+
+# Whether shapes join all the pins, each pin a list of boxes
+proc wire_joins { shapes pins } {
+  if { [llength $pins] < 2 } {
+    return 1
+  }
+  set items [concat $pins [lmap shape $shapes { shape_boxes $shape }]]
+  set reached [list 0]
+  set queue $reached
+  while { $queue != {} } {
+    set queue [lassign $queue index]
+    for { set other 0 } { $other < [llength $items] } { incr other } {
+      if { $other ni $reached && [touching [lindex $items $index] [lindex $items $other]] } {
+        lappend reached $other
+        lappend queue $other
+      }
+    }
+  }
+  for { set pin 0 } { $pin < [llength $pins] } { incr pin } {
+    if { $pin ni $reached } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set incoming [dict create]
+set pruned {}
 foreach name $changed {
   if { ![dict exists $start_pins $name] } {
     continue
   }
   set kept {}
+  set moved {}
+  set lost_boxes {}
   foreach pin [dict get $start_pins $name] {
     set iterm [$block findITerm $pin]
     set pin_at [pin_boxes $iterm]
@@ -777,20 +890,49 @@ foreach name $changed {
     }
     if { $pin in [dict get $now_pins $name] } {
       lappend kept {*}$vias
-    } elseif { [$iterm getNet] != "NULL" } {
-      dict lappend incoming [[$iterm getNet] getName] {*}$vias
+    } else {
+      lappend moved {*}$vias
+      lappend lost_boxes {*}$pin_at {*}[concat {*}[lmap shape $vias { shape_boxes $shape }]]
+      if { [$iterm getNet] != "NULL" } {
+        dict lappend incoming [[$iterm getNet] getName] {*}$vias
+      }
     }
   }
-  if { [lmap pin [dict get $start_pins $name] { expr { $pin in [dict get $now_pins $name] ? [continue] : $pin } }] != {} } {
+  set lost [lmap pin [dict get $start_pins $name] { expr { $pin in [dict get $now_pins $name] ? [continue] : $pin } }]
+  set gained [lmap pin [dict get $now_pins $name] { expr { $pin in [dict get $start_pins $name] ? [continue] : $pin } }]
+  if { $lost != {} && $gained == {} && $name ni $ripped } {
+    set rest {}
+    foreach shape [dict get $shapes $name] {
+      if { $shape ni $moved && ![touching [shape_boxes $shape] $lost_boxes] } {
+        lappend rest $shape
+      }
+    }
+    set remaining [lmap pin [dict get $now_pins $name] { pin_boxes [$block findITerm $pin] }]
+    set pruned_shapes [prune_wire $rest $remaining]
+    set before [llength [dict get $shapes $name]]
+    dict set shapes $name $pruned_shapes
+    if { [wire_joins $pruned_shapes $remaining] } {
+      lappend pruned $name
+      set verdict "not routed"
+    } else {
+      set verdict "routed from what is kept"
+    }
+    utl::info FLW 1036 "$name loses [llength $lost] pins and gains none: [llength $pruned_shapes] of\
+      $before wire shapes kept, $verdict"
+  } elseif { $lost != {} || $name in $ripped } {
     dict set shapes $name $kept
   }
 }
 
 # A pin that has no via yet gets a VIA12 whose M1 enclosure lies inside the
 # pin's own M1, on an M2 track and clear of the M2 and V1 of other nets,
-# nearest the middle of the pin's M1
+# nearest the middle of the pin's M1. A place with two M2 pitches free of
+# other nets along its track comes first: in r15 a new VIA12 one pitch from
+# another net's via on the same track left the router no way out on M2, and
+# it shorted the two.
 set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
 set spacing [[$tech findLayer M2] getSpacing]
+set m2_pitch [expr { [lindex $m2_tracks 1] - [lindex $m2_tracks 0] }]
 set placed_vias {}
 foreach name $changed {
   set obstacles {}
@@ -830,6 +972,7 @@ foreach name $changed {
         }
         set candidate [list via tech VIA12 $x $y]
         set clear 1
+        set roomy 1
         foreach via_box [shape_boxes $candidate] {
           lassign $via_box layer via_xl via_yl via_xh via_yh
           if { $layer == "M1" && ![covered $via_box $pin_at] } {
@@ -840,9 +983,15 @@ foreach name $changed {
           if { $layer != "M1" && [touching [list $grown] $obstacles] } {
             set clear 0
           }
+          set along [list $layer [expr { $via_xl - 2 * $m2_pitch + 1 }] [expr { $via_yl - $spacing + 1 }] \
+                       [expr { $via_xh + 2 * $m2_pitch - 1 }] [expr { $via_yh + $spacing - 1 }]]
+          if { $layer == "M2" && [touching [list $along] $obstacles] } {
+            set roomy 0
+          }
         }
         if { $clear } {
-          lappend candidates [list [expr { abs(2 * $y - $middle_y) + abs(2 * $x - $middle_x) }] $candidate]
+          set cost [expr { abs(2 * $y - $middle_y) + abs(2 * $x - $middle_x) + ($roomy ? 0 : 1000000) }]
+          lappend candidates [list $cost $candidate]
         }
       }
     }
@@ -859,7 +1008,7 @@ foreach name $changed {
 # A changed net left with one pin keeps its vias as a stub and is not routed
 set routed_nets [lmap name $changed {
   set net [$block findNet $name]
-  expr { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $name : [continue] }
+  expr { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $name ni $pruned ? $name : [continue] }
 }]
 
 set kept_shapes [dict create]
@@ -989,15 +1138,46 @@ if { $::env(B0_STEP) == "prepare" } {
 set route_db [odb::dbDatabase_create]
 odb::read_db $route_db $::env(RESULTS_DIR)/7_b0_route.odb
 set route_block [[$route_db getChip] getBlock]
+# A pin that stays on its net under a kept shape, as a pin with M2 of its
+# own does, is already joined, but the router reaches it again, often with
+# a VIA12 of its own. Such a VIA12 goes, with the router's wire that only
+# led to it, wherever the net stays joined without it, so that the M1 of
+# those pins keeps A0's shapes.
 set restored 0
+set redundant 0
 foreach name $routed_nets {
+  set net [$block findNet $name]
   set wire [[$route_block findNet $name] getWire]
   set routed [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
-  set missing [lmap shape [dict get $kept_shapes $name] { expr { $shape in $routed ? [continue] : $shape } }]
+  set kept [dict get $kept_shapes $name]
+  set missing [lmap shape $kept { expr { $shape in $routed ? [continue] : $shape } }]
   incr restored [llength $missing]
-  write_wire [$block findNet $name] [concat $routed $missing]
+  set all [concat $routed $missing]
+  set kept_boxes [concat {*}[lmap shape $kept { shape_boxes $shape }]]
+  set pins [lmap iterm [$net getITerms] { pin_boxes $iterm }]
+  set joined_pins [lmap pin $pins { expr { [touching $pin $kept_boxes] ? [list $pin] : [continue] } }]
+  set joined_pins [concat {*}$joined_pins]
+  set dropped {}
+  foreach shape $routed {
+    if { $shape in $kept || [lindex $shape 0] != "via" } {
+      continue
+    }
+    set bottom [lsearch -all -inline -index 0 [shape_boxes $shape] M1]
+    if { $bottom != {} && [touching $bottom [concat {*}$joined_pins]] } {
+      lappend dropped $shape
+    }
+  }
+  if { $dropped != {} } {
+    set trial [prune_wire [lmap shape $all { expr { $shape in $dropped ? [continue] : $shape } }] $pins $kept]
+    if { [wire_joins $trial $pins] } {
+      incr redundant [llength $dropped]
+      set all $trial
+    }
+  }
+  write_wire $net $all
 }
 utl::info FLW 1020 "$restored kept shapes joined to the new wires"
+utl::info FLW 1041 "$redundant VIA12s of the router on pins that kept shapes already join taken out"
 
 set file [open $::env(RESULTS_DIR)/7_b0_route.txt]
 lassign [read $file] violations route_seconds

@@ -28,8 +28,45 @@ foreach net $routed_nets {
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/7_b0_eco_drc.rpt -via_in_pin_bottom_layer M1 \
   -via_in_pin_top_layer M1 -droute_end_iter 16 -verbose 1
+set violations [drt::detailed_route_num_drvs]
 set file [open $::env(RESULTS_DIR)/7_b0_route.txt w]
-puts $file "[drt::detailed_route_num_drvs] [expr { [clock seconds] - $start }]"
+puts $file "$violations [expr { [clock seconds] - $start }]"
 close $file
+
+# Held signal nets that the violations name are in the way. They go to
+# 7_b0_rip_next.txt with those of earlier rounds, so that make can run the
+# two passes again with them routed too.
+set ripped {}
+if { [file exists $::env(RESULTS_DIR)/7_b0_rip.txt] } {
+  set file [open $::env(RESULTS_DIR)/7_b0_rip.txt]
+  set ripped [split [string trim [read $file]] "\n"]
+  close $file
+}
+set in_way {}
+if { $violations > 0 } {
+  set file [open $::env(REPORTS_DIR)/7_b0_eco_drc.rpt]
+  foreach line [split [read $file] "\n"] {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        utl::error FLW 1039 "Net $name of the routing report is not in the database"
+      }
+      if { [$net isSpecial] && [$net getSigType] == "SIGNAL" && $name ni $ripped && $name ni $in_way } {
+        lappend in_way $name
+      }
+    }
+  }
+  close $file
+}
+file delete $::env(RESULTS_DIR)/7_b0_rip_next.txt
+if { $in_way != {} } {
+  utl::info FLW 1040 "[llength $in_way] held nets in the way of the route: $in_way"
+  set file [open $::env(RESULTS_DIR)/7_b0_rip_next.txt w]
+  puts $file [join [concat $ripped $in_way] "\n"]
+  close $file
+}
 
 write_db $::env(RESULTS_DIR)/7_b0_route.odb
