@@ -230,17 +230,19 @@ RELEASE_JOBS ?= 6
 release: eco
 	$(MAKE) --no-print-directory -j2 -k release-a0 release-b0
 
+# A revision whose sign-off or own checks failed cannot meet the release
+# bars, so they are not run for it, and the target fails.
 release-a0:
-	$(MAKE) --no-print-directory -j1 signoff-checks THREADS=$(RELEASE_JOBS); status=$$?; \
+	$(MAKE) --no-print-directory -j1 signoff-checks THREADS=$(RELEASE_JOBS) || \
+		{ echo "A0 failed its sign-off or an own check: its release bars were not run"; exit 1; }
 	signoff run signoff/awka_dtf.toml -j $(RELEASE_JOBS) -D variant=$(ECO_VARIANT) --release \
-		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_release || status=1; \
-	exit $$status
+		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_release
 
 release-b0:
-	$(MAKE) --no-print-directory -j1 signoff-b0 THREADS=$(RELEASE_JOBS); status=$$?; \
+	$(MAKE) --no-print-directory -j1 signoff-b0 THREADS=$(RELEASE_JOBS) || \
+		{ echo "B0 failed its ECO, its sign-off or an own check: its release bars were not run"; exit 1; }
 	signoff run signoff/awka_dtf_b0.toml -j $(RELEASE_JOBS) -D variant=$(ECO_VARIANT)_b0 --release \
-		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_b0_release || status=1; \
-	exit $$status
+		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_b0_release
 
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
 SIGNOFF_ARGS ?=

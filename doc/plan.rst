@@ -809,12 +809,21 @@ outside, at 65.241, 108.585 um) and on ``spare_44_nor2x1_0/B``,
 ``place9731/A`` and ``spare_18_oai21x1_0/A2``. A router that takes up a
 changed net moves such vias: the A0 ECO route from variant a1 to a1_eco moved
 the VIA12 on 998 of the 3,443 pins that stayed on changed nets. The script
-therefore takes up no existing wire. A pin that changes nets keeps its VIA12
-for the new net, and the tie that loses the holding flop keeps its VIA12 and
-M2 patch as a stub of its open net. A new VIA12 goes only on an access point
-whose M1 enclosure lies inside the pin's M1, and only the new wires from M2
-up are routed. The script compares every VIA12 with A0's before it writes
-the database, and the GDS XOR then checks the base layers.
+therefore keeps on every pin of a changed net the vias that A0 put there, and
+a pin that changes nets takes its vias to the new net. A net that only gains
+pins keeps its whole wire. A net that only loses pins keeps the part of its
+wire that still joins the pins that stay, less every shape that touches a pin
+that left, and is routed only where that leaves it open; the tie that loses
+the holding flop keeps its VIA12 and M2 patch as a stub of its open net. The
+changed nets are routed on M2 to M7 in a session of their own, from a DEF in
+which every other net is special wiring and the kept shapes are terminals of
+their nets. Where that route leaves violations against a held net, the held
+net joins the route in another round, from the vias on its pins. A new VIA12
+goes only where its M1 enclosure lies inside the pin's M1: the script places
+one on each spare output that B0 uses, and takes out any VIA12 that the router
+lays on a pin that kept shapes already join. The script compares every M1 box
+with A0's before it writes the database, and the GDS XOR then checks the base
+layers (run records r15 and r16).
 
 Timing is taken at SS in mode ``func`` with propagated clocks. The r10
 figures use the extracted parasitics. For B0 the edits were tried in memory

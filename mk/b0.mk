@@ -61,27 +61,42 @@ b0-force:
 # Metal-only ECO in a variant of its own, then the flow's final report and GDS
 # The ECO script edits A0's database twice. The first pass writes the DEF
 # for the route of the changed nets alone, and the second takes the new
-# wires from that route. Where the route leaves violations against held
-# nets, those nets join the route in another round (at most three).
+# wires from that route, and b0_drc.tcl checks the routing rules where wires
+# came or went, against A0 in the same windows. Where the route or that
+# check finds violations against held nets, those nets join the route in
+# another round (at most four rounds).
 # a0_final.odb keeps A0's database beside B0's for the frozen comparison.
-B0_ROUNDS := 1 2 3
+B0_ROUNDS := 1 2 3 4
 b0-eco: $(B0_RESULTS)/6_final.gds
 
-$(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl flow/scripts/b0_route.tcl
+$(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl flow/scripts/b0_route.tcl flow/scripts/b0_drc.tcl
 	rm -rf $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	mkdir -p $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	cp $(addprefix $(A0_RESULTS)/,$(A0_FINAL)) $(B0_RESULTS)/
 	cp $(A0_RESULTS)/6_final.odb $(B0_RESULTS)/a0_final.odb
-	for round in $(B0_ROUNDS); do \
+	ok=0; for round in $(B0_ROUNDS); do \
+		rm -f $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/6_1_fill.odb; \
 		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
 			RUN_LOG_NAME_STEM=7_b0_prepare_$$round B0_STEP=prepare || exit 1; \
 		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_route.tcl \
 			RUN_LOG_NAME_STEM=7_b0_route_$$round || exit 1; \
-		test -f $(B0_RESULTS)/7_b0_rip_next.txt || break; \
-		mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; \
-	done
-	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
-		RUN_LOG_NAME_STEM=7_b0_eco B0_STEP=finish
+		if [ -f $(B0_RESULTS)/7_b0_rip_next.txt ]; then \
+			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; continue; \
+		fi; \
+		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
+			RUN_LOG_NAME_STEM=7_b0_eco_$$round B0_STEP=finish; finish=$$?; \
+		test -f $(B0_RESULTS)/6_1_fill.odb || exit 1; \
+		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_drc.tcl \
+			RUN_LOG_NAME_STEM=7_b0_drc_a0_$$round B0_DRC_DB=$(B0_RESULTS)/a0_final.odb \
+			B0_DRC_REPORT=$(B0_REPORTS)/7_b0_drc_a0.rpt || exit 1; \
+		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_drc.tcl \
+			RUN_LOG_NAME_STEM=7_b0_drc_$$round B0_DRC_DB=$(B0_RESULTS)/6_1_fill.odb \
+			B0_DRC_REPORT=$(B0_REPORTS)/7_b0_drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt; drc=$$?; \
+		if [ -f $(B0_RESULTS)/7_b0_rip_next.txt ]; then \
+			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; continue; \
+		fi; \
+		[ $$finish -eq 0 ] && [ $$drc -eq 0 ] && ok=1; break; \
+	done; [ $$ok -eq 1 ]
 	test -f $(B0_RESULTS)/6_1_fill.odb
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
 	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) do-6_report do-gds

@@ -764,6 +764,7 @@ foreach name $changed {
   set wire [[$block findNet $name] getWire]
   dict set shapes $name [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
 }
+set a0_shapes $shapes
 
 # A net that only loses pins keeps the part of its wire that still joins
 # the pins that stay. Every shape that touches a pin that left, or that
@@ -948,6 +949,53 @@ foreach name $changed {
     }
     foreach shape [concat [dict get $shapes $other] [expr { [dict exists $incoming $other] ? [dict get $incoming $other] : {} }]] {
       lappend obstacles {*}[shape_boxes $shape]
+    }
+  }
+  # A VIA12 that a pin brings from its old net, with its M1 inside the
+  # pin's, goes where other nets stand
+  # within two M2 pitches on both sides along its track, or within a pitch
+  # and a spacing on one side, and the pin gets a new one. The router could
+  # only leave the first by a via straight up, whose M2 is under the minimum
+  # area, and the second stands closer to the other net's line end than the
+  # end-of-line rule allows (r16: the AO22x1's A2 between the vias of A1
+  # and B1, which were all on the tie net in A0).
+  if { [dict exists $incoming $name] } {
+    set boxed {}
+    foreach shape [dict get $incoming $name] {
+      if { [lindex $shape 0] != "via" || [lsearch -index 0 [shape_boxes $shape] M1] < 0 } {
+        continue
+      }
+      # only a via whose M1 lies inside its pin's M1 can go without a change
+      # to the M1 mask
+      set m1 [lsearch -all -inline -index 0 [shape_boxes $shape] M1]
+      set inside 0
+      foreach pin [dict get $now_pins $name] {
+        set pin_at [pin_boxes [$block findITerm $pin]]
+        if { [touching $m1 $pin_at] && [covered [lindex $m1 0] $pin_at] } {
+          set inside 1
+        }
+      }
+      if { !$inside } {
+        continue
+      }
+      foreach box [lsearch -all -inline -index 0 [shape_boxes $shape] M2] {
+        lassign $box - xl yl xh yh
+        set left [list M2 [expr { $xl - 2 * $m2_pitch + 1 }] [expr { $yl - $spacing + 1 }] $xl [expr { $yh + $spacing - 1 }]]
+        set right [list M2 $xh [expr { $yl - $spacing + 1 }] [expr { $xh + 2 * $m2_pitch - 1 }] [expr { $yh + $spacing - 1 }]]
+        set near_left [list M2 [expr { $xl - $m2_pitch - $spacing + 1 }] [expr { $yl - $spacing + 1 }] $xl [expr { $yh + $spacing - 1 }]]
+        set near_right [list M2 $xh [expr { $yl - $spacing + 1 }] [expr { $xh + $m2_pitch + $spacing - 1 }] [expr { $yh + $spacing - 1 }]]
+        if { ([touching [list $left] $obstacles] && [touching [list $right] $obstacles])
+             || [touching [list $near_left] $obstacles] || [touching [list $near_right] $obstacles] } {
+          lappend boxed $shape
+        }
+      }
+    }
+    if { $boxed != {} } {
+      set boxed_at [concat {*}[lmap shape $boxed { shape_boxes $shape }]]
+      dict set incoming $name [lmap shape [dict get $incoming $name] {
+        expr { $shape in $boxed || ([lindex $shape 0] == "patch" && [touching [shape_boxes $shape] $boxed_at]) ? [continue] : $shape }
+      }]
+      utl::info FLW 1042 "$name: [llength $boxed] VIA12s that it takes over are boxed in on their M2 track and are placed again"
     }
   }
   set net_shapes [concat [dict get $shapes $name] [expr { [dict exists $incoming $name] ? [dict get $incoming $name] : {} }]]
@@ -1145,6 +1193,7 @@ set route_block [[$route_db getChip] getBlock]
 # those pins keeps A0's shapes.
 set restored 0
 set redundant 0
+set lone 0
 foreach name $routed_nets {
   set net [$block findNet $name]
   set wire [[$route_block findNet $name] getWire]
@@ -1174,10 +1223,91 @@ foreach name $routed_nets {
       set all $trial
     }
   }
+  # A kept via whose upper metal the route left touching nothing, as on a
+  # pin with M2 that the router reached by M2, is under the minimum area
+  # there (r16: 7 markers on net11396). It goes where the net stays joined.
+  set isolated {}
+  foreach shape $kept {
+    if { [lindex $shape 0] != "via" || $shape ni $all } {
+      continue
+    }
+    lassign $shape - kind via_name
+    set via [expr { $kind == "tech" ? [$tech findVia $via_name] : [$block findVia $via_name] }]
+    set top [[$via getTopLayer] getName]
+    set others {}
+    foreach other $all {
+      if { $other != $shape && [lindex $other 0] != "patch" } {
+        lappend others {*}[lsearch -all -inline -index 0 [shape_boxes $other] $top]
+      }
+    }
+    if { ![touching [lsearch -all -inline -index 0 [shape_boxes $shape] $top] $others] } {
+      lappend isolated $shape
+    }
+  }
+  if { $isolated != {} } {
+    set trial [prune_wire [lmap shape $all { expr { $shape in $isolated ? [continue] : $shape } }] $pins \
+                 [lmap shape $kept { expr { $shape in $isolated ? [continue] : $shape } }]]
+    if { [wire_joins $trial $pins] } {
+      incr lone [llength $isolated]
+      set all $trial
+    }
+  }
   write_wire $net $all
 }
 utl::info FLW 1020 "$restored kept shapes joined to the new wires"
+
+# Windows of the shapes that came or went, for the DRC check of b0_drc.tcl,
+# and the changed nets, which that check does not count as held
+set moved_boxes {}
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  set now [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
+  set before [dict get $a0_shapes $name]
+  foreach shape [concat $now $before] {
+    if { ($shape in $now) != ($shape in $before) } {
+      lappend moved_boxes {*}[shape_boxes $shape]
+    }
+  }
+}
+set windows {}
+foreach box $moved_boxes {
+  lassign $box - xl yl xh yh
+  lappend windows [list [expr { $xl - $dbu }] [expr { $yl - $dbu }] [expr { $xh + $dbu }] [expr { $yh + $dbu }]]
+}
+set merging 1
+while { $merging } {
+  set merging 0
+  set merged {}
+  foreach window $windows {
+    lassign $window xl yl xh yh
+    set joined 0
+    for { set i 0 } { $i < [llength $merged] } { incr i } {
+      lassign [lindex $merged $i] mxl myl mxh myh
+      if { $xl <= $mxh && $mxl <= $xh && $yl <= $myh && $myl <= $yh } {
+        lset merged $i [list [expr { min($xl, $mxl) }] [expr { min($yl, $myl) }] [expr { max($xh, $mxh) }] [expr { max($yh, $myh) }]]
+        set joined 1
+        set merging 1
+        break
+      }
+    }
+    if { !$joined } {
+      lappend merged $window
+    }
+  }
+  set windows $merged
+}
+set file [open $::env(RESULTS_DIR)/7_b0_windows.txt w]
+puts $file [join $windows "\n"]
+close $file
+set file [open $::env(RESULTS_DIR)/7_b0_changed.txt w]
+puts $file [join $changed "\n"]
+close $file
+set file [open $::env(RESULTS_DIR)/7_b0_reducible.txt w]
+puts $file [join [lmap name $changed { expr { [dict exists $start_pins $name] && $name ni $ripped ? $name : [continue] } }] "\n"]
+close $file
+utl::info FLW 1044 "[llength $windows] windows around [llength $moved_boxes] shapes that came or went"
 utl::info FLW 1041 "$redundant VIA12s of the router on pins that kept shapes already join taken out"
+utl::info FLW 1043 "$lone kept vias whose upper metal touches nothing taken out"
 
 set file [open $::env(RESULTS_DIR)/7_b0_route.txt]
 lassign [read $file] violations route_seconds
