@@ -58,6 +58,16 @@ $(B0_STAMP): b0-force
 
 b0-force:
 
+# Checksums of the B0 scripts, rewritten only when one changes, so that a
+# fresh checkout of the same scripts does not start the ECO again
+B0_SCRIPTS := flow/scripts/b0_eco.tcl flow/scripts/b0_route.tcl flow/scripts/b0_drc.tcl
+B0_SCRIPTS_STAMP := $(B0_WORK)/b0_scripts.md5
+
+$(B0_SCRIPTS_STAMP): b0-force
+	mkdir -p $(@D)
+	md5sum $(B0_SCRIPTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Metal-only ECO in a variant of its own, then the flow's final report and GDS
 # The ECO script edits A0's database twice. The first pass writes the DEF
 # for the route of the changed nets alone, and the second takes the new
@@ -69,7 +79,7 @@ b0-force:
 B0_ROUNDS := 1 2 3 4
 b0-eco: $(B0_RESULTS)/6_final.gds
 
-$(B0_RESULTS)/6_final.gds: $(B0_STAMP) flow/scripts/b0_eco.tcl flow/scripts/b0_route.tcl flow/scripts/b0_drc.tcl
+$(B0_RESULTS)/6_final.gds: $(B0_STAMP) $(B0_SCRIPTS_STAMP)
 	rm -rf $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	mkdir -p $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	cp $(addprefix $(A0_RESULTS)/,$(A0_FINAL)) $(B0_RESULTS)/
