@@ -10,10 +10,10 @@ stand in two rows at the east end, flush with the north and south edges.
 
 This page is what the top level needs to place and time the block. The ports
 and registers themselves are specified in the Awka-DTF interface. The block
-(revision A0) is signed off on run r13, flow variant ``a2_eco``, which is run
-r12's routed database after the reworked ECO stage. Sign-off passes all 28
-checks on it, and every measured figure on this page comes from r13. Since r12
-``scan_out[15]`` meets its output budget (see Port budgets).
+(revision A0) is signed off on run r17, flow variant ``base_eco``, which is the
+ECO stage on r17's own routed database (variant ``base``). Both were built by
+one ``make signoff`` from a clean checkout. Sign-off passes all 28 checks on
+``base_eco``, and every measured figure on this page comes from r17.
 
 Pins
 ----
@@ -25,7 +25,7 @@ the centres of neighbouring pins are at least 0.096 um apart. The pin table
 order along the edge and the centre of its shape. Order runs south to north
 on the west and east edges and west to east on the north and south edges.
 
-.. list-table:: Pins by edge (r13)
+.. list-table:: Pins by edge (r17)
    :header-rows: 1
 
    * - edge
@@ -78,7 +78,7 @@ the mean clock arrival at the block's registers as sign-off measures it. Each
 register's arrival is taken from the clock pin, midway between its early and
 late arrival, with the constraints' BUFx4_ASAP7_75t_L driving the pin.
 
-.. list-table:: Clocks (r13, sign-off)
+.. list-table:: Clocks (r17, sign-off)
    :header-rows: 1
 
    * - clock
@@ -91,14 +91,14 @@ late arrival, with the constraints' BUFx4_ASAP7_75t_L driving the pin.
      - 888.888 ps
      - 10 ns
      - 826
-     - 265.3, 213.3, 187.5
-     - 27.2
+     - 263.3, 211.4, 185.5
+     - 24.9
    * - ``clk_ring``
      - 10 ns
      - 10 ns
      - 20
-     - 148.7, 119.6, 105.3
-     - 7.3
+     - 146.6, 117.7, 103.5
+     - 8.4
 
 The port budgets count from this mean arrival. A neighbour whose port
 registers are clocked at the same time, measured from the same source, sees
@@ -107,11 +107,11 @@ within 30 ps of the mean, and sign-off allows 44.4 ps (5% of the period).
 
 The core tree is held to the specification's 350 ps insertion delay and 80 ps
 skew at the slow corner, and the load-store unit and the trace fabric balance
-their port registers against that. The clock report of r13 takes the late
+their port registers against that. The clock report of r17 takes the late
 arrival of the rising edge at all 12,814 register and SRAM clock pins of
 ``clk_core``:
 
-.. list-table:: ``clk_core`` tree (r13, ``make signoff-clock FLOW_VARIANT=a2_eco``)
+.. list-table:: ``clk_core`` tree (r17, ``make signoff-clock FLOW_VARIANT=base_eco``)
    :header-rows: 1
 
    * - corner
@@ -120,22 +120,22 @@ arrival of the rising edge at all 12,814 register and SRAM clock pins of
      - skew (ps)
      - mean of late arrivals (ps)
    * - SS
-     - 255.5
-     - 333.0
-     - 77.5
-     - 285.2
+     - 254.2
+     - 332.2
+     - 78.0
+     - 283.1
    * - FF
-     - 177.7
-     - 235.1
-     - 57.4
-     - 201.3
+     - 175.9
+     - 231.3
+     - 55.5
+     - 199.2
 
 Because the report averages late arrivals and sign-off the midpoint of early
-and late, the two means differ (285.2 and 265.3 ps at SS). The budgets use
+and late, the two means differ (283.1 and 263.3 ps at SS). The budgets use
 sign-off's. The ring tree has no insertion limit and was not reported.
 
 Both modes use 27 ps of setup and 8 ps of hold uncertainty and derate cells
-and wires by 5% early and late. The ``clk_core`` pin presents 13.5 fF in the
+and wires by 5% early and late. The ``clk_core`` pin presents 13.6 fF in the
 SS timing model.
 
 Port budgets
@@ -199,11 +199,11 @@ changed exactly at the mean arrival, so the neighbour's own clock-to-output
 and wire are its hold margin. Data inputs are driven by a BUFx2_ASAP7_75t_L
 and outputs carry 5 fF in the constraints.
 
-In r13 every budget is met at SS, TT and FF in both modes. The output with
+In r17 every budget is met at SS, TT and FF in both modes. The output with
 the least setup slack is ``scan_out[15]``, which leaves the spare flop that
-ends chain 15 and has 152.9 ps to spare at SS in mode ``func``. The least hold
-slack at an input is 2.7 ps, at ``lane0_addr[1]`` at FF. The SS timing model
-gives 343.6 to 472.8 ps from ``clk_core`` to ``trace_*`` at the smallest load
+ends chain 15 and has 151.7 ps to spare at SS in mode ``func``. The least hold
+slack at an input is 2.7 ps, at ``lane3_addr[43]`` at FF. The SS timing model
+gives 342.6 to 476.5 ps from ``clk_core`` to ``trace_*`` at the smallest load
 (1.44 fF), tree included.
 
 Resets
@@ -284,10 +284,10 @@ chain  domain      input             output             length
 16     clk_ring    ``scan_in[16]``   ``scan_out[16]``   854
 =====  ==========  ================  =================  ======
 
-The lengths are those of r13 (``scan_chains.txt`` in the flow's results of the
-variant), which has the chains of r12. The longest chain takes 854 shift
-cycles, 8.54 us at 100 MHz, to load. In r13 shift mode meets setup with at
-least 378.6 ps at SS and meets hold, and the scan shift simulation passes
+The lengths are those of r17 (``scan_chains.txt`` in the flow's results of the
+variant), which has the chains of variant ``base``. The longest chain takes 854
+shift cycles, 8.54 us at 100 MHz, to load. In r17 shift mode meets setup with
+at least 374.6 ps at SS and meets hold, and the scan shift simulation passes
 through all 17 chains of the final netlist.
 
 Sign-off holds ``scan_en`` constant in each mode, so its own transitions are
@@ -305,29 +305,29 @@ a pitch of 21.6 um, running from y 2.151 to 159.849 um, with each VDD strap
 3.2 um east of a VSS strap (the first VSS strap is at x 5.36 um). On M8, VDD
 has seven and VSS eight horizontal straps of the same width across the core.
 
-.. list-table:: Power and static IR drop (r13, sign-off, estimates)
+.. list-table:: Power and static IR drop (r17, sign-off, estimates)
    :header-rows: 1
 
    * - figure
      - value
    * - total power, TT, mode ``func``, on the testbench workload
-     - 94.1 mW (about 134 mA at 0.70 V)
+     - 93.9 mW (about 134 mA at 0.70 V)
    * - of it in the eight SRAMs
      - 49.6 mW
    * - of it in the clock network
-     - 20.1 mW
+     - 20.0 mW
    * - leakage
      - 1.6 mW
    * - static IR drop, VDD
-     - 1.98% (13.8 mV), at the leaf buffer of SRAM 6
+     - 1.97% (13.8 mV), at the leaf buffer of SRAM 6
    * - static IR drop, VSS
-     - 1.48% (10.3 mV)
+     - 1.48% (10.4 mV)
 
 The specification allows 3% of each rail. The drop was computed at the power
 above with ideal supplies on the ten M9 straps of each net. Drops of the
 levels add, so the top level's grid drop to these straps comes on top. If the
-top holds the whole path to 3%, its share at this power is 1.02% (7.2 mV) on
-VDD and 1.52% (10.7 mV) on VSS. The workload's activity comes from a
+top holds the whole path to 3%, its share at this power is 1.03% (7.2 mV) on
+VDD and 1.52% (10.6 mV) on VSS. The workload's activity comes from a
 simulation without cell delays, so glitch power is not counted.
 
 Estimates on the SRAM's typical view
@@ -375,7 +375,7 @@ Hand-off views
 
 ``make views FLOW_VARIANT=<variant>`` writes the views of a routed variant
 into ``build/views/<variant>/``, from the variant's final flow results. For
-r13 the variant is ``a2_eco``. A README in the same folder lists the files
+r17 the variant is ``base_eco``. A README in the same folder lists the files
 with their sizes.
 
 .. list-table:: Hand-off views
@@ -408,9 +408,9 @@ Each Liberty model is written in a session of its own, from the functional
 constraints with propagated clocks and the SPEF. The driving cell on the clock
 ports is left out of that copy of the constraints, because
 ``write_timing_model`` would add its delay to every arc. The models' clock
-tree paths (211.2 to 295.4 ps on the rising edge at SS) carry neither that
-driving cell nor the 5% derate. Timed on r13's database with both, the same
-earliest and latest pins read 255.5 and 333.0 ps, which are the clock
+tree paths (210.1 to 294.6 ps on the rising edge at SS) carry neither that
+driving cell nor the 5% derate. Timed on r17's database with both, the same
+earliest and latest pins read 254.2 and 332.2 ps, which are the clock
 report's figures, so the top level should add its own driver and derate when
 it balances on the models. The models time mode ``func`` only, in which
 ``scan_en`` has no arcs. Their area attribute is the summed cell area,
@@ -418,15 +418,15 @@ not the outline, and VDD and VSS appear as plain input pins.
 
 The written SDC files are self-contained. For each clock they name the
 register nearest the mean arrival at SS as the reference pin of the port
-budgets, in place of the procedure that the source constraints call. In r13
-that is ``u_regs.g_range[1].low_q[9]`` for ``clk_ring`` in both files, and
-for ``clk_core`` ``u_stream_array.lane_slice[0].stream[2].state_q[20]`` in
-``func`` and ``u_trace_out.beat1_data_q[207]`` in ``shift``.
+budgets, in place of the procedure that the source constraints call. In r17
+that is ``u_regs.g_range[2].high_q[47]`` for ``clk_ring`` in both files, and
+for ``clk_core`` ``u_stream_array.lane_slice[0].stream[1].shadow_q[107]`` in
+``func`` and ``u_stream_array.s_addr[134]`` in ``shift``.
 
 ``make views-check FLOW_VARIANT=<variant>`` compares the LEF, the netlist,
 the three models, the pin table and the database: port names, directions,
 bus ranges and pin positions. ``make views-check-fault`` runs it on a copy
 with a renamed port, a flipped direction, a widened bus and a moved pin,
-which it must reject. On r13's views the check passes (854 signal pins, 25
+which it must reject. On r17's views the check passes (854 signal pins, 25
 buses and 1,421 arcs in each model), and the fault case catches all five
 faults.
