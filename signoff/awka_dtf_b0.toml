@@ -18,14 +18,16 @@ gds = "build/flow/results/asap7/awka_dtf/$variant/6_final.gds"
 start = "build/flow/results/asap7/awka_dtf/$variant/a0_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["M1"]
-# Each of these nets has one M1 change, a VIA12 that the ECO script places
-# on a spare gate's output with its M1 enclosure inside the pin's own M1, so
-# the mask keeps A0's M1.
-# The GDS XOR of A0 and B0 (make xor) is the mask-level check of every layer
-# through M1.
+# The M1 changes of these nets are VIA12s whose M1 lies inside a pin's own
+# M1, so the mask keeps A0's M1: one that the ECO script places on each
+# spare output that B0 uses, and the VIA12s of pins that leave the island's
+# tie net where the one they bring stands boxed in on its M2 track, moved
+# within the same pin (net10172, net9181, b0_kept_refused_n; the old ones
+# leave spare_18_tie_lo). The GDS XOR of A0 and B0 (make xor) is the
+# mask-level check of every layer through M1.
 except = ["b0_capture_select", "b0_flag_next", "b0_kept_lanes_0_1", "b0_kept_lanes_2_3",
-          "b0_kept_refused_n", "b0_loss_or_flag"]
-reason = "new VIA12 inside the pin's M1 on the output of a spare gate that B0 uses; the A0 to B0 GDS XOR is clean through M1"
+          "b0_kept_refused_n", "b0_loss_or_flag", "net10172", "net9181", "spare_18_tie_lo"]
+reason = "VIA12 placed or moved inside a pin's own M1 at the spare island; the A0 to B0 GDS XOR is clean through M1"
 
 [[macro]]
 name = "fakeram_256x64"
