@@ -9,46 +9,46 @@ inside a memory transaction are held until it commits and dropped if it
 aborts. Committed rows leave over a 256-bit credit link. The block is one flat
 level on ASAP7 at 1.125 GHz, with a metal-only revision B0 to follow.
 
-![Routed layout of run r13](runs/r13_final.png)
+![Routed layout of run r17](runs/r17_final.png)
 
-Revision A0 is signed off: `signoff run signoff/awka_dtf.toml -D
-variant=a2_eco --record` gave **SIGNOFF PASS** (28 checks) on the database
-of run r13, and every own check passes on it. That database is run r12's
-flow result (commit 8ee14b2) after the ECO stage of commit 4d6d20a. The RTL
-and the outline are frozen (core 204.498 x 157.680 um, die 208.818 x 162.000
-um, 33,828.5 um2). Revision B0 and release 1.0 are not finished (see
-Revision B0 and Open items).
+Revision A0 is signed off: one `make signoff` from a clean checkout of
+commit f468f23 (run r17, 2 h 51 min at 8 threads) built the flow and the ECO
+stage to GDS, and its `signoff run signoff/awka_dtf.toml -D variant=base_eco
+--record` gave **SIGNOFF PASS** (28 checks), with every own check passing on
+the same database. The RTL and the outline are frozen (core 204.498 x 157.680
+um, die 208.818 x 162.000 um, 33,828.5 um2). Revision B0 passes sign-off too (run r18, on r17's
+database). Release 1.0 has not been made (see Open items).
 
 ## Targets and results
 
-Figures come from run r13 (flow variant `a2_eco`) and sign-off's run on it,
-unless the source column says otherwise. `runs/signoff.csv` holds that run's
-recorded figures.
+Figures come from run r17 (flow variant `base_eco`, commit f468f23) and
+sign-off's run on it, unless the source column says otherwise.
+`runs/signoff.csv` holds that run's recorded figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack +15.3 ps at SS, +216.9 ps at TT, +255.2 ps at FF | r13, sign-off |
-| ring clock | 10 ns, asynchronous | met (+4,750 ps at SS) | r13, sign-off |
-| scan shift | 10 ns on both clocks | met in shift mode at every corner | r13, sign-off |
-| hold | every corner and mode | +2.7 ps at FF, +22.0 ps at SS, +11.1 ps at TT | r13, sign-off |
-| clock tree | insertion at most 350 ps, skew at most 80 ps | 333.0 ps and 77.5 ps at SS, 235.1 ps and 57.4 ps at FF | r13, `make signoff-clock FLOW_VARIANT=a2_eco` |
-| port registers | within the port budget's share of the mean arrival | port skew 27.2 ps at SS; sign-off's clocks check passes | r13, sign-off |
-| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r13, sign-off |
-| slew | Liberty's 320 ps | no pin over; electrical passes | r13, sign-off |
-| SLVT share | at most 35% of cells | 14.3% | r13, floorplan check |
-| outline | 1.3:1, 53% | core 1.297:1, 52.7% at the floorplan; die 33,828.5 um2 | r13, floorplan check and sign-off goals |
-| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r13, floorplan check |
-| spare cells | about 2%, every cell within 20 um | 1.76%, farthest cell 18.3 um | r13, floorplan check |
-| static IR drop | at most 3% per rail | 1.98% on VDD (13.8 mV), 1.48% on VSS, estimated on the typical-only SRAM model | r13, sign-off |
-| power | | 94.1 mW at TT on the workload, 49.6 mW of it in the SRAMs, estimated on the typical-only SRAM model | r13, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | both pass | r13, sign-off |
+| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack +16.5 ps at SS, +214.6 ps at TT, +314.6 ps at FF | r17, sign-off |
+| ring clock | 10 ns, asynchronous | met | r17, sign-off |
+| scan shift | 10 ns on both clocks | met in shift mode at every corner | r17, sign-off |
+| hold | every corner and mode | +1.2 ps at FF (an SRAM address pin, estimated on the typical-only SRAM model), +16.4 ps at SS, +9.1 ps at TT | r17, sign-off |
+| clock tree | insertion at most 350 ps, skew at most 80 ps | 332.2 ps and 78.0 ps at SS, 231.3 ps and 55.5 ps at FF | r17, `make signoff-clock FLOW_VARIANT=base_eco` |
+| port registers | within the port budget's share of the mean arrival | port skew 25.0 ps at SS; sign-off's clocks check passes | r17, sign-off |
+| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r17, sign-off |
+| slew | Liberty's 320 ps | no pin over (worst 281.6 ps); electrical passes | r17, sign-off |
+| SLVT share | at most 35% of cells | 14.3% | r17, floorplan check |
+| outline | 1.3:1, 53% | core 1.297:1, 52.7% at the floorplan; die 33,828.5 um2 | r17, floorplan check and sign-off goals |
+| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r17, floorplan check |
+| spare cells | about 2%, every cell within 20 um | 1.76%, farthest cell 18.3 um | r17, floorplan check |
+| static IR drop | at most 3% per rail | 1.97% on VDD (13.8 mV), 1.48% on VSS, estimated on the typical-only SRAM model | r17, sign-off |
+| power | | 93.9 mW at TT on the workload, 49.6 mW of it in the SRAMs, estimated on the typical-only SRAM model | r17, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both pass | r17, sign-off |
 | records per cycle | at least 4.0 | 4.000 | bench, workload |
 | drain rate | at least 32 bytes a cycle | 32.000 | bench, workload |
 | latency | row-completing record on `trace_data` by C12 | 12 cycles at the worst slot | bench, latency |
 | coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | `make bench`, in CI |
 | mutants | 85% of all, 70% of control | 93.3% and 100% | `make bench`, in CI |
-| size | about 50,000 instances | 75,686 synthesised cells, 85,165 placed | r13, sign-off |
-| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | equivalence proved and XOR clean through M1, but 2 shorts and 17 routing markers at the spare islands: not signed off | r15, sign-off and `make xor` |
+| size | about 50,000 instances | 75,686 synthesised cells, 85,062 placed | r17, sign-off |
+| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | SIGNOFF PASS (29 checks), equivalence proved against the patched RTL, XOR clean through M1, 7 spare cells | r18, sign-off and `make xor` |
 
 The size is about 50% over the requirements' estimate. The stream count was
 set to 12, the setting nearest the estimate, and the reasons are in
@@ -56,32 +56,33 @@ set to 12, the setting nearest the estimate, and the reasons are in
 
 ## Sign-off
 
-The signed-off run is `signoff run signoff/awka_dtf.toml -D variant=a2_eco
---record` on run r13, 4 jobs, 40 minutes. Every check passes, `signoff/pending`
-is empty, and the own checks on the same database pass: the clock report at
-both corners, the floorplan, pin, macro, chain, spare and SLVT check, the
-placement and supply check, the scan shift simulation of `6_final.v` through
-all 17 chains, the four-state reset check, and the hand-off views with their
-consistency check. The design is one flat level, so sign-off's timing is the
-flat timing.
+The signed-off run is `make signoff THREADS=8` from a clean checkout of
+commit f468f23 (run r17): the flow to GDS in 1 h 35 min, the ECO stage in 34
+minutes, then `signoff run signoff/awka_dtf.toml -j 8 -D variant=base_eco
+--record` (26 minutes) and every own check, 2 h 51 min in all. Every check
+passes, `signoff/pending` is empty, and the own checks on the same database
+pass: the clock report at both corners, the floorplan, pin, macro, chain,
+spare and SLVT check, the placement and supply check, the scan shift
+simulation of `6_final.v` through all 17 chains, the four-state reset check,
+and the hand-off views with their consistency check. The design is one flat
+level, so sign-off's timing is the flat timing.
 
 Things to know about it: the DRC deck ran 258 rules on 72 of the die's 357
-windows, and 43,609 markers in 16 rules that stock blocks also break were
+windows, and 43,390 markers in 17 rules that stock blocks also break were
 not judged; the LVS traces the GDS's metal and vias to the cells' pins, since
 the kit has no LVS deck;
 equivalence was proved with `scan_en` at 0 and without the scan outputs; the
 SRAM paths are timed on its typical view with a 10% derate, so their slack,
-like the power and IR drop figures, is an estimate. Sign-off's clocks check
-reads 72.0 ps of skew at SS, the own report 77.5 ps, because the own report
-counts every register and SRAM clock pin of `clk_core` as the plan defines
-skew.
+like the power and IR drop figures, is an estimate. The least hold slack,
++1.2 ps at FF, is on such a path (an SRAM address pin). Sign-off's clocks
+check measures port skew from the mean arrival at the port registers; the
+own report's 78.0 ps of skew counts every register and SRAM clock pin of
+`clk_core`, as the plan defines skew.
 
-The database was not made by one `make signoff` from a clean checkout. Its
-flow part is run r12 (commit 8ee14b2, about 3 h 10 min at 8 threads), whose
-tree stage gave the clock nets a rule that the tool had emptied; the flow of
-this commit gives them none (run r14). Its ECO part is `make eco`'s steps of
-commit 4d6d20a, run step by step on that database (about 50 minutes). A rerun
-of the whole chain from a clean checkout has not been made.
+Run r13 (r12's flow database of commit 8ee14b2 after the ECO stage of commit
+4d6d20a) passed the same sign-off before; r17 rebuilt the block from the
+sources alone with the current flow, which gives the clock nets no
+non-default rule (run r14).
 
 ### The ECO stage
 
@@ -90,8 +91,10 @@ session on an extraction that equals sign-off's, repairs setup and the two
 earliest clock leaves by swapping Vt flavours, which leaves every wire in
 place, puts a BUFx2 in front of each endpoint under 5 ps of hold and routes
 only the nets that change, then takes any hold or setup left by swaps. On
-r12's database it went from setup -14.6 and hold -8.2 ps to +15.3 and +2.7 ps
-with 31 swaps, 176 buffers and 336 nets routed again. The stages of r10 to
+r17's flow database it went from setup +4.3 and hold -6.7 ps to +16.5 and
++1.2 ps with 6 swaps, 163 buffers and 315 nets routed again, and 8 clock leaf
+buffers to LVT (r12's: -14.6 and -8.2 ps to +15.3 and +2.7 ps with 31 swaps
+and 176 buffers). The stages of r10 to
 r12 had repaired both corners in one session with `repair_timing`, which
 takes up the wires of every net on each cell that it swaps, and came out
 about 22 ps worse on hold than they predicted.
@@ -111,24 +114,29 @@ two NAND2, two OAI21, one AO22 and one spare scan flop for change 2, and its
 review is in doc/design_review.rst (Revision B0). `eco/b0_rtl.patch` and
 `eco/b0_tb.patch` make the B0 sources under `build/b0/src`, on which
 sign-off's design and bench checks pass with twelve runs (the two new runs
-fail on the A0 RTL). `make b0-eco` rewires the spares on A0's final database:
-it keeps every existing wire, routes the changed nets in a session where all
-other nets are held as special wiring, and checks that no cell moved and that
-M1 is unchanged outside the cells' own M1.
+fail on the A0 RTL). `make b0-eco` rewires the spares on A0's final database
+without moving, adding or removing a cell. A net that only loses pins keeps
+what of its wire still joins the pins that stay, and the other changed nets
+keep the vias on their pins. The changed nets are routed in a session where
+all other nets are held as special wiring, the routing rules of the whole
+database are then checked around every shape that came or went against A0's
+markers in the same windows, and the nets that a new marker names are routed
+again in another round. The script checks that no cell moved and that every
+M1 box that came or went lies inside the cells' own M1, and `make xor`
+compares the GDS of both revisions layer by layer.
 
-B0 is not signed off. Run r15 applied it to r13's signed-off database
-(variant `a2_eco_b0`): 7 spare cells (change 1 one NOR2x1, change 2 two
-NAND2x1, two OAI21x1, one AO22x1 and one SDFHx1, `make b0-count` and its
-fault cases pass), 19 nets routed, and the GDS XOR against A0 is clean
-through M1 (`make xor`). Sign-off on it (`signoff run
-signoff/awka_dtf_b0.toml -D variant=a2_eco_b0`) passes equivalence against
-the patched RTL, rtl, slack (+15.2 ps setup at SS, +3.3 ps hold at FF) and
-the other timing, power and bench checks, but the B0 route leaves 17
-violations and 2 shorts at the two spare islands, so lvs and routing fail.
-Sign-off's frozen check counted the 7 new VIA12s, each with its M1 inside
-the pin, as M1 changes; they are now listed under `except` with the XOR as
-the mask-level check, and frozen has not been rerun with the list. B0's
-views have not been built. Run record r15 has the detail.
+Run r18 applied it to r17's signed-off database (`make b0-eco
+A0_VARIANT=base_eco B0_VARIANT=base_eco_b0` at commit 23ad3c5, 60 minutes at
+4 threads): 7 spare cells (change 1 one NOR2x1; change 2 two NAND2x1, two
+OAI21x1, one AO22x1 and one SDFHx1; `make b0-count` and its three fault
+cases pass), 20 nets routed in three rounds, no routing marker that A0 does
+not have, 12 M1 boxes that came or went, all inside the cells' own M1, and
+the GDS XOR against A0 clean through M1 (`make xor`). Sign-off on it
+(`signoff run signoff/awka_dtf_b0.toml -D variant=base_eco_b0 --record`)
+gave **SIGNOFF PASS** (29 checks), with frozen, lvs, routing, drc, equiv and
+rtl among them, and every own check passes on B0 too (spare count, XOR,
+clock report, floorplan, placement, scan shift through 17 chains, views).
+Run records r15, r16 and r18 have the detail.
 
 ## Using it
 
@@ -177,7 +185,8 @@ Other targets:
 | `make views`, `views-check` | hand-off views of a routed variant in `build/views/VARIANT` (GDS, LEF, pin order, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode) and their consistency check |
 | `make b0-src`, `b0-synth`, `b0-eco`, `b0-count` | revision B0: patched sources, their synthesis, the metal-only ECO on A0's final database, the spare count |
 | `make xor` | layer-by-layer XOR of the A0 and B0 GDS, failing on any difference through M1 |
-| `make signoff-b0`, `release` | B0 through its ECO, sign-off and own checks; both revisions and then the release bars |
+| `make signoff-b0` | B0 through its ECO, sign-off and own checks, on the ECO stage's database |
+| `make release` | the flow and the ECO stage, then A0's checks and all of B0 side by side, each followed by `signoff run --release` of its revision when it passed |
 | `make unit-size` | cells and area by unit of the synthesised netlist and the final database |
 | `make packer-bounds` | the eleven runs with the packer's window bounds checked inside the packer |
 
@@ -200,18 +209,22 @@ Other targets:
 
 ## Open items
 
-- Revision B0 is not signed off, so release 1.0 has not been made (see
-  Revision B0).
-- The signed-off A0 database was built in two parts, the flow at commit
-  8ee14b2 and the ECO stage at 4d6d20a. One `make signoff` from a clean
-  checkout, about 4 hours 30 minutes of flow and ECO, has not been run, and the
-  current flow differs from r12's in the clock rule (none against an emptied
-  one), whose effect on the result is not shown.
+- Release 1.0 has not been made. A0 (run r17, `make signoff` from a clean
+  checkout of f468f23) and B0 (run r18, `make b0-eco` at 23ad3c5 and the
+  sign-off command and own targets at 1d05340) both pass sign-off, but were
+  built in separate runs, and one `make release` from a clean checkout has
+  not been run. A0's release bars pass (`signoff run --release` on r17:
+  SIGNOFF PASS, 29 checks); B0's have not been run.
+- The B0 routing-rule check (`flow/scripts/b0_drc.tcl`) failed as it must on
+  the real markers of r18's first two rounds but has no fault case of its
+  own.
 - The clock is routed at minimum spacing; the spacing rule stopped detailed
   routing from converging in time (run r14), and a rule on the upper levels
   only has not been tried.
-- Hold at the fast corner has 2.7 ps of margin at sign-off, on a port path.
-  Hold and setup on SRAM paths rest on the SRAM's typical-only view.
+- Hold at the fast corner has 1.2 ps of margin at sign-off, on an SRAM
+  address pin, whose timing rests on the SRAM's typical-only view, as does
+  setup on SRAM paths. The ECO stage buffers every endpoint under 5 ps, and
+  the route of the new nets takes some of that back.
 - The packer's window bounds run in `make packer-bounds`, outside sign-off
   and CI, because sign-off's bench may not reach inside the design; the two
   mutants that they concern still survive.
