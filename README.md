@@ -158,8 +158,9 @@ supply check with their fault cases, the scan shift simulation of the placed
 netlist with its fault case, and `signoff run --early` on the placed
 database. The source checks, the sign-off groups and the flow run side by
 side, then the checks on the placed database together, each part logged in
-`build/ci/` with a summary table at the end. A clean run of `.ci/run` with an empty HOME took 29 min 43 s on commit
-265b0e8 (CI PASS), of which the flow through placement took 27 minutes.
+`build/ci/` with a summary table at the end. A clean run of `.ci/run` with an empty HOME took 37 min 8 s on commit
+aa3da45 (CI PASS), beside a sign-off run and a B0 ECO, and 29 min 43 s on
+commit 265b0e8 on a quieter machine; the flow through placement is most of it.
 Global placement alone takes about 13 minutes, so the aim of 20 minutes is
 not met.
 
