@@ -21,7 +21,7 @@ B0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(B0_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: b0-src b0-synth b0-eco b0-count b0-count-fault b0-force
+.PHONY: b0-src b0-synth b0-eco b0-count b0-count-fault b0-drc-fault b0-force
 
 # Patched copy of the RTL and testbench
 b0-src: $(B0_SRC)/patched
@@ -137,4 +137,51 @@ b0-count-fault: $(B0_RESULTS)/6_final.gds
 			echo "spare count failed against A0's database, as it must"; \
 		else \
 			echo "spare count did not fail against A0's database"; exit 1; \
+		fi
+
+# The routing check of the ECO (flow/scripts/b0_drc.tcl) must fail on B0's
+# database with one wire of a new net laid across its window, and name that
+# net for another round; it must fail when no window is listed; and the same
+# call on B0's own database must pass. Each case runs in a folder of its own
+# with copies of the ECO's lists, since the check writes its rip list there.
+B0_DRC_FAULT := $(B0_WORK)/drc_fault
+B0_DRC_CALL = openroad -exit -no_splash -threads $(B0_THREADS) $(CURDIR)/flow/scripts/b0_drc.tcl
+
+b0-drc-fault:
+	@test -f $(B0_RESULTS)/6_final.gds || { echo "no B0 database: run make b0-eco first"; exit 1; }
+	rm -rf $(B0_DRC_FAULT)
+	for case in own short nowindow; do \
+		mkdir -p $(B0_DRC_FAULT)/$$case; \
+		cp $(addprefix $(B0_RESULTS)/,7_b0_windows.txt 7_b0_changed.txt 7_b0_reducible.txt) $(B0_DRC_FAULT)/$$case/; \
+		if [ -f $(B0_RESULTS)/7_b0_rip.txt ]; then cp $(B0_RESULTS)/7_b0_rip.txt $(B0_DRC_FAULT)/$$case/; fi; \
+	done
+	: > $(B0_DRC_FAULT)/nowindow/7_b0_windows.txt
+	FAULT_DB_IN=$(B0_RESULTS)/6_1_fill.odb FAULT_WINDOWS=$(B0_RESULTS)/7_b0_windows.txt \
+		FAULT_DB_OUT=$(B0_DRC_FAULT)/short/fault.odb \
+		openroad -exit -no_splash tests/cases/b0_drc_fault.tcl > $(B0_DRC_FAULT)/short/inject.log 2>&1 || \
+		{ cat $(B0_DRC_FAULT)/short/inject.log; exit 1; }
+	@RESULTS_DIR=$(B0_DRC_FAULT)/own B0_DRC_DB=$(B0_RESULTS)/6_1_fill.odb \
+		B0_DRC_REPORT=$(B0_DRC_FAULT)/own/drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt \
+		$(B0_DRC_CALL) > $(B0_DRC_FAULT)/own.log 2>&1; status=$$?; grep "FLW-105" $(B0_DRC_FAULT)/own.log; \
+		if [ $$status -eq 0 ] && grep -q "FLW-1056" $(B0_DRC_FAULT)/own.log; then \
+			echo "B0 routing check passed on B0's database, as it must"; \
+		else \
+			echo "B0 routing check did not pass on B0's database"; exit 1; \
+		fi
+	@RESULTS_DIR=$(B0_DRC_FAULT)/short B0_DRC_DB=$(B0_DRC_FAULT)/short/fault.odb \
+		B0_DRC_REPORT=$(B0_DRC_FAULT)/short/drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt \
+		$(B0_DRC_CALL) > $(B0_DRC_FAULT)/short.log 2>&1; status=$$?; grep "FLW-105" $(B0_DRC_FAULT)/short.log | cut -c1-300; \
+		if [ $$status -ne 0 ] && grep -q "FLW-1055" $(B0_DRC_FAULT)/short.log \
+			&& grep -qx "b0_drc_fault" $(B0_DRC_FAULT)/short/7_b0_rip_next.txt; then \
+			echo "B0 routing check failed on the added wire and named its net, as it must"; \
+		else \
+			echo "B0 routing check did not fail on the added wire"; exit 1; \
+		fi
+	@RESULTS_DIR=$(B0_DRC_FAULT)/nowindow B0_DRC_DB=$(B0_RESULTS)/6_1_fill.odb \
+		B0_DRC_REPORT=$(B0_DRC_FAULT)/nowindow/drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt \
+		$(B0_DRC_CALL) > $(B0_DRC_FAULT)/nowindow.log 2>&1; status=$$?; grep "FLW-105" $(B0_DRC_FAULT)/nowindow.log; \
+		if [ $$status -ne 0 ] && grep -q "FLW-1050" $(B0_DRC_FAULT)/nowindow.log; then \
+			echo "B0 routing check failed with no window listed, as it must"; \
+		else \
+			echo "B0 routing check did not fail with no window listed"; exit 1; \
 		fi

@@ -185,6 +185,7 @@ Other targets:
 | `make place-image`, `final-image` | layout pictures |
 | `make views`, `views-check` | hand-off views of a routed variant in `build/views/VARIANT` (GDS, LEF, pin order, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode) and their consistency check |
 | `make b0-src`, `b0-synth`, `b0-eco`, `b0-count` | revision B0: patched sources, their synthesis, the metal-only ECO on A0's final database, the spare count |
+| `make b0-count-fault`, `b0-drc-fault` | fault cases of the spare count and of the ECO's routing-rule check on B0's database |
 | `make xor` | layer-by-layer XOR of the A0 and B0 GDS, failing on any difference through M1 |
 | `make signoff-b0` | B0 through its ECO, sign-off and own checks, on the ECO stage's database |
 | `make release` | the flow and the ECO stage, then A0's checks and all of B0 side by side, each followed by `signoff run --release` of its revision when it passed |
@@ -216,9 +217,11 @@ Other targets:
   built in separate runs, and one `make release` from a clean checkout has
   not been run. A0's release bars pass (`signoff run --release` on r17:
   SIGNOFF PASS, 29 checks); B0's have not been run.
-- The B0 routing-rule check (`flow/scripts/b0_drc.tcl`) failed as it must on
-  the real markers of r18's first two rounds but has no fault case of its
-  own.
+- The fault cases of the B0 routing-rule check (`make b0-drc-fault`) run
+  outside `make release`, by hand on B0's database; on r18's database the
+  check failed on one added M3 wire (20 new markers, the wire's net named
+  for another round) and on an empty window list, and passed on B0's own
+  database.
 - The clock is routed at minimum spacing; the spacing rule stopped detailed
   routing from converging in time (run r14), and a rule on the upper levels
   only has not been tried.
