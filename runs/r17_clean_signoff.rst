@@ -87,7 +87,7 @@ levels, faults, record``. ``runs/signoff.csv`` is this run's record. Its
 figures, with the worst paths::
 
   setup/func/SS  +16.5 ps, g_lane[2].u_coder.pkt_len[3]$_DFF_P_/QN to u_packer.bundle_q[305]$_DFF_P_/D
-  setup/func/TT  +214.6 ps; setup/func/FF +314.6 ps
+  setup/func/TT  +214.6 ps; setup/func/FF +252.7 ps
   hold/func/FF   +1.2 ps, u_packer.row_seq[4]$_SDFF_PN0_/QN to u_spec_store.g_macro[6].sram.macro/addr_in[4]
   hold/func/SS   +16.4 ps; hold/func/TT +9.1 ps (lane3_addr[43] to its capture register)
   port skew      25.0 ps at SS (limit 44.4), 0 of 826 port registers over

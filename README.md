@@ -27,7 +27,7 @@ sign-off's run on it, unless the source column says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack +16.5 ps at SS, +214.6 ps at TT, +314.6 ps at FF | r17, sign-off |
+| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack +16.5 ps at SS, +214.6 ps at TT, +252.7 ps at FF | r17, sign-off |
 | ring clock | 10 ns, asynchronous | met | r17, sign-off |
 | scan shift | 10 ns on both clocks | met in shift mode at every corner | r17, sign-off |
 | hold | every corner and mode | +1.2 ps at FF (an SRAM address pin, estimated on the typical-only SRAM model), +16.4 ps at SS, +9.1 ps at TT | r17, sign-off |
