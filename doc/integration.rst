@@ -14,6 +14,10 @@ and registers themselves are specified in the Awka-DTF interface. The block
 ECO stage on r17's own routed database (variant ``base``). Both were built by
 one ``make signoff`` from a clean checkout. Sign-off passes all 28 checks on
 ``base_eco``, and every measured figure on this page comes from r17.
+Release 1.0 (run r19, one ``make release`` from a clean checkout) built A0's
+and B0's databases again with the same checksums as r17's and r18's, and
+sign-off and every own check passed on both, so these figures hold for the
+release.
 
 Pins
 ----
@@ -202,7 +206,12 @@ and outputs carry 5 fF in the constraints.
 In r17 every budget is met at SS, TT and FF in both modes. The output with
 the least setup slack is ``scan_out[15]``, which leaves the spare flop that
 ends chain 15 and has 151.7 ps to spare at SS in mode ``func``. The least hold
-slack at an input is 2.7 ps, at ``lane3_addr[43]`` at FF. The SS timing model
+slack at an input is 2.7 ps, at ``lane3_addr[43]`` at FF. Inside the block
+the least hold slack is 1.2 ps at FF, from ``u_packer.row_seq[4]`` to an
+SRAM address pin; the timing models hold only port arcs and do not show it.
+Flat timing at the top, with the top's own parasitics and clock around the
+block, can read a few ps less hold inside the block than the block's own
+sign-off, so a top that times the block flat should check these paths. The SS timing model
 gives 342.6 to 476.5 ps from ``clk_core`` to ``trace_*`` at the smallest load
 (1.44 fF), tree included.
 

@@ -116,7 +116,7 @@ Sign-off and own checks
   SIGNOFF PASS awka_dtf_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 frozen, lvs, routing and drc pass, equiv and rtl prove B0's netlist against
-the patched RTL, bench runs 16 tests, and setup (+16.5 ps at SS) and hold
+the patched RTL, bench passes its 16 items (12 runs), and setup (+16.5 ps at SS) and hold
 (+1.2 ps at FF, on the SRAM address pin of A0) equal A0's. The run wrote the
 18 B0 rows of ``runs/signoff.csv``. The DRC deck ran on 72 of 357 windows,
 with 43,395 markers in 17 stock rules not judged.

@@ -12,7 +12,9 @@ the reworked ECO stage on r12's database, the first to pass sign-off, and r14
 the flow with the clock spacing rule, stopped in detailed routing. r15 is
 the metal-only B0 ECO on r13's database and r16 its reworked route. r17 is
 A0 built and signed off by one ``make signoff`` from a clean checkout, and
-r18 B0 on r17's database, also signed off. Cells are placed standard cells without
+r18 B0 on r17's database, also signed off. r19 is release 1.0, A0 and B0 by
+one ``make release`` from a clean checkout, to the same databases as r17 and
+r18. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -206,6 +208,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0
      - 15,766
      - unchanged
+   * - r19
+     - 12
+     - release 1.0: ``make release`` from a clean checkout, A0 and B0, sign-off and release bars pass
+     - +16.5
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 15,766
+     - 85,062
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -216,7 +228,7 @@ extracted parasitics, at the slow corner for setup and the worst corner for
 hold. The timing of r11 is the flow's own extraction, which gave sign-off's
 figures to the picosecond on r09 (r10's record), and that of r12 is
 sign-off's on the flow's database before the ECO stage, and that of r13 is
-sign-off's on the ECO's database, as are those of r15 to r18. r14's timing
+sign-off's on the ECO's database, as are those of r15 to r19. r14's timing
 is the flow's own at global route, since detailed routing did not finish.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
@@ -228,7 +240,8 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``,
 ``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``,
 ``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``, ``r15_b0.rst``,
-``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``, ``r19_release.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
-database, is ``r17_final.png``.
+database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
+database of release 1.0.

@@ -7,48 +7,57 @@ delta against the last record of its stream, and packs the packets into
 512-bit rows in a 16 KB store of eight fakeram_256x64 SRAMs. Rows written
 inside a memory transaction are held until it commits and dropped if it
 aborts. Committed rows leave over a 256-bit credit link. The block is one flat
-level on ASAP7 at 1.125 GHz, with a metal-only revision B0 to follow.
+level on ASAP7 at 1.125 GHz, with a metal-only revision B0.
 
-![Routed layout of run r17](runs/r17_final.png)
+**Release 1.0.** One `make release THREADS=8` from a clean checkout of commit
+f75d18b (run r19, 4 h 53 min 47 s at 8 threads, exit status 0) built A0 and B0 to
+GDS with their hand-off views, ran `signoff run` on both configurations and
+every own check, and then `signoff run --release` on both:
 
-Revision A0 is signed off: one `make signoff` from a clean checkout of
-commit f468f23 (run r17, 2 h 51 min at 8 threads) built the flow and the ECO
-stage to GDS, and its `signoff run signoff/awka_dtf.toml -D variant=base_eco
---record` gave **SIGNOFF PASS** (28 checks), with every own check passing on
-the same database. The RTL and the outline are frozen (core 204.498 x 157.680
-um, die 208.818 x 162.000 um, 33,828.5 um2). Revision B0 passes sign-off too (run r18, on r17's
-database). Release 1.0 has not been made (see Open items).
+| revision | `signoff run` | `signoff run --release` | own checks |
+|---|---|---|---|
+| A0 (`base_eco`) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | all pass |
+| B0 (`base_eco_b0`) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | all pass |
+
+![Routed layout of revision B0, run r19](runs/r19_release_b0.png)
+
+The RTL and the outline are frozen (core 204.498 x 157.680 um, die 208.818 x
+162.000 um, 33,828.5 um2). The flow repeats exactly at a fixed thread count:
+r19's final databases have the same checksums as those of r17 (A0, signed
+off before by `make signoff`) and r18 (B0 on r17's database).
 
 ## Targets and results
 
-Figures come from run r17 (flow variant `base_eco`, commit f468f23) and
-sign-off's run on it, unless the source column says otherwise.
-`runs/signoff.csv` holds that run's recorded figures.
+Figures come from run r19 (release 1.0, flow variant `base_eco`, commit
+f75d18b) and sign-off's run on it, unless the source column says otherwise;
+r17 gave every one of them before, on the same database.
+`runs/signoff.csv` holds the recorded figures of both revisions, which r19
+rewrote unchanged.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack +16.5 ps at SS, +214.6 ps at TT, +252.7 ps at FF | r17, sign-off |
-| ring clock | 10 ns, asynchronous | met | r17, sign-off |
-| scan shift | 10 ns on both clocks | met in shift mode at every corner | r17, sign-off |
-| hold | every corner and mode | +1.2 ps at FF (an SRAM address pin, estimated on the typical-only SRAM model), +16.4 ps at SS, +9.1 ps at TT | r17, sign-off |
-| clock tree | insertion at most 350 ps, skew at most 80 ps | 332.2 ps and 78.0 ps at SS, 231.3 ps and 55.5 ps at FF | r17, `make signoff-clock FLOW_VARIANT=base_eco` |
-| port registers | within the port budget's share of the mean arrival | port skew 25.0 ps at SS; sign-off's clocks check passes | r17, sign-off |
-| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r17, sign-off |
-| slew | Liberty's 320 ps | no pin over (worst 281.6 ps); electrical passes | r17, sign-off |
-| SLVT share | at most 35% of cells | 14.3% | r17, floorplan check |
-| outline | 1.3:1, 53% | core 1.297:1, 52.7% at the floorplan; die 33,828.5 um2 | r17, floorplan check and sign-off goals |
-| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r17, floorplan check |
-| spare cells | about 2%, every cell within 20 um | 1.76%, farthest cell 18.3 um | r17, floorplan check |
-| static IR drop | at most 3% per rail | 1.97% on VDD (13.8 mV), 1.48% on VSS, estimated on the typical-only SRAM model | r17, sign-off |
-| power | | 93.9 mW at TT on the workload, 49.6 mW of it in the SRAMs, estimated on the typical-only SRAM model | r17, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | both pass | r17, sign-off |
+| core clock | 888.888 ps at SS 0.63 V 100 C | setup slack +16.5 ps at SS, +214.6 ps at TT, +252.7 ps at FF | r19, sign-off |
+| ring clock | 10 ns, asynchronous | met | r19, sign-off |
+| scan shift | 10 ns on both clocks | met in shift mode at every corner | r19, sign-off |
+| hold | every corner and mode | +1.2 ps at FF (an SRAM address pin, estimated on the typical-only SRAM model), +16.4 ps at SS, +9.1 ps at TT | r19, sign-off |
+| clock tree | insertion at most 350 ps, skew at most 80 ps | 332.2 ps and 78.0 ps at SS, 231.3 ps and 55.5 ps at FF | r19, `make signoff-clock FLOW_VARIANT=base_eco` |
+| port registers | within the port budget's share of the mean arrival | port skew 25.0 ps at SS; sign-off's clocks check passes | r19, sign-off |
+| port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sign-off's sdc and constrained checks pass | r19, sign-off |
+| slew | Liberty's 320 ps | no pin over (worst 281.6 ps); electrical passes | r19, sign-off |
+| SLVT share | at most 35% of cells | 14.3% | r19, floorplan check |
+| outline | 1.3:1, 53% | core 1.297:1, 52.7% at the floorplan; die 33,828.5 um2 | r19, floorplan check and sign-off goals |
+| pin edges | lanes and events west, trace east, ring north, clocks south | all met | r19, floorplan check |
+| spare cells | about 2%, every cell within 20 um | 1.76%, farthest cell 18.3 um | r19, floorplan check |
+| static IR drop | at most 3% per rail | 1.97% on VDD (13.8 mV), 1.48% on VSS, estimated on the typical-only SRAM model | r19, sign-off |
+| power | | 93.9 mW at TT on the workload, 49.6 mW of it in the SRAMs, estimated on the typical-only SRAM model | r19, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both pass | r19, sign-off |
 | records per cycle | at least 4.0 | 4.000 | bench, workload |
 | drain rate | at least 32 bytes a cycle | 32.000 | bench, workload |
 | latency | row-completing record on `trace_data` by C12 | 12 cycles at the worst slot | bench, latency |
 | coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | `make bench`, in CI |
 | mutants | 85% of all, 70% of control | 93.3% and 100% | `make bench`, in CI |
-| size | about 50,000 instances | 75,686 synthesised cells, 85,062 placed | r17, sign-off |
-| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | SIGNOFF PASS (29 checks), equivalence proved against the patched RTL, XOR clean through M1, 7 spare cells | r18, sign-off and `make xor` |
+| size | about 50,000 instances | 75,686 synthesised cells, 85,062 placed | r19, sign-off |
+| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | SIGNOFF PASS (29 checks), equivalence proved against the patched RTL, XOR clean through M1, 7 spare cells; setup +16.5 ps at SS, hold +1.2 ps at FF | r19, sign-off and `make xor` |
 
 The size is about 50% over the requirements' estimate. The stream count was
 set to 12, the setting nearest the estimate, and the reasons are in
@@ -56,16 +65,25 @@ set to 12, the setting nearest the estimate, and the reasons are in
 
 ## Sign-off
 
-The signed-off run is `make signoff THREADS=8` from a clean checkout of
-commit f468f23 (run r17): the flow to GDS in 1 h 35 min, the ECO stage in 34
-minutes, then `signoff run signoff/awka_dtf.toml -j 8 -D variant=base_eco
---record` (26 minutes) and every own check, 2 h 51 min in all. Every check
-passes, `signoff/pending` is empty, and the own checks on the same database
-pass: the clock report at both corners, the floorplan, pin, macro, chain,
-spare and SLVT check, the placement and supply check, the scan shift
-simulation of `6_final.v` through all 17 chains, the four-state reset check,
-and the hand-off views with their consistency check. The design is one flat
-level, so sign-off's timing is the flat timing.
+The signed-off run is release 1.0, `make release THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit f75d18b (run r19,
+record `runs/r19_release.rst`): the flow to GDS in 1 h 50 min, the ECO stage
+in 35 minutes, then A0's and B0's branches side by side at 6 sign-off jobs
+each. A0: `signoff run signoff/awka_dtf.toml -D variant=base_eco --record`
+(34 minutes beside B0) and every own check, then `signoff run --release`.
+B0: the patched sources, their synthesis and the metal-only ECO (60
+minutes), the spare count, the XOR, `signoff run signoff/awka_dtf_b0.toml -D
+variant=base_eco_b0 --record` and every own check, then `signoff run
+--release`. Every check passes in all four sign-off runs, `signoff/pending`
+is empty, and the own checks pass on both databases: the clock report at
+both corners, the floorplan, pin, macro, chain, spare and SLVT check, the
+placement and supply check, the scan shift simulation of `6_final.v` through
+all 17 chains, the four-state reset check (A0), the spare count and the XOR
+(B0), and the hand-off views with their consistency check. The design is one
+flat level, so sign-off's timing is the flat timing.
+
+Run r17 (`make signoff` from a clean checkout of f468f23, A0 only) had built
+and signed off the same A0 database before, and r18 the same B0 database.
 
 Things to know about it: the DRC deck ran 258 rules on 72 of the die's 357
 windows, and 43,390 markers in 17 rules that stock blocks also break were
@@ -136,7 +154,9 @@ the GDS XOR against A0 clean through M1 (`make xor`). Sign-off on it
 gave **SIGNOFF PASS** (29 checks), with frozen, lvs, routing, drc, equiv and
 rtl among them, and every own check passes on B0 too (spare count, XOR,
 clock report, floorplan, placement, scan shift through 17 chains, views).
-Run records r15, r16 and r18 have the detail.
+Run records r15, r16 and r18 have the detail. Release 1.0 (r19) repeated
+the ECO on its own A0 database and came to the same B0 database, whose
+release bars pass (SIGNOFF PASS, 30 checks).
 
 ## Using it
 
@@ -211,17 +231,20 @@ Other targets:
 
 ## Open items
 
-- Release 1.0 has not been made. A0 (run r17, `make signoff` from a clean
-  checkout of f468f23) and B0 (run r18, `make b0-eco` at 23ad3c5 and the
-  sign-off command and own targets at 1d05340) both pass sign-off, but were
-  built in separate runs, and one `make release` from a clean checkout has
-  not been run. A0's release bars pass (`signoff run --release` on r17:
-  SIGNOFF PASS, 29 checks); B0's have not been run.
-- The fault cases of the B0 routing-rule check (`make b0-drc-fault`) run
-  outside `make release`, by hand on B0's database; on r18's database the
-  check failed on one added M3 wire (20 new markers, the wire's net named
-  for another round) and on an empty window list, and passed on B0's own
-  database.
+- The fault cases of the spare count and of the B0 routing-rule check
+  (`make b0-count-fault b0-drc-fault`) run outside `make release`; they were
+  run by hand on r19's B0 database (commit a45fd90), where the count failed
+  on all three bad inputs and the routing-rule check failed on one added M3
+  wire (20 new markers, the wire's net named for another round) and on an
+  empty window list, and passed on B0's own database.
+- The B0 ECO script's summary line, timed with both corners loaded in one
+  session, reads hold -5.7 ps on B0's database, where sign-off, one corner at
+  a time, reads +1.2 ps (r18 and r19). The script prints its timing for the
+  record and fails only on open nets, routing violations, M1 outside the
+  cells' M1 and antenna faults; sign-off judges B0's timing.
+- Inside the block the least hold slack is 1.2 ps at FF; a top level that
+  times the block flat may read hold a few ps worse than the block alone,
+  and should time the SRAM address paths there (doc/integration.rst).
 - The clock is routed at minimum spacing; the spacing rule stopped detailed
   routing from converging in time (run r14), and a rule on the upper levels
   only has not been tried.
