@@ -178,9 +178,9 @@ supply check with their fault cases, the scan shift simulation of the placed
 netlist with its fault case, and `signoff run --early` on the placed
 database. The source checks, the sign-off groups and the flow run side by
 side, then the checks on the placed database together, each part logged in
-`build/ci/` with a summary table at the end. A clean run of `.ci/run` with an empty HOME took 37 min 8 s on commit
-aa3da45 (CI PASS), beside a sign-off run and a B0 ECO, and 29 min 43 s on
-commit 265b0e8 on a quieter machine; the flow through placement is most of it.
+`build/ci/` with a summary table at the end. A clean run of `.ci/run` with an empty HOME took 30 min 38 s on commit
+33fd1bd (CI PASS) on an otherwise idle machine, and 34 min 45 s on commit
+a45fd90 beside the release run r19; the flow through placement is most of it.
 Global placement alone takes about 13 minutes, so the aim of 20 minutes is
 not met.
 
