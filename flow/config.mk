@@ -66,15 +66,20 @@ export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Clock tree
 # Timing repair runs in post_cts.tcl, after the SDC is read again against the
 # built tree, so the SDC's path is passed under a name that the stage keeps.
-# SLVT clock buffers, because LVT ones put insertion 94 ps over the cap.
+# SLVT BUFx12f at the root and on the tree's levels and BUFx6f for the leaf
+# clusters and gate drivers, without dummy loads: the tree builder had made
+# every buffer a BUFx24 when given BUFx12 to BUFx24, and the clock network
+# drew 20.0 mW of the standard cells' 44.4 mW (plan, Clock tree).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -root_buf BUFx24_ASAP7_75t_SL
+  -buf_list {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_SL -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_CTS_SDC_FILE = $(SDC_FILE)
-export CLOCK_SPACING_RULE ?= 0
+# Double spacing on the trunk and gate drivers of clk_core (post_cts.tcl)
+export CLOCK_SPACING_RULE ?= 2
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
