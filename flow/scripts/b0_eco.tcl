@@ -1450,64 +1450,93 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Timing of the changed paths
-# The new layout is extracted with the flow's rules and timed at SS for
-# setup and at SS and FF for hold.
+# The new layout is extracted with the flow's rules and written as SPEF. The
+# changed paths are then timed by flow/scripts/b0_timing.tcl, one corner a
+# session (SS for setup and hold, FF for hold), since with both corners
+# loaded this session's hold at FF read -5.7 ps on run r18's B0 where
+# sign-off, which times one corner at a time, read +1.2 ps. The paths are
+# passed by pin name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/7_b0_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/7_b0_eco.spef
+
+proc pin_name { inst pin } {
+  return "[$inst getName]/$pin"
 }
 
-proc pin_of { inst pin } {
-  return [get_pins "[$inst getName]/$pin"]
-}
-
-proc worst_path_slack { delay corner arguments } {
-  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 {*}$arguments]
-  if { $paths == {} } {
-    return "-"
-  }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-
-set capture_pins [lmap iterm $capture_d { get_pins [$iterm getName] }]
+set capture_names [lmap iterm $capture_d { $iterm getName }]
 set paths [list \
-  "begin flop to capture drive D" [list -from [pin_of $begin_flop CLK] -to $capture_pins] \
-  "abort flop to capture drive D" [list -from [pin_of $abort_flop CLK] -to $capture_pins] \
-  "other loads of the begin QN" [list -through [pin_of $begin_flop QN]]]
+  "begin flop to capture drive D" [list -from [pin_name $begin_flop CLK] -to $capture_names] \
+  "abort flop to capture drive D" [list -from [pin_name $abort_flop CLK] -to $capture_names] \
+  "other loads of the begin QN" [list -through [pin_name $begin_flop QN]]]
 foreach flop $keep_flops {
-  lappend paths "[$flop getName] to the flag flop" [list -from [pin_of $flop CLK] -to [pin_of $flag_flop D]]
+  lappend paths "[$flop getName] to the flag flop" [list -from [pin_name $flop CLK] -to [pin_name $flag_flop D]]
 }
 lappend paths \
-  "admit_ok to the flag flop" [list -from [pin_of $admit_flop CLK] -to [pin_of $flag_flop D]] \
-  "records_in_txn_q to the flag flop" [list -from [pin_of $records_flop CLK] -to [pin_of $flag_flop D]] \
-  "core reset to the flag flop" [list -through [pin_of $next_gate A2] -to [pin_of $flag_flop D]] \
-  "core reset to the holding flop" [list -through [pin_of $next_gate A2] -to [pin_of $hold_flop D]] \
-  "flag flop to itself" [list -from [pin_of $flag_flop CLK] -to [pin_of $flag_flop D]] \
-  "flag flop to the holding flop" [list -from [pin_of $flag_flop CLK] -to [pin_of $hold_flop D]]
+  "admit_ok to the flag flop" [list -from [pin_name $admit_flop CLK] -to [pin_name $flag_flop D]] \
+  "records_in_txn_q to the flag flop" [list -from [pin_name $records_flop CLK] -to [pin_name $flag_flop D]] \
+  "core reset to the flag flop" [list -through [pin_name $next_gate A2] -to [pin_name $flag_flop D]] \
+  "core reset to the holding flop" [list -through [pin_name $next_gate A2] -to [pin_name $hold_flop D]] \
+  "flag flop to itself" [list -from [pin_name $flag_flop CLK] -to [pin_name $flag_flop D]] \
+  "flag flop to the holding flop" [list -from [pin_name $flag_flop CLK] -to [pin_name $hold_flop D]]
 foreach flop [list {*}$keep_flops $admit_flop $records_flop] {
-  lappend paths "other loads of [$flop getName]" [list -through [pin_of $flop QN]]
+  lappend paths "other loads of [$flop getName]" [list -through [pin_name $flop QN]]
 }
+set file [open $::env(RESULTS_DIR)/7_b0_eco_paths.tcl w]
+puts $file "# Changed paths of B0, written by flow/scripts/b0_eco.tcl for b0_timing.tcl"
+puts $file [list set ::b0_paths $paths]
+puts $file [list set ::b0_reports [list \
+  [list max slow -through [pin_name $select_gate Y]] \
+  [list max slow -to [pin_name $flag_flop D]] \
+  [list min fast -to [pin_name $flag_flop D]] \
+  [list max slow -to [pin_name $hold_flop D]]]]
+close $file
 
-set report [open $::env(REPORTS_DIR)/7_b0_eco_timing.rpt w]
-puts $report [format "%-64s %10s %10s %10s" path "setup SS" "hold SS" "hold FF"]
-foreach { label arguments } $paths {
-  set line [format "%-64s %10s %10s %10s" $label [worst_path_slack max slow $arguments] \
-              [worst_path_slack min slow $arguments] [worst_path_slack min fast $arguments]]
-  puts $report $line
-  puts "B0 timing (ps): $line"
+set timing_failed {}
+foreach corner { slow fast } {
+  if { [catch { exec env B0_TIMING_CORNER=$corner openroad -no_init -exit \
+                  [file join [file dirname [info script]] b0_timing.tcl] \
+                  > $::env(LOG_DIR)/7_b0_timing_$corner.log 2>@1 } message] } {
+    lappend timing_failed $corner
+  }
 }
-close $report
-report_checks -path_delay max -corner slow -through [pin_of $select_gate Y] -fields { slew cap } -digits 1 \
-  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
-report_checks -path_delay max -corner slow -to [pin_of $flag_flop D] -fields { slew cap } -digits 1 \
-  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
-report_checks -path_delay min -corner fast -to [pin_of $flag_flop D] -fields { slew cap } -digits 1 \
-  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
-report_checks -path_delay max -corner slow -to [pin_of $hold_flop D] -fields { slew cap } -digits 1 \
-  >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
-puts "B0 design: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+if { $timing_failed != {} } {
+  lappend failures "the changed paths could not be timed at [join $timing_failed {, }]\
+    (see 7_b0_timing_*.log)"
+} else {
+  set report [open $::env(REPORTS_DIR)/7_b0_eco_timing.rpt w]
+  puts $report "# Worst slack in ps of each changed path, one corner a session"
+  puts $report [format "%-64s %10s %10s %10s" path "setup SS" "hold SS" "hold FF"]
+  set columns [dict create]
+  foreach corner { slow fast } {
+    set log [open $::env(LOG_DIR)/7_b0_timing_$corner.log]
+    foreach line [split [read $log] "\n"] {
+      if { [regexp {^B0 PATH (\d+) (\S+) (\S+)$} $line -> index setup hold] } {
+        dict set columns $corner $index [list $setup $hold]
+      }
+    }
+    close $log
+  }
+  set index 0
+  foreach { label arguments } $paths {
+    if { ![dict exists $columns slow $index] || ![dict exists $columns fast $index] } {
+      lappend failures "no timing for path $label"
+      incr index
+      continue
+    }
+    lassign [dict get $columns slow $index] setup_ss hold_ss
+    lassign [dict get $columns fast $index] - hold_ff
+    set line [format "%-64s %10s %10s %10s" $label $setup_ss $hold_ss $hold_ff]
+    puts $report $line
+    puts "B0 timing (ps): $line"
+    incr index
+  }
+  close $report
+  foreach corner { slow fast } {
+    exec sed -n {/^B0 REPORT BEGIN/,/^B0 REPORT END/p} $::env(LOG_DIR)/7_b0_timing_$corner.log \
+      >> $::env(REPORTS_DIR)/7_b0_eco_timing.rpt
+  }
+}
 
 if { $failures != {} } {
   utl::error FLW 1030 "B0 failed its checks: [join $failures {; }]"
