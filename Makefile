@@ -197,38 +197,53 @@ eco: finish
 	cp $(ECO_RESULTS)/7_2_hold.spef $(ECO_RESULTS)/6_final.spef
 	test -f $(ECO_RESULTS)/6_final.gds
 
-# Whole sign-off from a clean checkout: the flow to GDS and the ECO stage,
-# then the command and every own check on the ECO's final database, each run
-# even when another fails
+# Sign-off of both revisions from a clean checkout. After the flow to GDS and
+# the ECO stage, A0's and B0's branches run side by side with RELEASE_JOBS
+# sign-off jobs each:
+#   release-a0  signoff run on A0, the clock report, the floorplan, placement,
+#               scan shift and four-state reset checks, and the views
+#   release-b0  signoff-b0 below
+# Each branch ends with signoff run --release of its revision, run only when
+# everything before it in the branch passed. SIGNOFF_ARGS goes to the two
+# plain sign-off runs. release is another name for signoff.
 SIGNOFF_RUN := $(SIGNOFF_OUT)/$(FLOW_VARIANT)
+RELEASE_JOBS ?= 6
+
+.PHONY: signoff-a0 signoff-checks release-a0 release-b0
 
 signoff: eco
+	$(MAKE) --no-print-directory -j2 -k release-a0 release-b0
+
+release: signoff
+
+# A0 alone: the flow to GDS, the ECO stage and A0's checks, without release bars
+signoff-a0: eco
 	$(MAKE) --no-print-directory signoff-checks
 
+# A0's sign-off and own checks on the ECO's database, each run even when
+# another fails
 signoff-checks:
 	$(MAKE) --no-print-directory -j1 -k FLOW_VARIANT=$(ECO_VARIANT) \
 		signoff-command signoff-clock signoff-floorplan signoff-placed scan-sim reset-check views views-check
 
-# Revision B0 from the ECO's final database: the patched sources and their
-# synthesis, the metal-only ECO, the sign-off command and every own check on
-# B0, the XOR against A0, and B0's views
+# Revision B0 from the ECO's database: the patched sources, their synthesis
+# and the metal-only ECO, then the spare count and its fault cases, the fault
+# cases of the ECO's routing-rule check, the XOR against A0, signoff run on
+# B0, the clock report, the floorplan, placement and scan shift checks, and
+# B0's views. The checks need the ECO's database, so they run only once it
+# is built, and then each runs even when another fails.
+B0_NAMES = A0_VARIANT=$(ECO_VARIANT) B0_VARIANT=$(ECO_VARIANT)_b0
+
 signoff-b0:
-	$(MAKE) --no-print-directory -j1 -k A0_VARIANT=$(ECO_VARIANT) B0_VARIANT=$(ECO_VARIANT)_b0 \
-		b0-src b0-synth b0-eco b0-count xor
+	$(MAKE) --no-print-directory -j1 -k $(B0_NAMES) b0-src b0-synth b0-eco
+	status=0; \
+	$(MAKE) --no-print-directory -j1 -k $(B0_NAMES) b0-count b0-count-fault b0-drc-fault xor || status=1; \
 	$(MAKE) --no-print-directory -j1 -k FLOW_VARIANT=$(ECO_VARIANT)_b0 \
-		signoff-b0-command signoff-clock signoff-floorplan signoff-placed scan-sim views views-check
+		signoff-b0-command signoff-clock signoff-floorplan signoff-placed scan-sim views views-check || status=1; \
+	exit $$status
 
 signoff-b0-command:
 	signoff run signoff/awka_dtf_b0.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
-
-# Release 1.0: the flow and the ECO stage, then A0's checks and all of B0
-# side by side, each ending with the release bars of its revision. The two
-# branches share the machine, so each gets RELEASE_JOBS sign-off jobs.
-RELEASE_JOBS ?= 6
-
-.PHONY: signoff-checks release-a0 release-b0
-release: eco
-	$(MAKE) --no-print-directory -j2 -k release-a0 release-b0
 
 # A revision whose sign-off or own checks failed cannot meet the release
 # bars, so they are not run for it, and the target fails.
