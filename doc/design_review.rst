@@ -350,3 +350,113 @@ interface, and BR-4 to BR-7 are cases that the plan passes as it now stands.
      - no fault
      - None needed.
      - sign-off on B0 (equiv, rtl); spare-gate count script
+
+Clock tree for power
+--------------------
+
+The clock tree of release 1.1 (Awka-DTF plan, Clock tree) changes the clock
+structure, so its written plan went through the same review before its first
+full run, by a reviewer who had not written it and had the requirements, the
+plan and the Liberty views. The cases below were worked through with a
+per-stage model of the tree; the reviewer's whole-path figures are estimates
+of that model, and the measured figures come from the tree-stage trials of
+run r20 (placement parasitics) and the full runs named in the last column.
+CR-1 was not borne out by the trials; CR-2 to CR-5, CR-7 and CR-8 changed the
+plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - BUFx6f leaves and gate drivers are about three times as sensitive to
+       load as BUFx24: a gate driver with one gate nearby against four gates
+       over 92 um spreads 23.4 ps at SS (BUFx24: 7.6 ps), a leaf of one
+       register against twenty over 50 um 19.1 ps (6.1 ps), and the dummy
+       loads that balanced the trunk are gone. The model puts skew at SS at
+       84 ps against 77 ps for the old sizes, over the 80 ps limit without
+       the ECO stage's leaf swaps.
+     - high
+     - None needed: the trials measured less skew with the new sizes, not
+       more. At the tree stage the old tree read 77.1 ps at SS and 53.9 ps
+       at FF, the new one without dummy loads 47.7 and 30.6 ps (q1), and with
+       one buffer behind each gate 51.7 and 39.8 ps (c2).
+     - r20 (tree stage); r22 clock report on the extracted layout
+   * - CR-2
+     - The mean clock arrival at the registers, which the port budgets count
+       from and the load-store unit and the fabric balance to, moves about
+       37 ps earlier at SS and 36 ps at FF with the new tree, more than the
+       27 ps setup uncertainty. The block's own constraints follow it, so
+       the block's sign-off cannot see the move; the plan gives no figure for
+       integration.
+     - high
+     - Confirmed at the tree stage: the mean fell from 300.8 to 248.7 ps at
+       SS and from 209.3 to 163.8 ps at FF (r19 against c2). The integration
+       notes give the mean arrival and the insertion among the port
+       registers of release 1.1 at each corner, which the top balances to;
+       sign-off's clocks check keeps judging the port registers' skew.
+     - r22 sign-off (clock arrivals, port skew); integration notes
+   * - CR-3
+     - The plan says that a gate takes the place of a leaf buffer and adds no
+       level, but the tree builder puts a root buffer and two leaf buffers
+       behind each gate: 2,190 cells and two levels (r19: 2,190 BUFx24,
+       2.18 mW). An ICGx3 drives its 16 registers in 32 to 35 ps at SS.
+     - medium
+     - ``post_cts.tcl`` takes out the two leaf buffers behind each gate and
+       hangs the registers on the root buffer (1,460 cells, 0.7 mW). Taking
+       out the root buffer too made the gated registers the earliest sinks
+       and skew 69.7 ps at SS, so it stays. The plan now says one buffer
+       level follows each gate.
+     - r20 (q1 against the collapsed trials, c2)
+   * - CR-4
+     - An SRAM leaf buffer copied from the nearest leaf is now a BUFx6f on
+       the SRAM's 25 fF clock pin, about 13 ps slower at SS than the leaves
+       beside it, so the SRAMs become the latest sinks and each of their 592
+       inputs needs more hold delay.
+     - medium
+     - The SRAM leaf buffer is a BUFx12f, still hung on the parent of the
+       nearest ungated leaf of ``clk_core``. At the tree stage the SRAMs
+       arrive at 252.7 to 269.7 ps at SS with the latest register at
+       270.1 ps (c2).
+     - r20 (c2); r22 hold at FF on the SRAM inputs
+   * - CR-5
+     - The spacing rule as written (nets whose loads are all tree buffers or
+       inverters) also catches the 730 gate outputs and the 730 nets behind
+       them, and clk_ring's trunk, but leaves out the gate drivers, which
+       toggle at the full rate and span up to 92 um.
+     - medium
+     - The rule is defined by position: the nets of ``clk_core`` ahead of
+       the gates whose loads are all buffers, inverters or gate clock pins,
+       so the trunk and the gate drivers, and no net behind a gate, into a
+       register or an SRAM, nor of clk_ring (348 nets in c2).
+     - r22 detailed route and sign-off
+   * - CR-6
+     - The plan claims a large cut of the clock network's 20.02 mW but gives
+       no figure; the model gives 10.2 mW, of which 4.9 mW is switching of
+       pins and wires at the full rate that buffer size cannot reduce.
+     - low
+     - Confirmed: the estimate at the tree stage reads 9.79 mW for the
+       clock network of c2 against 20.12 mW for r19. The plan gives the
+       figures.
+     - r20; r22 sign-off power
+   * - CR-7
+     - clk_ring (854 registers at 10 ns) is built with the same SLVT
+       buffers, which count in the SLVT share and buy it nothing.
+     - low
+     - ``post_cts.tcl`` moves the clk_ring tree's 96 cells to their LVT
+       twins, which keep the footprint.
+     - r20 (c2); r22 ring timing in sign-off
+   * - CR-8
+     - Text: the Structure part kept "about 300 leaves" beside "490 leaves",
+       the BUFx24 count and power mixed in the dummy inverters, the plan
+       did not say that it departs from the architecture's "BUFx12 or
+       larger", and Timing closure still planned leaf swaps that Targets
+       excluded.
+     - low
+     - Corrected in the plan.
+     - the plan, Clock tree and Timing closure

@@ -303,8 +303,10 @@ moves on to its next leaf, and the scan ports get their buffers. On r09's tree
 this cut the hops across leaves from 9,123 to 2,386. ``dtf_clkgate`` wraps the ASAP7 ICGx3 SLVT cell with its test
 enable tied to ``scan_en``.
 
-A gate drives at most 16 registers, so that it takes the place of a leaf
-buffer in the tree and gating adds no level. Banks that are wider are gated in
+A gate drives at most 16 registers, so that it can take the place of a leaf
+buffer in the tree. The tree builder still puts a tree behind each gate;
+since release 1.1 one buffer level follows each gate (see Clock tree).
+Banks that are wider are gated in
 parts of 16 with one enable: each stream's state and shadow bank has seven
 gates, and the active range bounds have 48, plus one gate for the flags and
 one for the enable and idle count. The packer has one gate for each byte. The
@@ -519,87 +521,215 @@ default arrays break the deck's cut spacing there.
 Clock tree
 ----------
 
-The tree is built from the south-centre port with SLVT BUFx12, BUFx16f and
-BUFx24 buffers, and clock wires are estimated on M5. The SRAM clock pins are taken off the
-clock net before the tree is built and each is given its own leaf buffer on
-the register tree afterwards, so the SRAMs are clocked with the flops rather
-than on a separate macro tree. After the tree the constraints are read again
-with ``clock_tree_built`` set, so the port budgets follow the real arrivals,
-and timing is repaired with a hold margin of 5 ps on top of the constraints'
-8 ps of uncertainty.
+The clock network drew 20.02 mW of the 44.37 mW that the standard cells drew
+in sign-off's power report of release 1.0 (run r19, TT, mode ``func``, the
+workload run), so the tree of release 1.1 is designed for power within the
+insertion and skew targets (at most 350 ps and within 80 ps at SS and at FF).
+It departs from the architecture's "clock buffers BUFx12 or larger" at the
+leaves and gate drivers, which are BUFx6f, for the reasons below.
 
-The tree builder balances the register tree against the gates' tree with
-delay buffers, and puts one on the clock port net in front of the register
-tree. The gated branches already arrive earlier than the ungated ones, so
-``post_cts.tcl`` removes any delay buffer on the port net before it places
-the SRAM leaf buffers.
+Structure
+~~~~~~~~~
 
-The first trees on the full design (runs r06 and r07) reached 398 ps of
-insertion at the slow corner, with the gates on a level of their own and
-buffers behind the wide gates. With gates of 16 registers and the port's
-delay buffer removed, run r08 measured 329.9 ps of insertion and 63.1 ps of
-skew at the slow corner, and 243.7 ps and 60.8 ps at the fast corner, on
-placement parasitics.
+``clk_core`` enters at the south-centre port. It clocks 12,806 registers and
+the eight SRAMs: 7,585 registers sit behind 730 SLVT ICGx3 clock gates of at
+most 16 registers each (see Scan and clock gates), the other 5,221 are
+ungated. The tree builder makes two trees from the port and balances them:
 
-The clock wires were planned on the upper layers with a rule of their own.
-Double width is not possible, because the deck's width table
-(LEF58_WIDTHTABLE) allows only the minimum width or five times it on every
-routing layer, so the rule was to be minimum width with double spacing. The
-tree is built without a rule (``-apply_ndr none``), and ``post_cts.tcl`` then
-puts the rule ``clock_double_spacing`` on every clock net. In run r10 all 3,553
-clock nets carry that rule, but the rule holds only the minimum widths and no
-spacing on any layer. The tool took none of the spacing values in the form
-they were given (it wants pairs of layer and value, such as
-``{M2 0.036 M3 0.036}``) and said so only in warnings (ODB-1009 and ODB-1002
-in the clock tree stage's log). The clock nets are therefore routed with the
-default width and spacing, like signal nets, and mostly on M2 to M4:
+* the gate tree, whose sinks are the 730 gates, clustered four to a cluster
+  within 92 um and joined by an H-tree; the buffers that drive the clusters
+  are the gate drivers;
+* the register tree, whose sinks are the ungated registers, clustered by the
+  leaf buffer's load into about 490 leaves of up to 20 registers within
+  50 um and joined by an H-tree;
+* behind each gate, a tree of its own for its 16 registers. The builder
+  splits a net above 15 sinks, so it puts a root buffer and two leaf buffers
+  of eight behind each gate. ``post_cts.tcl`` takes the two leaf buffers out
+  and hangs the 16 registers on the root buffer, so one buffer level follows
+  each gate.
+
+Everything ahead of the gates toggles at the full clock rate in the
+workload; behind a gate, the tree toggles only while the gate is open. The
+SRAM clock pins are taken off the clock net before the tree is built, and
+each then gets a BUFx12f of its own on the parent of the nearest ungated leaf
+buffer of ``clk_core``, 3 um outside the pin edge, so the SRAMs are clocked
+with the registers rather than on a macro tree. A BUFx6f like the leaves
+beside it would take about 13 ps longer on the SRAM's 25 fF pin at SS.
+
+``clk_ring`` (854 registers, 10 ns) is built in the same step, and
+``post_cts.tcl`` then moves its 96 tree cells to their LVT twins, since its
+timing needs no SLVT.
+
+Release 1.0's tree
+~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_tree_levels.tcl`` (``make clock-levels``) walks the tree from
+the port and counts every cell by level and purpose with the capacitance of
+the nets that it drives. On r19's final database with sign-off's TT
+parasitics, and with each cell's power from sign-off's report of r19:
 
 .. list-table::
    :header-rows: 1
 
-   * - layer
-     - clock wire (um)
-     - share of clock wire
-     - share of signal wire
-   * - M2
-     - 10,247.9
-     - 30.8%
-     - 20.8%
-   * - M3
-     - 11,501.4
-     - 34.6%
-     - 37.7%
-   * - M4
-     - 6,904.0
-     - 20.8%
-     - 26.1%
-   * - M5
-     - 4,506.2
-     - 13.6%
-     - 10.6%
-   * - M6
-     - 76.8
-     - 0.2%
-     - 4.5%
-   * - M7
-     - 0
-     - 0
-     - 0.3%
+   * - purpose
+     - cells
+     - masters
+     - wire (fF)
+     - pins (fF)
+     - power (mW)
+   * - trunk (drives tree cells only)
+     - 374
+     - 90 BUFx24, 284 inverters with no load
+     - 826.7
+     - 1,732.5
+     - 3.45
+   * - gate drivers
+     - 188
+     - BUFx24
+     - 375.6
+     - 1,734.4
+     - 5.07
+   * - leaves (drive registers and SRAMs)
+     - 305
+     - BUFx24
+     - 1,058.3
+     - 3,521.1
+     - 8.54
+   * - clock gates
+     - 730
+     - ICGx3
+     - 203.7
+     - 1,856.6
+     - 0.64
+   * - behind the gates
+     - 2,320
+     - 2,190 BUFx24, 130 inverters
+     - 2,914.2
+     - 7,529.2
+     - 2.18
 
-Every clock wire in r10 is at the minimum width of its layer, and signal wires
-may run at minimum spacing beside any of its 33.2 mm. Sign-off does not judge
-crosstalk, so coupling onto the clock at 1.125 GHz is not checked, and the
-insertion and skew measured on r10 (316.5 ps and 65.4 ps at the slow corner)
-leave it out. The rule is now given in the accepted form, with each layer's
-doubled spacing, and run r14 put it on every clock net. Global routing took
-it without overflow (M2 at 44.9% against 43.4% without), but detailed routing
-had 66,078 violations after its first iteration against r12's 36,580, spent
-95 minutes on its first two iterations against 59, and had not finished
-after 1 h 54 min, when it was stopped. The rule is therefore off by default
-(``CLOCK_SPACING_RULE`` in ``flow/config.mk``), and the released tree is
-routed at the default width and spacing, like r10's and r12's. A rule on the
-trunk and the upper levels only, which carry a small part of the clock wire,
-has not been tried.
+The 583 BUFx24 ahead of the gates, which toggle at the full rate, drew
+16.6 mW. Given BUFx12, BUFx16f and BUFx24, the tree builder chose BUFx24 for
+every level, although a leaf drives about 15 fF (11.5 fF of clock pins and
+3.5 fF of wire). The 284 inverters with no load are its dummy loads, which
+balance delays by adding capacitance to nets that toggle at the full rate.
+
+Buffers by level
+~~~~~~~~~~~~~~~~
+
+The Liberty views at SS (SLVT, 30 ps input slew, rising output) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - input (fF)
+     - delay at 20 fF (ps)
+     - delay at 40 fF (ps)
+     - internal energy at 20 fF (relative)
+   * - BUFx24
+     - 2.35
+     - 29.7
+     - 33.8
+     - 8.4
+   * - BUFx16f
+     - 2.34
+     - 25.9
+     - 32.1
+     - 4.8
+   * - BUFx12f
+     - 2.34
+     - 24.7
+     - 32.5
+     - 3.3
+   * - BUFx6f
+     - 1.20
+     - 31.5
+     - 46.1
+     - 1.6
+   * - BUFx4f
+     - 1.00
+     - 39.1
+     - 60.8
+     - 1.2
+
+Below 40 fF BUFx12f is as fast as BUFx24 for 40% of its internal energy, and
+BUFx6f matches BUFx24 on a leaf's 15 fF for a fifth of it, with half its
+input capacitance. The tree is therefore built with BUFx12f at the root and
+on the H-tree levels (``-root_buf``, ``-tree_buf``) and BUFx6f for the
+clusters, that is the leaves and the gate drivers
+(``-sink_clustering_buffer``), all SLVT, and without dummy loads
+(``-dont_use_dummy_load``). The clusters stay at the builder's choice, which
+the smaller leaf buffer caps by its load. The trials of run r20 compared
+this with BUFx16f everywhere and with BUFx8 levels and BUFx4f leaves (the
+latter saved 0.3 mW more for 32 ps more insertion).
+
+At the tree stage, with placement parasitics and the power estimated at TT
+on the workload (``make power-split``, which read 44.35 mW for the standard
+cells on r19's final database against sign-off's 44.37 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (run r20)
+     - tree cells
+     - SS insertion / skew (ps)
+     - FF insertion / skew (ps)
+     - clock network (mW)
+     - standard cells (mW)
+   * - release 1.0 (r19)
+     - 3,917
+     - 345.0 / 77.1
+     - 237.4 / 53.9
+     - 20.12
+     - 44.03
+   * - release 1.1 (c2)
+     - 2,300
+     - 270.1 / 51.7
+     - 182.9 / 39.8
+     - 9.79
+     - 33.81
+
+Of release 1.1's 9.79 mW, about 4.8 mW is switching of the clock pins and
+wires that toggle at the full rate, which buffer size cannot reduce. The
+extracted figures of the release run are in the run record of r22.
+
+Clock routing rule
+~~~~~~~~~~~~~~~~~~
+
+Every routing layer allows only the minimum width or five times it
+(LEF58_WIDTHTABLE), and the deck bars even multiples of the minimum on M4 to
+M7, so clock nets keep the minimum width and may get double spacing
+(``clock_double_spacing``), not the architecture's double width. A rule
+given as "2*" was refused by the tool (ODB-1009), so release 1.0 and every
+run before r14 routed the clock at minimum spacing. Run r14 put the rule on
+every clock net, and detailed routing did not converge (66,078 violations
+after its first iteration against r12's 36,580; stopped after 1 h 54 min).
+The rule now goes only on the nets of ``clk_core`` that toggle at the full
+rate and are not leaves: the trunk and the gate drivers, ahead of the gates,
+whose loads are all buffers, inverters or gate clock pins
+(``CLOCK_SPACING_RULE = 2``). It leaves out every net into registers or
+SRAMs, every net behind a gate, and clk_ring (100 MHz). Sign-off does not
+judge crosstalk, so the rule is kept for the coupling on the nets that
+toggle at 1.125 GHz and span the floor.
+
+Targets
+~~~~~~~
+
+The tree must meet insertion and skew at SS and FF on the extracted layout
+without the ECO stage's leaf swaps, which r19 needed eight of to reach
+78.0 ps of skew against 80 (the ECO stage keeps the swap as a guard above
+78 ps). The port budgets of the constraints count from the mean arrival at
+the registers, which only the built tree gives, so the constraints are read
+again after the tree with ``clock_tree_built`` set, and timing is repaired
+against them with a hold margin of 5 ps on top of the constraints' 8 ps of
+uncertainty. The new tree moves that mean about 50 ps earlier at SS (300.8
+to 248.7 ps at the tree stage), so the integration notes give the mean
+arrival and the insertion among the port registers of each release, which
+the top balances to. The builder puts a delay buffer on the port net in
+front of the register tree, although the gated branches already arrive
+earlier (run r08), so ``post_cts.tcl`` removes delay buffers on the port net
+before it places the SRAM leaf buffers.
 
 Timing closure
 --------------
@@ -629,7 +759,9 @@ clears the new cells' pins: in a first r13 trial one such net came back
 4.7 ps faster. What hold is still short after routing is taken by SLVT to LVT
 swaps on the data path, and a last slow-corner session swaps again for any
 setup endpoint under 15 ps. The stage also moves the one or two leaves of
-the clock tree that arrive earliest to LVT while the skew is over 78 ps.
+the clock tree that arrive earliest to LVT while the skew is over 78 ps; r19
+needed eight such swaps, and the tree of release 1.1 is built to need none
+(see Clock tree, Targets).
 
 The earlier stage of r10 to r12 repaired both corners in one session
 through ``repair_timing``, which takes up the wires of every net on a cell
@@ -639,6 +771,13 @@ r12's database from -14.64 ps of setup and -8.19 ps of hold to +15.3 ps and
 +2.7 ps at sign-off, with 31 cells swapped for setup, 176 hold buffers,
 336 nets routed again and the clock skew at the slow corner from 80.1 to
 77.5 ps (run record r13).
+
+The flow database of release 1.0 (run r17, built again to the same checksums
+by r19) read +4.30 ps of setup at SS and -6.71 ps of hold at FF on the
+stage's extraction. The stage took it to +16.54 ps and +1.23 ps with 6 cells
+swapped for setup, 163 hold buffers, 315 nets routed again and 8 clock leaf
+buffers moved to LVT, and sign-off read +16.5 ps and +1.2 ps (run records
+r17 and r19).
 
 Hold buffers follow the path classes. On run r10 there were 11,243 of them:
 5,976 on scan hops in shift mode, 2,067 on port paths, 1,820 on SRAM inputs,
@@ -668,6 +807,13 @@ everything through M1 stay as in A0. A tie cell that loses its load stays in
 place with its output open. The A0 database will be rebuilt from the same RTL
 and spare scheme, so the script finds every cell and net by query. The names
 and figures below are what the queries return on run r10.
+
+The RTL and testbench changes are patches in ``eco/`` (``b0_rtl.patch`` and
+``b0_tb.patch``), which ``make b0-src`` applies to a copy of the sources under
+``build/b0/src``. Sign-off's design and bench checks pass on that copy with
+twelve runs, and the two runs that the testbench patch adds fail on the A0
+RTL (Verification, Revision B0). This revision went through the same review
+as the plan (Design review, Revision B0).
 
 The first change is the capture select. A0 checkpoints on the accepted begin,
 and B0 on the accepted begin and not the accepted abort, so that abort and
@@ -823,7 +969,12 @@ goes only where its M1 enclosure lies inside the pin's M1: the script places
 one on each spare output that B0 uses, and takes out any VIA12 that the router
 lays on a pin that kept shapes already join. The script compares every M1 box
 with A0's before it writes the database, and the GDS XOR then checks the base
-layers (run records r15 and r16).
+layers (run records r15 and r16). It also stops when any instance was added,
+removed, moved or changed. After the finish pass the router's DRC engine
+checks the routing rules of the whole database around every shape that came
+or went, and of A0's database in the same windows. A marker that A0 does not
+have fails the step (run record r18), and the nets that it names are routed
+again in another round, up to four rounds in all.
 
 Timing is taken at SS in mode ``func`` with propagated clocks. The r10
 figures use the extracted parasitics. For B0 the edits were tried in memory
@@ -887,3 +1038,15 @@ flop. The same trial with the FF Liberty gives 45.2 and 41.3 ps there, and
 89.3 ps (begin) and 97.2 ps (abort through the NOR2x1) of hold at the capture
 drive flops. B0's own sign-off gives the final figures at every corner and
 mode.
+
+Run r18 applied the script to the A0 database of r17 (``make b0-eco
+A0_VARIANT=base_eco B0_VARIANT=base_eco_b0`` at commit 23ad3c5, 60 minutes at
+4 threads). It used 7 spare cells (one NOR2x1 for change 1, and two NAND2x1,
+two OAI21x1, one AO22x1 and one SDFHx1 for change 2), routed 20 nets in three
+rounds with no routing marker that A0 does not have, and left 12 M1 boxes
+that came or went, all inside the cells' own M1. ``make b0-count`` and its
+three fault cases pass, and ``make xor`` finds the GDS of both revisions
+equal through M1. Sign-off on B0 passes with frozen, lvs, routing, drc,
+equiv and rtl among its checks, and so does every own check. Release 1.0
+(run r19) repeated the ECO on its own A0 database, came to the same B0
+database, and passed B0's release bars (run records r18 and r19).
