@@ -14,7 +14,11 @@ the metal-only B0 ECO on r13's database and r16 its reworked route. r17 is
 A0 built and signed off by one ``make signoff`` from a clean checkout, and
 r18 B0 on r17's database, also signed off. r19 is release 1.0, A0 and B0 by
 one ``make release`` from a clean checkout, to the same databases as r17 and
-r18. Cells are placed standard cells without
+r18. r20 to r23 are the clock tree for power: r20 trials of the tree stage
+on r19's placement, r21 a trial tree through detailed routing, stopped in
+the ECO stage, r22 the first ``make signoff`` of the new tree, which failed
+in the ECO stage's hold route, and r23 the ECO stage again on r22's routed
+database with more route attempts. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -218,6 +222,36 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0
      - 15,766
      - 85,062
+   * - r20
+     - 12
+     - tree trials on r19's placement; trial p2 to global route (standard cells 33.8 mW estimated at the tree stage for the chosen tree, 44.0 mW for r19's)
+     - +30.1 (p2, flow at global route)
+     - 0
+     - +5.0 (p2, flow at global route)
+     - 0
+     - not routed
+     - 15,766
+     -
+   * - r21
+     - 12
+     - trial tree to GDS, stopped in the ECO stage's hold route (standard cells 34.5 mW estimated on the flow's final database)
+     - -17.6 (ECO stage's extraction, before its swaps)
+     - -47.7
+     - -5.1 (same)
+     - 0
+     - 0 after detailed route
+     - 15,766
+     -
+   * - r22
+     - 12
+     - ``make signoff`` of the new tree: routed and finished; ECO stage failed in its hold route (FLW-0994); standard cells 33.9 mW estimated on the flow's final database
+     - -7.6 (ECO stage's extraction, before its swaps)
+     - -18.9
+     - -0.04 (same)
+     - 0
+     - 0 after detailed route
+     - 15,766
+     -
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -230,6 +264,9 @@ figures to the picosecond on r09 (r10's record), and that of r12 is
 sign-off's on the flow's database before the ECO stage, and that of r13 is
 sign-off's on the ECO's database, as are those of r15 to r19. r14's timing
 is the flow's own at global route, since detailed routing did not finish.
+r20's is the flow's own at global route (trial p2), and r21's and r22's the
+ECO stage's extraction of the routed database before its swaps, since
+neither reached sign-off.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -240,7 +277,8 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r07_cts_slvt.rst``, ``r08_clock_gates.rst``, ``r09_first_full.rst``,
 ``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``,
 ``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``, ``r15_b0.rst``,
-``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``, ``r19_release.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``, ``r19_release.rst``,
+``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

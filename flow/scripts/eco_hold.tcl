@@ -82,7 +82,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # A pin that loses its access point stops the router (DRT-1231). The wires
-# of every net on that pin's cell are then taken up and the route repeated.
+# of every net on that pin's cell are then taken up and the route repeated,
+# as long as each attempt names a pin that the ones before did not, up to
+# eight attempts. Release 1.1's first run (r22) met three such pins one
+# after another, and a cap of three attempts ended the stage.
 proc access_failures { log } {
   set pins {}
   set file [open $log]
@@ -114,7 +117,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     break
   }
   set failed [lmap pin [access_failures $log] { expr { $pin in $seen ? [continue] : $pin } }]
-  if { $attempt == 3 || $failed == {} } {
+  if { $attempt == 8 || $failed == {} } {
     utl::error FLW 994 "Detailed routing failed: $message"
   }
   foreach pin $failed {
