@@ -18,14 +18,20 @@ if { $corner ni { slow fast } } {
 eco_load 6_1_fill.odb $corner 7_b0_eco.spef
 source $::env(RESULTS_DIR)/7_b0_eco_paths.tcl
 
-# Pin names in the arguments become pins; a name that finds none stops
+# Pin names in the arguments become pins, one name at a time, since the
+# database's names escape their brackets and a list of them given to one
+# get_pins found none; a name that finds no pin stops
 proc resolve { arguments } {
   set resolved {}
   foreach { flag names } $arguments {
-    set pins [get_pins -quiet $names]
-    if { [llength $pins] != [llength $names] } {
-      puts "B0 TIMING FAIL: a pin of $flag $names is missing"
-      exit 1
+    set pins {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if { [llength $pin] != 1 } {
+        puts "B0 TIMING FAIL: pin $name of $flag is missing"
+        exit 1
+      }
+      lappend pins $pin
     }
     lappend resolved $flag $pins
   }
