@@ -9,12 +9,14 @@ check_threads=${3:-2}
 logs=build/ci
 tail_lines=40
 
-parts=(model-test reset-check reset-check-fault bench place
+parts=(model-test reset-check reset-check-fault packer-bounds packer-bounds-fault bench
+       synth floorplan place
        check-floorplan check-floorplan-faults check-placed check-placed-faults scan-sim-placed early)
 
 rm -rf "$logs"
 mkdir -p "$logs"
 start=$SECONDS
+echo "load average at the start: $(cut -d ' ' -f 1-3 /proc/loadavg)"
 
 clock() {
     printf "%d:%02d" $(($1 / 60)) $(($1 % 60))
@@ -46,11 +48,13 @@ stop() {
 }
 trap stop INT TERM
 
-# Small source checks, one after another
+# Source checks, one after another
 {
     part model-test model-test
     part reset-check reset-check
     part reset-check-fault reset-check-fault
+    part packer-bounds packer-bounds
+    part packer-bounds-fault packer-bounds-fault
 } &
 lanes+=($!)
 
@@ -58,12 +62,15 @@ lanes+=($!)
 part bench bench THREADS="$signoff_jobs" &
 lanes+=($!)
 
-# Flow through placement, then the checks on its database. The checks name
-# place as a prerequisite, and -o keeps them from starting the flow again.
-# The scan simulation and its fault case take about four minutes each in
-# Icarus, so they share one make at -j 2, which writes the netlist once.
+# Flow through placement, a part for each stage, then the checks on its
+# database. The checks name place as a prerequisite, and -o keeps them from
+# starting the flow again. The scan simulation and its fault case take two
+# to four minutes each in Icarus, so they share one make at -j 2, which
+# writes the netlist once.
 {
-    if part place place THREADS="$flow_threads"; then
+    if part synth synth THREADS="$flow_threads" &&
+        part floorplan floorplan THREADS="$flow_threads" &&
+        part place place THREADS="$flow_threads"; then
         part check-floorplan -o place check-floorplan &
         part check-floorplan-faults -o place check-floorplan-faults &
         part check-placed -o place check-placed THREADS="$check_threads" &
@@ -96,6 +103,7 @@ for name in "${parts[@]}"; do
     fi
 done
 echo "total $(clock $total)"
+echo "load average at the end: $(cut -d ' ' -f 1-3 /proc/loadavg)"
 
 for name in "${failed[@]}"; do
     if [ -f "$logs/$name.log" ]; then
