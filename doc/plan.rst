@@ -692,7 +692,9 @@ cells on r19's final database against sign-off's 44.37 mW):
 
 Of release 1.1's 9.79 mW, about 4.8 mW is switching of the clock pins and
 wires that toggle at the full rate, which buffer size cannot reduce. The
-extracted figures of the release run are in the run record of r22.
+routed figures of the first full run of this tree are in the run record of
+r22 (standard cells 33.94 mW estimated on its flow database before the ECO
+stage); no database with it has been signed off yet.
 
 Clock routing rule
 ~~~~~~~~~~~~~~~~~~
