@@ -1,5 +1,5 @@
 r21: the trial tree through detailed routing, stopped in the ECO stage
-=====================================================================
+======================================================================
 
 Run r21 (variant ``c1``) took trial q1 of run r20 (BUFx12f root and levels,
 BUFx6f leaves and gate drivers, no dummy loads) from r19's placed database

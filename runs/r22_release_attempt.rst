@@ -71,7 +71,14 @@ no DRT-1231 (473 violations in its first iteration, 0 in its fourth);
 r21's hold step, on the trial tree, hit it on packer and stream flops too.
 Why the new tree's databases lose pin access in this step has not been
 found. Each attempt that takes up a cell's wires left more violations for
-the next (852, then 1,405 in the first iteration).
+the next (852, then 1,405 in the first iteration). On the stage's input
+database (``7_1_setup.odb``), ``byte_q[6]`` of ``g_row[4].g_byte[37]`` lies
+between a filler and a DECAPx2 and ``bundle_q[54]`` beside a DECAPx2, both of
+which the hold step removes before it places its buffers, so a new buffer
+may abut them; ``byte_q[1]`` of ``g_row[7].g_byte[11]`` lies between two
+logic cells. Padding around the new buffers, or routing every net again
+from its guides after a DRT-1231, are the next candidates; neither has been
+tried.
 
 The flow's own database before the ECO stage gives the new tree's figures
 on the routed layout (``make clock-levels`` and ``make power-split`` with the

@@ -252,6 +252,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 after detailed route
      - 15,766
      -
+   * - r23
+     - 12
+     - ECO stage again on r22's routed database, up to eight route attempts; in its fifth attempt, not converging, at the end of the session
+     - +15.0 (ECO stage, after its swaps)
+     - 0
+     - -0.04 (ECO stage's start, fast)
+     - 0
+     - not finished
+     - 15,766
+     -
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -278,7 +288,8 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r10_eco.rst``, ``r11_eco_rounds.rst``, ``r12_leaf_chains.rst``,
 ``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``, ``r15_b0.rst``,
 ``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``, ``r19_release.rst``,
-``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``,
+``r23_eco_attempts.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
