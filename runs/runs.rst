@@ -254,7 +254,7 @@ check), and area is the synthesised cell area with the SRAMs.
      -
    * - r23
      - 12
-     - ECO stage again on r22's routed database, up to eight route attempts; in its fifth attempt, not converging, at the end of the session
+     - ECO stage again on r22's routed database, up to eight route attempts; in its fifth attempt, not converging, when recorded (18:30 UTC)
      - +15.0 (ECO stage, after its swaps)
      - 0
      - -0.04 (ECO stage's start, fast)
