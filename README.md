@@ -119,8 +119,10 @@ ps of skew counts every register and SRAM clock pin of `clk_core`.
   every landing but not in sign-off, whose bench may not reach inside the
   design. The two mutants that they concern still survive.
 - CI takes longer than the aim of 20 minutes: 30 min 38 s on commit 33fd1bd
-  (idle machine), and 23 min 55 s to 24 min 25 s on clean clones of
-  59aac0f and of the present CI script under a load of 11 to 24. Its path
+  (idle machine), 23 min 55 s to 24 min 25 s on clean clones of 59aac0f
+  and of the present CI script under a load of 11 to 24, and 22 min 34 s
+  (CI PASS) on a clean clone of a407500 with an empty HOME under a load of
+  about 11. Its path
   is synthesis, floorplan, placement and the scan simulation, each on about
   one core: global placement gave the same database in about the same time
   at 4, 8 and 14 threads, and after its first two minutes uses about 1.5
