@@ -28,5 +28,6 @@ went on:
 The first iteration's violations grew with every attempt (852, 1,405,
 1,954), and the fourth attempt lost the access points of the same two stream
 flops as run r21's second attempt did. Taking up the failing cell's wires
-does not converge here. At 18:30 UTC, when this record was written, the run
-was in its fifth attempt; it has no result, and sign-off was not run on it.
+does not converge here. The run was stopped by hand at 18:37 UTC in its
+fifth attempt, to free the machine for run r24; it has no result, and
+sign-off was not run on it.

@@ -18,7 +18,8 @@ r18. r20 to r23 are the clock tree for power: r20 trials of the tree stage
 on r19's placement, r21 a trial tree through detailed routing, stopped in
 the ECO stage, r22 the first ``make signoff`` of the new tree, which failed
 in the ECO stage's hold route, and r23 the ECO stage again on r22's routed
-database with more route attempts. Cells are placed standard cells without
+database with more route attempts, and r24 the same with padding around
+the new hold buffers. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -254,7 +255,17 @@ check), and area is the synthesised cell area with the SRAMs.
      -
    * - r23
      - 12
-     - ECO stage again on r22's routed database, up to eight route attempts; in its fifth attempt, not converging, when recorded (18:30 UTC)
+     - ECO stage again on r22's routed database, up to eight route attempts; stopped by hand in its fifth attempt, not converging
+     - +15.0 (ECO stage, after its swaps)
+     - 0
+     - -0.04 (ECO stage's start, fast)
+     - 0
+     - not finished
+     - 15,766
+     -
+   * - r24
+     - 12
+     - ECO stage on r22's routed database with one site of padding around the new hold buffers; the first route attempt lost the same pin as r22's (DRT-1231); stopped by hand
      - +15.0 (ECO stage, after its swaps)
      - 0
      - -0.04 (ECO stage's start, fast)
@@ -289,7 +300,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``, ``r15_b0.rst``,
 ``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``, ``r19_release.rst``,
 ``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``,
-``r23_eco_attempts.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r23_eco_attempts.rst``, ``r24_eco_padding.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

@@ -67,7 +67,14 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 }
 utl::info FLW 992 "$buffers hold buffers inserted"
 
-# Only the new cells are legalised
+# Only the new cells are legalised. ECO_HOLD_PADDING (sites, default 0)
+# keeps that many free sites on each side of every new buffer, so that no
+# new buffer abuts a cell whose pins it could block. In run r24 one site did
+# not keep the access point that r22's route lost, so it is off by default.
+set padding [expr { [info exists ::env(ECO_HOLD_PADDING)] ? $::env(ECO_HOLD_PADDING) : 0 }]
+if { $padding > 0 && $buffers > 0 } {
+  set_placement_padding -instances [get_cells eco_hold_*] -left $padding -right $padding
+}
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $placed [$inst getName]] } {

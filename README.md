@@ -48,7 +48,7 @@ least 10% less standard-cell power than release 1.0's 44.37 mW (sign-off's
 39.9 mW and `power_mw` at most 89.5 mW, on A0 and B0. The clock network drew
 20.02 mW of r19's 44.37 mW, with every clock buffer a BUFx24. The tree is now
 built for power (the plan (doc/plan.rst), Clock tree; run records r20 to
-r23): SLVT BUFx12f on the levels and BUFx6f leaves, no dummy loads, one
+r24): SLVT BUFx12f on the levels and BUFx6f leaves, no dummy loads, one
 buffer behind each clock gate, and a spacing rule on the trunk and gate
 drivers. On release 1.1's routed flow database (run r22, commit 8bfb83d,
 before the ECO stage) the standard cells draw 33.94 mW by `make
@@ -89,8 +89,10 @@ ps of skew counts every register and SRAM clock pin of `clk_core`.
 
 - Release 1.1 is not made: the ECO stage's hold route of run r22 lost a
   pin's access point (DRT-1231) on three packer flops one after another and
-  stopped after three attempts (FLW-0994). The stage now tries up to eight
-  times (run r23); the cause of the lost access points is not found.
+  stopped after three attempts (FLW-0994). Up to eight attempts did not
+  converge (run r23: violations grew with each), and one site of padding
+  around the new buffers did not keep the first pin (run r24); the cause of
+  the lost access points is not found.
 - Release 1.0 did not run the fault cases of the spare count and the B0
   routing-rule check (`make b0-count-fault b0-drc-fault`); run by hand on
   r19's B0 database (commit a45fd90), each failed on its bad inputs and
