@@ -356,11 +356,11 @@ Clock tree for power
 
 The clock tree of release 1.1 (Awka-DTF plan, Clock tree) changes the clock
 structure, so its written plan went through the same review before its first
-full run, by a reviewer who had not written it and had the requirements, the
-plan and the Liberty views. The cases below were worked through with a
-per-stage model of the tree; the reviewer's whole-path figures are estimates
-of that model, and the measured figures come from the tree-stage trials of
-run r20 (placement parasitics) and the full runs named in the last column.
+full run, with the requirements, the plan and the Liberty views only. The
+cases below were worked through with a per-stage model of the tree; the
+model's whole-path figures are estimates, and the measured figures come from
+the tree-stage trials of run r20 (placement parasitics) and the full runs
+named in the last column.
 CR-1 was not borne out by the trials; CR-2 to CR-5, CR-7 and CR-8 changed the
 plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
 
