@@ -305,7 +305,7 @@ enable tied to ``scan_en``.
 
 A gate drives at most 16 registers, so that it can take the place of a leaf
 buffer in the tree. The tree builder still puts a tree behind each gate;
-since release 1.1 one buffer level follows each gate (see Clock tree).
+since commit 03d21ca one buffer level follows each gate (see Clock tree).
 Banks that are wider are gated in
 parts of 16 with one enable: each stream's state and shadow bank has seven
 gates, and the active range bounds have 48, plus one gate for the flags and
