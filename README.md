@@ -122,9 +122,10 @@ ps of skew counts every register and SRAM clock pin of `clk_core`.
   design. The two mutants that they concern still survive.
 - CI takes longer than the aim of 20 minutes: 30 min 38 s on commit 33fd1bd
   (idle machine), 23 min 55 s to 24 min 25 s on clean clones of 59aac0f
-  and of the present CI script under a load of 11 to 24, and 22 min 34 s
+  and of the present CI script under a load of 11 to 24, 22 min 34 s
   (CI PASS) on a clean clone of a407500 with an empty HOME under a load of
-  about 11. Its path
+  about 11, and 19 min 54 s (CI PASS) on one of 76e7faa beside no other
+  flow run. Its path
   is synthesis, floorplan, placement and the scan simulation, each on about
   one core: global placement gave the same database in about the same time
   at 4, 8 and 14 threads, and after its first two minutes uses about 1.5
