@@ -171,6 +171,7 @@ check-placed-faults: place
 # ECO on the routed database, in a variant of its own that then gets the
 # flow's final report and GDS
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_HOLD_ATTEMPTS ?= 8
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -187,7 +188,21 @@ eco: finish
 		$(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=7_0_extract
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_1_setup
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_2_hold
+	@# The hold step routes the whole block again along its guides. With
+	@# ECO_HOLD_ROUTE=changed it routes only the changed nets, and runs again
+	@# in a new session while each failed attempt names pins that lost their
+	@# access point (flow/scripts/eco_hold.tcl), up to ECO_HOLD_ATTEMPTS times.
+	lost=$(ECO_RESULTS)/7_2_hold_lost_pins.txt; \
+	for attempt in $$(seq 1 $(ECO_HOLD_ATTEMPTS)); do \
+		before=$$(cat $$lost 2>/dev/null | wc -l); \
+		if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_2_hold_$$attempt; then \
+			cp $(ECO_LOGS)/7_2_hold_$$attempt.log $(ECO_LOGS)/7_2_hold.log; exit 0; \
+		fi; \
+		after=$$(cat $$lost 2>/dev/null | wc -l); \
+		if [ $$after -le $$before ]; then echo "ECO hold step failed in attempt $$attempt"; exit 1; fi; \
+		echo "ECO hold step: attempt $$attempt lost $$((after - before)) more pins, trying again"; \
+	done; \
+	echo "ECO hold step: no clean route in $(ECO_HOLD_ATTEMPTS) attempts"; exit 1
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_3_clock
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=7_4_hold_vt
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=7_5_close

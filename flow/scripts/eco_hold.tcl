@@ -1,5 +1,5 @@
-# Hold by buffers at the failing endpoints, at the fast corner, with
-# incremental routing of the nets that change
+# Hold by buffers at the failing endpoints, at the fast corner; the block is
+# then routed again along its guides (ECO_HOLD_ROUTE below)
 source [file dirname [info script]]/eco_load.tcl
 
 eco_load 7_1_setup.odb fast 7_0_extracted.spef
@@ -88,11 +88,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# A pin that loses its access point stops the router (DRT-1231). The wires
-# of every net on that pin's cell are then taken up and the route repeated,
-# as long as each attempt names a pin that the ones before did not, up to
-# eight attempts. Release 1.1's first run (r22) met three such pins one
-# after another, and a cap of three attempts ended the stage.
+# A pin that loses its access point stops the router (DRT-1231). With
+# ECO_HOLD_ROUTE = changed, each such pin is written to
+# 7_2_hold_lost_pins.txt and the step fails; the ECO stage then runs the
+# step again in a new session, which takes up the wires of those pins' nets
+# along with the changed ones. In one session, runs r23 and r24 routed again
+# after the error and began with the markers of the attempt that failed
+# (238, then 476, then 852 violations). In new sessions (run r25) the count
+# stayed near 600, but the next attempt lost the next pin of r23's list.
 proc access_failures { log } {
   set pins {}
   set file [open $log]
@@ -105,6 +108,14 @@ proc access_failures { log } {
   return [lsort -unique $pins]
 }
 
+set lost_file $::env(RESULTS_DIR)/7_2_hold_lost_pins.txt
+set lost {}
+if { [file exists $lost_file] } {
+  set file [open $lost_file]
+  set lost [lsearch -all -inline -not [split [read $file] "\n"] {}]
+  close $file
+}
+
 set rerouted {}
 foreach net [changed_nets $block $before] {
   set wire [$net getWire]
@@ -113,31 +124,58 @@ foreach net [changed_nets $block $before] {
   }
   lappend rerouted [$net getName]
 }
-utl::info FLW 993 "[llength $rerouted] nets to route again"
+foreach pin $lost {
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+  if { $inst == "NULL" } {
+    utl::error FLW 998 "Lost pin $pin names no instance"
+  }
+  set iterm [$inst findITerm [string range $pin [expr { $split + 1 }] end]]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    utl::error FLW 998 "Lost pin $pin names no connected pin"
+  }
+  set net [$iterm getNet]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+  utl::info FLW 995 "Wires of [$net getName] taken up, since $pin lost its access point before"
+}
+utl::info FLW 993 "[llength [lsort -unique $rerouted]] nets to route again"
 global_route -end_incremental
 
-set log $::env(LOG_DIR)/7_2_hold.log
-for { set attempt 1 } { 1 } { incr attempt } {
-  set seen [access_failures $log]
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/7_2_hold_drc.rpt -or_seed 1 \
-                   -droute_end_iter 64 -verbose 1 } message] } {
-    break
-  }
-  set failed [lmap pin [access_failures $log] { expr { $pin in $seen ? [continue] : $pin } }]
-  if { $attempt == 8 || $failed == {} } {
-    utl::error FLW 994 "Detailed routing failed: $message"
-  }
-  foreach pin $failed {
-    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        lappend rerouted [$net getName]
-      }
+# ECO_HOLD_ROUTE = all (the default) then takes up the wires of every other
+# signal and clock net too, and the router lays the whole block again along
+# the guides that global routing left, as the flow's own detailed route did.
+# With ECO_HOLD_ROUTE = changed only the nets above are routed again; on r22's
+# database that route ripped up nets tens of microns from any change and lost
+# pin after pin (runs r23 to r25), even with only four nets to route.
+set route_mode [expr { [info exists ::env(ECO_HOLD_ROUTE)] ? $::env(ECO_HOLD_ROUTE) : "all" }]
+if { $route_mode == "all" } {
+  set taken 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+      continue
     }
-    utl::info FLW 995 "Wires on [$inst getName] taken up after DRT-1231"
+    odb::dbWire_destroy [$net getWire]
+    incr taken
   }
+  utl::info FLW 1060 "Wires of $taken more nets taken up; the block is routed again along its guides"
+} elseif { $route_mode != "changed" } {
+  utl::error FLW 1061 "ECO_HOLD_ROUTE must be all or changed, not $route_mode"
+}
+
+set stem [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "7_2_hold" }]
+if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/7_2_hold_drc.rpt -or_seed 1 \
+                -droute_end_iter 64 -verbose 1 } message] } {
+  set failed [lmap pin [access_failures $::env(LOG_DIR)/$stem.log] { expr { $pin in $lost ? [continue] : $pin } }]
+  if { $failed != {} && $route_mode == "changed" } {
+    set file [open $lost_file a]
+    puts $file [join $failed "\n"]
+    close $file
+    utl::error FLW 994 "Detailed routing lost the access point of [llength $failed] pins: $failed"
+  }
+  utl::error FLW 999 "Detailed routing failed: $message [join $failed]"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_2_hold_antennas.log
 
