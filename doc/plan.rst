@@ -755,10 +755,19 @@ tech LEF leaves out of the database, and its parasitics then equal
 sign-off's. Setup is repaired by swapping cells on the worst paths from LVT
 to SLVT, which keeps every footprint, pin and wire, so nothing is routed
 again for it. Hold gets one BUFx2 in front of each endpoint under 5 ps at the
-fast corner, and only the nets that these cells split are routed again. The
-margin covers neighbouring nets that detailed routing takes up while it
-clears the new cells' pins: in a first r13 trial one such net came back
-4.7 ps faster. What hold is still short after routing is taken by SLVT to LVT
+fast corner. Up to release 1.0 only the nets that these cells split were
+routed again, and the margin covers neighbouring nets that detailed routing
+takes up while it clears the new cells' pins: in a first r13 trial one such
+net came back 4.7 ps faster. On release 1.1's database that incremental
+route ripped up nets tens of microns from any change and stopped on pins
+without an access point (DRT-1231), one flop after another, even with two
+buffers and four nets to route (runs r22 to r25). The stage therefore takes
+up every signal and clock wire once the new nets have their guides, and
+routes the block again along the guides of the flow's global route, as the
+flow's own detailed route did (``ECO_HOLD_ROUTE``). In run r25 that route
+converged in 52 minutes and cost the worst setup path 14.7 ps, which the
+last setup session took back with 11 swaps. What hold is
+still short after routing is taken by SLVT to LVT
 swaps on the data path, and a last slow-corner session swaps again for any
 setup endpoint under 15 ps. The stage also moves the one or two leaves of
 the clock tree that arrive earliest to LVT while the skew is over 78 ps; r19
