@@ -1091,6 +1091,7 @@ if { $::env(B0_STEP) == "prepare" } {
   # otherwise be an obstacle under the terminal.
   set terminals 0
   set held_pins 0
+  set kept_cuts {}
   foreach name $routed_nets {
     set net [$block findNet $name]
     $net setDoNotTouch 0
@@ -1144,6 +1145,9 @@ if { $::env(B0_STEP) == "prepare" } {
           odb::dbBox_create $bpin [dict get $layers $layer] $xl $yl $xh $yh
         } else {
           odb::dbObstruction_create $block [dict get $layers $layer] $xl $yl $xh $yh
+          if { [[dict get $layers $layer] getType] == "CUT" } {
+            lappend kept_cuts [list $name $layer $xl $yl $xh $yh]
+          }
         }
       }
       $bpin setPlacementStatus FIRM
@@ -1157,6 +1161,13 @@ if { $::env(B0_STEP) == "prepare" } {
     write_wire $net {}
   }
   utl::info FLW 1034 "[llength $routed_nets] nets to route with $terminals terminals of kept shapes over $held_pins pins"
+  # The kept cuts with their nets, for the route session, which sees them
+  # only as blockages
+  set file [open $::env(RESULTS_DIR)/7_b0_kept_cuts.txt w]
+  foreach cut $kept_cuts {
+    puts $file $cut
+  }
+  close $file
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getName] in $routed_nets } {
       continue

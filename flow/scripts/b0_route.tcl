@@ -29,6 +29,46 @@ set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/7_b0_eco_drc.rpt -via_in_pin_bottom_layer M1 \
   -via_in_pin_top_layer M1 -droute_end_iter 16 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+
+# A new via of a routed net that lands exactly on a kept cut of the same net
+# is no violation of the layout: the route session sees the kept cut only as
+# a blockage (b0_eco.tcl), and the finish step puts both on that net, where
+# the two cuts are one shape. Each such Cut Short is counted out and named.
+# Run r26's first B0 route (A0 of release 1.1) ended each round with one,
+# a VIA23 of spare_18_tie_lo on its own kept VIA23.
+set dbu [$block getDbUnitsPerMicron]
+set owners [dict create]
+set file [open $::env(RESULTS_DIR)/7_b0_kept_cuts.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  if { $line != "" } {
+    lassign $line name layer xl yl xh yh
+    dict set owners "$layer $xl $yl $xh $yh" $name
+  }
+}
+close $file
+set own_cuts 0
+if { $violations > 0 } {
+  set file [open $::env(REPORTS_DIR)/7_b0_eco_drc.rpt]
+  set type ""
+  set sources ""
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^violation type: (.*)$} $line -> type] } {
+      set sources ""
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                  -> x1 y1 x2 y2 layer] } {
+      set nets [regexp -all -inline {net:\S+} $sources]
+      set key [join [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]]]
+      if { [string trim $type] == "Cut Short" && [llength $nets] == 1 && [string match *obstruction:* $sources]
+           && [dict exists $owners $key] && "net:[dict get $owners $key]" == [lindex $nets 0] } {
+        incr own_cuts
+        utl::info FLW 1057 "Cut Short of [dict get $owners $key] on its own kept cut at $key, not counted"
+      }
+    }
+  }
+  close $file
+  set violations [expr { $violations - $own_cuts }]
+}
 set file [open $::env(RESULTS_DIR)/7_b0_route.txt w]
 puts $file "$violations [expr { [clock seconds] - $start }]"
 close $file
