@@ -317,17 +317,20 @@ Size
 
 The requirements estimate the block at about 50,000 instances. The frozen RTL,
 at the smallest stream count (``N_STREAMS`` = 12), synthesises to 75,686
-standard cells and 10,262.2 um2, and the final layout of run r10 holds 90,021
-standard cells and 13,746.7 um2, without taps and fill. We therefore plan the
-block at about 76,000 cells after synthesis and 90,000 placed, 51% and 80%
-over the estimate, with the eight SRAMs (5,617.9 um2) on top. The size is set
+standard cells and 10,262.2 um2. The final layout of run r10 held 90,021
+standard cells and 13,746.7 um2, without taps and fill, and that of release
+1.1 (A0 of run r26) holds 83,148 and 12,353.9 um2, since the flow now needs
+about half the hold buffers and a smaller clock tree. The block is thus
+about 76,000 cells after synthesis and 83,000 placed, 51% and 66% over the
+estimate, with the eight SRAMs (5,617.9 um2) on top. The size is set
 by the data path, not by the stream count. The trial placements at 16 and 12
 streams (runs r03 and r05) gave 77,825 and 75,196 standard cells, so a step of
 four streams moves the size by only about 2,600 cells.
 
 The table below splits both counts by unit. The synthesised columns come from
-the frozen netlist of run r09, the placed ones from the final database of run
-r10, and ``make unit-size FLOW_VARIANT=a1`` prints both. Areas are the cells'
+the frozen netlist of run r09, which run r26 synthesised again to the same
+figures, the placed ones from A0's final database of run r26 (release 1.1),
+and ``make unit-size`` prints both. Areas are the cells'
 LEF sizes. Flops and the tie cell of the B0 loss flag carry their RTL
 hierarchy in their instance names and are counted by it, and the clock gates
 have a row of their own. The flat netlist gives the other cells no hierarchy,
@@ -341,7 +344,7 @@ between two units is counted with the unit that feeds it.
    * - unit
      - cells, synthesised (r09)
      - area (um2), synthesised
-     - cells, placed (r10)
+     - cells, placed (r26)
      - area (um2), placed
    * - lane capture
      - 877
@@ -372,7 +375,7 @@ between two units is counted with the unit that feeds it.
      - 35,949
      - 4,577.4
      - 31,931
-     - 4,664.2
+     - 4,664.3
    * - store
      - 517
      - 57.0
@@ -401,23 +404,23 @@ between two units is counted with the unit that feeds it.
    * - clock tree
      -
      -
-     - 3,297
-     - 1,304.7
+     - 1,666
+     - 349.6
    * - hold buffers
      -
      -
-     - 11,243
-     - 864.3
+     - 5,761
+     - 420.0
    * - timing and slew repair buffers
      -
      -
-     - 4,594
-     - 581.9
+     - 4,817
+     - 587.2
    * - port buffers
      -
      -
-     - 835
-     - 61.0
+     - 852
+     - 62.2
    * - spares, with their 50 tie cells
      -
      -
@@ -426,8 +429,8 @@ between two units is counted with the unit that feeds it.
    * - standard cells
      - 75,686
      - 10,262.2
-     - 90,021
-     - 13,746.7
+     - 83,148
+     - 12,353.9
    * - SRAMs
      - 8
      - 5,617.9
@@ -442,8 +445,12 @@ to about 2,550 cells a lane.
 
 The last five rows exist only after placement. The flow removes the 7,049
 buffers that synthesis puts between named nets, which is most of why the units
-hold 7,184 fewer cells placed than synthesised, and adds 21,519 cells of its
-own, most of them hold buffers. Placement thus grows the count by 19%. Scan
+hold 7,184 fewer cells placed than synthesised, and adds 14,646 cells of its
+own (r10: 21,519), most of them hold buffers and repair buffers. Placement
+thus grows the count by 10% (r10: 19%). The hold buffers include the ECO
+stage's 25, and the clock tree row counts the buffers of both clocks; the
+clock gates have their own row. The units' rows hold the same cell counts
+as r10's did, and the same areas but for 0.1 um2 in the packer. Scan
 adds no cell of its own: every flop becomes a scan flop in its unit, which
 adds 981.2 um2 to the units' area. The synthesised scan row is the tie cell
 and the 17 buffers that hold the scan outputs low until the chains are
@@ -691,10 +698,12 @@ cells on r19's final database against sign-off's 44.37 mW):
      - 33.81
 
 Of release 1.1's 9.79 mW, about 4.8 mW is switching of the clock pins and
-wires that toggle at the full rate, which buffer size cannot reduce. The
-routed figures of the first full run of this tree are in the run record of
-r22 (standard cells 33.94 mW estimated on its flow database before the ECO
-stage); no database with it has been signed off yet.
+wires that toggle at the full rate, which buffer size cannot reduce. On the
+extracted layout of run r26 (A0 after the ECO stage) sign-off read 9.56 mW
+for the clock network and 33.74 mW for the standard cells (r19: 20.02 and
+44.37), and the clock report 243.1 / 46.5 ps at SS and 166.3 / 35.5 ps at FF
+with no leaf swap. r26 failed sign-off on slew at one data net, which is
+not part of the tree (run record r26).
 
 Clock routing rule
 ~~~~~~~~~~~~~~~~~~
@@ -796,7 +805,38 @@ Hold buffers follow the path classes. On run r10 there were 11,243 of them:
 flops on one leaf of the tree needed none, and the 9,123 hops across leaves
 took 5,885, so the chains are ordered again leaf by leaf after the tree (see
 Scan and clock gates). In run r12 the flow's hold buffers fell from 9,711 to
-5,975, those on scan hops from 4,756 to 1,305.
+5,975, those on scan hops from 4,756 to 1,305. ``scripts/hold_buffers.tcl``
+counts the flow's hold buffers on a final database by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.0 (r19)
+     - release 1.1 (r26)
+   * - scan hops
+     - 1,273
+     - 525
+   * - shadow capture and restore
+     - 374
+     - 29
+   * - SRAM inputs
+     - 1,472
+     - 1,873
+   * - port paths
+     - 1,743
+     - 1,769
+   * - other
+     - 1,024
+     - 1,540
+   * - total
+     - 5,886
+     - 5,736
+
+With the tree of release 1.1 (see Clock tree), scan hops and shadow paths
+take 1,093 fewer buffers and SRAM inputs and other paths 917 more; the cause
+in each class has not been traced. The ECO stage adds its own few on top
+(25 in r26).
 
 B0 hooks
 --------

@@ -25,9 +25,9 @@ SCAN = "scan"
 # Cells that the flow adds after synthesis, by instance name
 ADDED = [
     ("clock tree", [r"clkbuf_", r"clkload\d+$", r"delaybuf_"]),
-    ("hold buffers", [r"hold\d+$"]),
+    ("hold buffers", [r"hold\d+$", r"eco_hold_\d+$"]),
     ("repair buffers", [r"place\d+$", r"wire\d+$", r"rebuffer\d+$", r"load_slew\d+$", r"split\d+$"]),
-    ("port buffers", [r"input\d+$", r"output\d+$", r"eco_port_buf_\d+$"]),
+    ("port buffers", [r"input\d+$", r"output\d+$", r"eco_port_buf_\d+$", r"scan_port_buf_\d+$"]),
     ("spares", [r"spare_"]),
 ]
 
