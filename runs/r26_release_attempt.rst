@@ -36,7 +36,7 @@ was in r22's flow database already (the flow repairs slew on global-route
 estimates), and routing the block again took it down to 398 ps but not under
 320. The ECO stage did not look at slew. Run r27 adds that.
 
-Everything else passed, with these figures (sign-off, TT on the workload
+The routed layout of A0 is ``r26_final.png``. Everything else passed, with these figures (sign-off, TT on the workload
 for power):
 
 .. list-table::
@@ -112,4 +112,37 @@ first round once that was known, and commit 46c230a counts such a cut out
 (FLW-1057) and names it. ``make release-b0 THREADS=8 SIGNOFF_ARGS=--record``
 at that commit then ran the branch again from 22:43 UTC.
 
-B0_RESULT
+With the fix every round's route was counted clean after FLW-1057, but the
+ECO's own rule check against A0 (``b0_drc.tcl``) then found markers in the
+changed windows that A0 does not have, all Corner Spacing on M2 and M3
+between a routed net and a held one, so their nets joined the next round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - route
+     - new markers against A0
+   * - 1
+     - 18
+     - a held net in the way, so no splice
+     - not checked
+   * - 2
+     - 19
+     - 2 held nets in the way, so no splice
+     - not checked
+   * - 3
+     - 21
+     - 0
+     - 7 (8 nets)
+   * - 4
+     - 26
+     - 0
+     - 6 (5 nets)
+
+After four rounds, the Makefile's limit, B0's ECO failed (23:27:48 UTC), so
+B0 was neither signed off nor checked further. The route session keeps held
+nets as special wiring; its router reported no violation in rounds 3 and 4,
+and the markers appeared only in the check after the splice. ``make b0-eco``
+with ``B0_ROUNDS`` of eight rounds on the same A0 database is in run r27.
