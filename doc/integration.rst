@@ -138,6 +138,48 @@ Because the report averages late arrivals and sign-off the midpoint of early
 and late, the two means differ (283.1 and 263.3 ps at SS). The budgets use
 sign-off's. The ring tree has no insertion limit and was not reported.
 
+Release 1.1, which is not yet signed off, builds the tree for power and so
+moves the mean arrival, which the port budgets count from. A top that
+balances its load-store unit and trace fabric to the block must take 1.1's
+figures below, not 1.0's above. They are sign-off's clocks check and the
+clock report on A0's database of run r27, on which every check of sign-off but the comparison
+with release 1.0's recorded figures passes (run record r27):
+
+.. list-table:: Clocks of release 1.1 (r27, sign-off)
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at SS, TT, FF (ps)
+     - change from r17 at SS, TT, FF (ps)
+     - farthest port register from the mean, SS, TT, FF (ps)
+   * - ``clk_core``
+     - 207.4, 162.4, 139.3
+     - -55.9, -49.0, -46.2
+     - 15.0, 10.2, 11.1
+   * - ``clk_ring``
+     - 155.6, 117.2, 96.0
+     - +9.0, -0.5, -7.5
+     - 6.6, 5.3, 4.9
+
+.. list-table:: ``clk_core`` tree of release 1.1 (r27, ``make clock-report CLOCK_STAGE=6_final``)
+   :header-rows: 1
+
+   * - corner
+     - earliest (ps)
+     - latest, the insertion delay (ps)
+     - skew (ps)
+     - mean of late arrivals (ps)
+   * - SS
+     - 196.2
+     - 241.8
+     - 45.6
+     - 223.7
+   * - FF
+     - 130.5
+     - 166.4
+     - 35.9
+     - 149.7
+
 Both modes use 27 ps of setup and 8 ps of hold uncertainty and derate cells
 and wires by 5% early and late. The ``clk_core`` pin presents 13.6 fF in the
 SS timing model.

@@ -703,7 +703,9 @@ extracted layout of run r26 (A0 after the ECO stage) sign-off read 9.56 mW
 for the clock network and 33.74 mW for the standard cells (r19: 20.02 and
 44.37), and the clock report 243.1 / 46.5 ps at SS and 166.3 / 35.5 ps at FF
 with no leaf swap. r26 failed sign-off on slew at one data net, which is
-not part of the tree (run record r26).
+not part of the tree; r27, with the ECO stage's slew repair, passes every
+check but the comparison with release 1.0's recorded figures (run records
+r26 and r27).
 
 Clock routing rule
 ~~~~~~~~~~~~~~~~~~
@@ -761,8 +763,14 @@ since a session with both corners loaded read hold at the fast corner up to
 4.6 ps worse than sign-off on r12, while a fast-only session read sign-off's
 figure exactly. It extracts with the platform's via resistances, which the
 tech LEF leaves out of the database, and its parasitics then equal
-sign-off's. Setup is repaired by swapping cells on the worst paths from LVT
-to SLVT, which keeps every footprint, pin and wire, so nothing is routed
+sign-off's. Slew comes first: where any pin is over its limit at SS on the
+extracted layout, the setup session runs ``repair_design`` with 10% in hand,
+legalises the new cells alone and gives their nets guides, which the hold
+step then routes. The flow repairs slew on global-route estimates, and on
+release 1.1's routed database one net of 142 loads behind a BUFx10 read
+496 ps at SS against 320, which sign-off failed (run r26); the repair split
+2 nets and sign-off then read 280.0 ps (run r27). Setup is repaired by
+swapping cells on the worst paths from LVT to SLVT, which keeps every footprint, pin and wire, so nothing is routed
 again for it. Hold gets one BUFx2 in front of each endpoint under 5 ps at the
 fast corner. Up to release 1.0 only the nets that these cells split were
 routed again, and the margin covers neighbouring nets that detailed routing

@@ -21,7 +21,9 @@ in the ECO stage's hold route, and r23 the ECO stage again on r22's routed
 database with more route attempts, and r24 the same with padding around
 the new hold buffers. r25 is three trials of the ECO stage's hold route on
 r22's database, the last of which routes the whole block again along its
-guides. Cells are placed standard cells without
+guides. r26 is the second ``make signoff`` of release 1.1, whose A0 failed
+sign-off on the slew of one net, and r27 the ECO stage with slew repair on
+the same flow database, with A0's sign-off and B0. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -285,6 +287,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 after detailed route (c)
      - 15,766
      -
+   * - r26
+     - 12
+     - ``make signoff`` of release 1.1 (flow at f9735b9, then 0a8e0d4): A0 SIGNOFF FAIL on electrical alone (74 pins of one net over the 320 ps slew limit); power 83.31 mW, standard cells 33.74 mW; B0's ECO failed its rule check after four rounds
+     - +15.2 (sign-off)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off's DRC passes)
+     - 15,766
+     - 83,148
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -299,7 +311,8 @@ sign-off's on the ECO's database, as are those of r15 to r19. r14's timing
 is the flow's own at global route, since detailed routing did not finish.
 r20's is the flow's own at global route (trial p2), and r21's and r22's the
 ECO stage's extraction of the routed database before its swaps, since
-neither reached sign-off; r23 to r25 give the ECO stage's extraction.
+neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
+r26 and r27 sign-off's.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -312,7 +325,8 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r13_eco_one_corner.rst``, ``r14_clock_rule.rst``, ``r15_b0.rst``,
 ``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``, ``r19_release.rst``,
 ``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``,
-``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
+``r26_release_attempt.rst``, ``r27_slew_repair.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
