@@ -16,8 +16,9 @@ level on ASAP7 at 1.125 GHz, with a metal-only revision B0.
 Release 1.0 (run r19, commit f75d18b) is the signed-off release: A0 and B0
 both SIGNOFF PASS, with the release bars, from one `make release` on a clean
 checkout. `runs/signoff.csv` holds its recorded figures. Release 1.1, for
-less power, is built but not yet signed off (see Release 1.1). The last
-column gives 1.1's A0 as sign-off measured it.
+less power, is not signed off: its A0 passes every sign-off check on run r27
+but the comparison with 1.0's recorded figures, and its B0 is not built (see
+Release 1.1). The last column gives 1.1's A0 as sign-off measured it.
 
 | target | specification | release 1.0 (r19, signed off) | 1.1, A0 (r27) |
 |---|---|---|---|
@@ -32,12 +33,12 @@ column gives 1.1's A0 as sign-off measured it.
 | outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7%; die 33,828.5 um2 | same |
 | pin edges, spares | as the plan; about 2%, every cell within 20 um | all met; 1.76%, 18.3 um | all met; 1.81%, 18.3 um (r26) |
 | static IR drop | at most 3% per rail | 1.97% on VDD (13.8 mV), estimate | 1.65% on VDD (11.5 mV), estimate |
-| power | release 1.1: standard cells at least 10% under 1.0 | 93.94 mW at TT on the workload, 49.57 of it in the SRAMs (estimate); standard cells 44.37 | 83.31 mW, 49.57 of it in the SRAMs; standard cells 33.74, 24% under 1.0 |
+| power | none (release 1.1's aim: standard cells at least 10% under 1.0) | 93.94 mW at TT on the workload, 49.57 of it in the SRAMs (estimate); standard cells 44.37 | 83.31 mW, 49.57 of it in the SRAMs; standard cells 33.74, 24% under 1.0 |
 | DRC, LVS | no class of error beyond a stock block's | both pass | both pass |
 | records per cycle, drain rate | at least 4.0 records and 32 bytes a cycle | 4.000 and 32.000 | same |
 | latency | row-completing record on `trace_data` by C12 | 12 cycles at the worst slot | same |
 | coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | 100% and 96.9%; 93.3% and 100% | same |
-| size | about 50,000 instances | 75,686 synthesised cells, 85,062 placed | 75,686 and 83,148 |
+| size | about 50,000 instances | 75,686 synthesised cells, 85,062 placed | 75,686 and 83,149 |
 | B0 | metal-only ECO, proved equivalent, XOR clean through M1 | SIGNOFF PASS, 7 spare cells, setup +16.5 ps, hold +1.2 ps | not built: the B0 ECO's rule check fails after its rounds (run records r26, r27) |
 
 Sign-off's DRC deck runs 258 rules on 72 of the die's 357 windows and leaves
@@ -58,7 +59,7 @@ every clock buffer a BUFx24. The tree is now built for power (the plan
 loads, one buffer behind each clock gate, and a spacing rule on the trunk
 and gate drivers. What the runs gave (run records r20 to r27):
 
-| | 1.0 (r19) | 1.1, A0 (r27) |
+| mW, sign-off at TT on the workload | 1.0 (r19) | 1.1, A0 (r27) |
 |---|---|---|
 | `power_mw` | 93.94 | 83.31 |
 | standard cells | 44.37 | 33.74 |
