@@ -39,9 +39,13 @@ figures with ``runs/signoff.csv``, release 1.0's:
 
 These are the two figures that release 1.1 sets out to change. The run had
 no ``--record``, so the recorded figures stay release 1.0's, and the verdict
-is SIGNOFF FAIL. A0's own checks were not run on r27 but for the clock
-report (``make clock-report FLOW_VARIANT=r27_eco CLOCK_STAGE=6_final``:
-241.8 ps and 45.6 ps at SS, 166.4 ps and 35.9 ps at FF, CLOCK TREE PASS).
+is SIGNOFF FAIL. A0's own checks then all passed on r27_eco (``make
+clock-report``, ``signoff-floorplan``, ``signoff-placed``, ``scan-sim``,
+``reset-check``, ``views``, ``views-check``): the clock report 241.8 ps and
+45.6 ps at SS, 166.4 ps and 35.9 ps at FF (CLOCK TREE PASS), the floorplan
+check all targets met (SLVT 12.7% of 83,098 cells, spares 1.81%, farthest
+cell 18.3 um), placement legal with supplies connected, SCAN SHIFT PASS,
+RESET X PASS and VIEWS PASS.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +100,23 @@ The integration notes' figures of release 1.1 come from this run.
 B0
 --
 
-Both B0 ECOs were still in their rounds when this record was written
-(00:35 UTC). On r27's A0 the first round's route left 4 violations between
-two changed nets (``net9181`` and ``b0_loss_or_flag``, end-of-line spacing
-on M2), and the rule check after the splice found 9 corner-spacing markers
-that A0 does not have, whose nets joined the second round. On r26's A0 the
-rounds went as in r26 up to the fourth, and the fifth routed 31 nets with no
-violation left.
+On r26's A0 (in r26's checkout at 46c230a, ``B0_ROUNDS`` of eight rounds,
+23:32 to 00:36 UTC) the rounds went as in r26 up to the fourth; the fifth
+routed 31 nets with no violation left, and the rule check after the splice
+found one marker that A0 does not have, Corner Spacing on M2 between
+``spare_44_tie_lo`` and ``b0_capture_select``, both of them routed nets, so
+no held net was left to add and the ECO failed after five rounds. Markers
+against A0 by round: 7, 6, 1. More rounds do not help there: the router
+reported the two routed nets clean, and the marker appears only on the
+spliced database.
+
+On r27's A0 (00:10 UTC on) the first round's route left 4 violations
+between two changed nets (``net9181`` and ``b0_loss_or_flag``, end-of-line
+spacing on M2), the rule check found 9 corner-spacing markers that A0 does
+not have, the second round (23 nets) left 1 violation and 10 new markers,
+and the third round was running when this record was written (00:51 UTC);
+its result is not recorded.
+
+B0 of release 1.1 is therefore not built. Its route needs a change that
+makes the route session see what the check after the splice sees; none was
+tried.

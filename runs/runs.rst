@@ -297,6 +297,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (sign-off's DRC passes)
      - 15,766
      - 83,148
+   * - r27
+     - 12
+     - ECO stage with slew repair on r26's flow database (2 nets split), then ``signoff run`` on A0: every check passes but ``record`` (power and cell area differ from 1.0's recorded figures); B0's ECO fails its rule check (on r26's A0 after five rounds)
+     - +14.9 (sign-off)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off's DRC passes)
+     - 15,766
+     - 83,149
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement

@@ -29,9 +29,9 @@ Release 1.1). The last column gives 1.1's A0 as sign-off measured it.
 | port registers | within the port budget's share of the mean arrival | port skew 25.0 ps at SS; clocks check passes | port skew 15.0 ps at SS, mean arrival 55.9 ps earlier than 1.0's; clocks check passes |
 | port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sdc and constrained checks pass | same checks pass |
 | slew | Liberty's 320 ps | worst 281.6 ps | worst 280.0 ps at SS, 305.4 ps at FF |
-| SLVT share | at most 35% of cells | 14.3% | 12.7% (r26) |
+| SLVT share | at most 35% of cells | 14.3% | 12.7% |
 | outline | 1.3:1, 53% | core 204.498 x 157.680 um, 1.297:1, 52.7%; die 33,828.5 um2 | same |
-| pin edges, spares | as the plan; about 2%, every cell within 20 um | all met; 1.76%, 18.3 um | all met; 1.81%, 18.3 um (r26) |
+| pin edges, spares | as the plan; about 2%, every cell within 20 um | all met; 1.76%, 18.3 um | all met; 1.81%, 18.3 um |
 | static IR drop | at most 3% per rail | 1.97% on VDD (13.8 mV), estimate | 1.65% on VDD (11.5 mV), estimate |
 | power | none (release 1.1's aim: standard cells at least 10% under 1.0) | 93.94 mW at TT on the workload, 49.57 of it in the SRAMs (estimate); standard cells 44.37 | 83.31 mW, 49.57 of it in the SRAMs; standard cells 33.74, 24% under 1.0 |
 | DRC, LVS | no class of error beyond a stock block's | both pass | both pass |
@@ -76,16 +76,20 @@ r26's flow database that stage and `signoff run` on its A0 (r27) pass every
 check but `record`, which compares with release 1.0's recorded figures and
 fails on power and cell area, the two figures that 1.1 is meant to change.
 B0 is not built: its metal-only ECO routes the changed nets alone with every
-other net held, and on 1.1's A0 the rule check after each round finds new
-corner-spacing markers against held nets (r26, r27). A new `make signoff
+other net held, and on 1.1's A0 the rule check after each round finds
+corner-spacing markers that A0 does not have. On r26's A0 they fell from 7
+to 6 to 1 over five rounds, and the last lay between two routed nets, which
+the router had reported clean, so no further round could take it (r27). A new `make signoff
 THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout is what makes the
 release once B0 routes.
 
 ## Open items
 
 - Release 1.1 is not made (see above): B0's ECO on 1.1's A0 does not pass
-  its own rule check within its rounds, and no `make signoff` of the present
-  commit has run to its end. `runs/signoff.csv` keeps release 1.0's figures.
+  its own rule check, since its route session does not see the corner
+  spacing that the check after the splice finds, and no `make signoff` of
+  the present commit has run to its end. `runs/signoff.csv` keeps release
+  1.0's figures.
 - The ECO stage routes the whole block again (about 52 minutes of detailed
   routing): the incremental route of release 1.0 loses pin access on 1.1's
   database, for a cause that was not found (run records r22 to r25).
