@@ -74,14 +74,14 @@ failed A0's sign-off on the slew of one 142-load net (398 ps against 320);
 the ECO stage now repairs slew on the extracted layout first (a5f5f6a). On
 r26's flow database that stage and `signoff run` on its A0 (r27) pass every
 check but `record`, which compares with release 1.0's recorded figures and
-fails on power and cell area, the two figures that 1.1 is meant to change.
+fails on power and cell area, which 1.1 changes by design.
 B0 is not built: its metal-only ECO routes the changed nets alone with every
 other net held, and on 1.1's A0 the rule check after each round finds
 corner-spacing markers that A0 does not have. On r26's A0 they fell from 7
 to 6 to 1 over five rounds, and the last lay between two routed nets, which
-the router had reported clean, so no further round could take it (r27). A new `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout is what makes the
-release once B0 routes.
+the router had reported clean, so no further round could take it (r27). A
+new `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout
+makes the release once B0 routes.
 
 ## Open items
 
