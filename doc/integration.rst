@@ -13,7 +13,8 @@ and registers themselves are specified in the Awka-DTF interface. The block
 (revision A0) is signed off on run r17, flow variant ``base_eco``, which is the
 ECO stage on r17's own routed database (variant ``base``). Both were built by
 one ``make signoff`` from a clean checkout. Sign-off passes all 28 checks on
-``base_eco``, and every measured figure on this page comes from r17.
+``base_eco``, and every measured figure on this page comes from r17, but for
+the clocks of release 1.1 (run r27), which is not signed off.
 Release 1.0 (run r19, one ``make release`` from a clean checkout) built A0's
 and B0's databases again with the same checksums as r17's and r18's, and
 sign-off and every own check passed on both, so these figures hold for the
