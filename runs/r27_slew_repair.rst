@@ -114,8 +114,8 @@ On r27's A0 (00:10 UTC on) the first round's route left 4 violations
 between two changed nets (``net9181`` and ``b0_loss_or_flag``, end-of-line
 spacing on M2), the rule check found 9 corner-spacing markers that A0 does
 not have, the second round (23 nets) left 1 violation and 10 new markers,
-and the third round was running when this record was written (00:51 UTC);
-its result is not recorded.
+and the third round (31 nets) left 7 route violations; its rule check was
+still running when this record was written (01:06 UTC) and is not recorded.
 
 B0 of release 1.1 is therefore not built. Its route needs a change that
 makes the route session see what the check after the splice sees; none was
