@@ -74,9 +74,11 @@ $(B0_SCRIPTS_STAMP): b0-force
 # wires from that route, and b0_drc.tcl checks the routing rules where wires
 # came or went, against A0 in the same windows. Where the route or that
 # check finds violations against held nets, those nets join the route in
-# another round (at most four rounds).
+# another round; where the route leaves a violation between two routed
+# nets, or the check finds a corner-spacing marker or one that names no net
+# to route again, the next round keeps its box clear (at most eight rounds).
 # a0_final.odb keeps A0's database beside B0's for the frozen comparison.
-B0_ROUNDS := 1 2 3 4
+B0_ROUNDS := 1 2 3 4 5 6 7 8
 b0-eco: $(B0_RESULTS)/6_final.gds
 
 $(B0_RESULTS)/6_final.gds: $(B0_STAMP) $(B0_SCRIPTS_STAMP)
@@ -85,13 +87,21 @@ $(B0_RESULTS)/6_final.gds: $(B0_STAMP) $(B0_SCRIPTS_STAMP)
 	cp $(addprefix $(A0_RESULTS)/,$(A0_FINAL)) $(B0_RESULTS)/
 	cp $(A0_RESULTS)/6_final.odb $(B0_RESULTS)/a0_final.odb
 	ok=0; for round in $(B0_ROUNDS); do \
-		rm -f $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/6_1_fill.odb; \
+		rm -f $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/6_1_fill.odb; \
 		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
 			RUN_LOG_NAME_STEM=7_b0_prepare_$$round B0_STEP=prepare || exit 1; \
 		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_route.tcl \
 			RUN_LOG_NAME_STEM=7_b0_route_$$round || exit 1; \
 		if [ -f $(B0_RESULTS)/7_b0_rip_next.txt ]; then \
-			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; continue; \
+			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; \
+			if [ -f $(B0_RESULTS)/7_b0_blocks_next.txt ]; then \
+				mv $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/7_b0_blocks.txt; \
+			fi; \
+			continue; \
+		fi; \
+		again=0; \
+		if [ -f $(B0_RESULTS)/7_b0_blocks_next.txt ]; then \
+			mv $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/7_b0_blocks.txt; again=1; \
 		fi; \
 		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
 			RUN_LOG_NAME_STEM=7_b0_eco_$$round B0_STEP=finish; finish=$$?; \
@@ -103,8 +113,12 @@ $(B0_RESULTS)/6_final.gds: $(B0_STAMP) $(B0_SCRIPTS_STAMP)
 			RUN_LOG_NAME_STEM=7_b0_drc_$$round B0_DRC_DB=$(B0_RESULTS)/6_1_fill.odb \
 			B0_DRC_REPORT=$(B0_REPORTS)/7_b0_drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt; drc=$$?; \
 		if [ -f $(B0_RESULTS)/7_b0_rip_next.txt ]; then \
-			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; continue; \
+			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; again=1; \
 		fi; \
+		if [ -f $(B0_RESULTS)/7_b0_blocks_next.txt ]; then \
+			mv $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/7_b0_blocks.txt; again=1; \
+		fi; \
+		[ $$again -eq 1 ] && continue; \
 		[ $$finish -eq 0 ] && [ $$drc -eq 0 ] && ok=1; break; \
 	done; [ $$ok -eq 1 ]
 	test -f $(B0_RESULTS)/6_1_fill.odb

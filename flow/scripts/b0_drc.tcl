@@ -9,9 +9,23 @@
 # session cannot see these markers itself: its kept shapes are terminals,
 # which it does not check for minimum area, nor at the junctions of its
 # wires with them.
+#
+# A new Corner Spacing marker names no net to route again. The route session
+# does not check corner spacing against special wiring or terminals (run
+# r27, third round: a min-area patch of net8358 lay 18 nm by 3 nm from a
+# VIA23 of held _001846_, and check_drc on the route session's own database
+# found no marker there), so routing more nets only moves such markers
+# elsewhere (r27: 9, 10, 11 markers in three rounds). The marker's box, the
+# gap between the two shapes, goes instead to 7_b0_blocks_next.txt with
+# those of earlier rounds, and the next round's route session has an
+# obstruction there, which it keeps its new wires clear of; held nets that
+# the marker names are routed again too. So does the box of any other new
+# marker that names no net to route again, and a Min Area marker keeps the
+# layer above its box clear.
 
 read_db $::env(B0_DRC_DB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 proc read_lines { path } {
   set file [open $path]
@@ -80,15 +94,69 @@ set ripped {}
 if { [file exists $::env(RESULTS_DIR)/7_b0_rip.txt] } {
   set ripped [read_lines $::env(RESULTS_DIR)/7_b0_rip.txt]
 }
+set blocks {}
+if { [file exists $::env(RESULTS_DIR)/7_b0_blocks.txt] } {
+  set blocks [read_lines $::env(RESULTS_DIR)/7_b0_blocks.txt]
+}
+set dbu [$block getDbUnitsPerMicron]
+set new_blocks {}
 set in_way {}
 foreach marker $new {
+  set rippable {}
   foreach { - name } [regexp -all -inline {net:(\S+)} $marker] {
     set net [$block findNet $name]
     if { $net == "NULL" } {
       utl::error FLW 1053 "Net $name of a marker is not in the database"
     }
-    if { [$net getSigType] == "SIGNAL" && ($name ni $changed || $name in $reducible) && $name ni $ripped
-         && $name ni $in_way } {
+    if { [$net getSigType] == "SIGNAL" && ($name ni $changed || $name in $reducible) && $name ni $ripped } {
+      lappend rippable $name
+    }
+  }
+  # A Corner Spacing marker between a held net and a kept shape of a routed
+  # net stands between two shapes that the route session does not move
+  # (run r28: the VIA12 that u_txn_ctrl.abort_accepted_q takes over from
+  # spare_44_tie_lo, whose M2 ran on in A0, 8 nm by 18 nm from a corner of
+  # held net8300), so its held nets are routed again as well
+  set corner [string match "violation type: Corner Spacing |*" $marker]
+  if { $corner } {
+    foreach name $rippable {
+      if { $name ni $changed && $name ni $in_way } {
+        lappend in_way $name
+      }
+    }
+  }
+  if { $corner || $rippable == {} } {
+    if { ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
+           -> x1 y1 x2 y2 layer] } {
+      utl::error FLW 1065 "Marker without a box: $marker"
+    }
+    lassign [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }] xl yl xh yh
+    # A gap that is a line in one axis gets one unit on each side of it
+    if { $xh - $xl < 2 } {
+      lassign [list [expr { $xl - 1 }] [expr { $xh + 1 }]] xl xh
+    }
+    if { $yh - $yl < 2 } {
+      lassign [list [expr { $yl - 1 }] [expr { $yh + 1 }]] yl yh
+    }
+    # A Min Area marker on a routed net's kept pad, which the router joined
+    # by a via straight up (run r28: net9181's VIA12 pad on M2), keeps the
+    # layer above the pad clear instead, so that the router joins the pad
+    # along its own layer
+    if { [string match "violation type: Min Area |*" $marker] } {
+      set above [$tech findRoutingLayer [expr { [[$tech findLayer $layer] getRoutingLevel] + 1 }]]
+      if { $above == "NULL" } {
+        utl::error FLW 1071 "No routing layer above $layer for the marker: $marker"
+      }
+      set layer [$above getName]
+    }
+    set box "$layer $xl $yl $xh $yh"
+    if { $box ni $blocks && $box ni $new_blocks } {
+      lappend new_blocks $box
+    }
+    continue
+  }
+  foreach name $rippable {
+    if { $name ni $in_way } {
       lappend in_way $name
     }
   }
@@ -98,6 +166,13 @@ if { $in_way != {} } {
   utl::info FLW 1054 "[llength $in_way] nets in new markers to route again: $in_way"
   set file [open $::env(RESULTS_DIR)/7_b0_rip_next.txt w]
   puts $file [join [concat $ripped $in_way] "\n"]
+  close $file
+}
+file delete $::env(RESULTS_DIR)/7_b0_blocks_next.txt
+if { $new_blocks != {} } {
+  utl::info FLW 1066 "[llength $new_blocks] corner-spacing gaps to keep clear in another round: $new_blocks"
+  set file [open $::env(RESULTS_DIR)/7_b0_blocks_next.txt w]
+  puts $file [join [concat $blocks $new_blocks] "\n"]
   close $file
 }
 if { $new != {} } {

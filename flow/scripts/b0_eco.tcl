@@ -934,6 +934,31 @@ foreach name $changed {
 set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
 set spacing [[$tech findLayer M2] getSpacing]
 set m2_pitch [expr { [lindex $m2_tracks 1] - [lindex $m2_tracks 0] }]
+# The kit's M2 rules beyond its plain spacing: end to end along a track
+# (SPACING 0.018 ENDOFLINE 0.025 ... ENDTOEND 0.031) and between convex
+# corners (CORNERSPACING CONVEXCORNER ... SPACING 0.02)
+set m2_end_to_end [expr { round(0.031 * $dbu) }]
+set m2_corner [expr { round(0.020 * $dbu) }]
+
+# Whether a shape of others on the box's layer lies off both of the box's
+# sides at one of its corners, nearer than clearance in x and in y: the
+# place of the corner spacing rule, where the two shapes have no parallel
+# run
+proc corner_near { box others clearance } {
+  lassign $box layer xl yl xh yh
+  foreach other $others {
+    lassign $other other_layer other_xl other_yl other_xh other_yh
+    if { $other_layer != $layer } {
+      continue
+    }
+    set dx [expr { max($other_xl - $xh, $xl - $other_xh) }]
+    set dy [expr { max($other_yl - $yh, $yl - $other_yh) }]
+    if { $dx > 0 && $dy > 0 && $dx < $clearance && $dy < $clearance } {
+      return 1
+    }
+  }
+  return 0
+}
 set placed_vias {}
 foreach name $changed {
   set obstacles {}
@@ -984,8 +1009,14 @@ foreach name $changed {
         set right [list M2 $xh [expr { $yl - $spacing + 1 }] [expr { $xh + 2 * $m2_pitch - 1 }] [expr { $yh + $spacing - 1 }]]
         set near_left [list M2 [expr { $xl - $m2_pitch - $spacing + 1 }] [expr { $yl - $spacing + 1 }] $xl [expr { $yh + $spacing - 1 }]]
         set near_right [list M2 $xh [expr { $yl - $spacing + 1 }] [expr { $xh + $m2_pitch + $spacing - 1 }] [expr { $yh + $spacing - 1 }]]
+        # and a VIA12 whose M2 stands within the corner spacing of another
+        # net's shape: in A0 its M2 may have run on as a wire of the pin's
+        # old net, and alone it has convex corners that A0 did not have (run
+        # r28: the VIA12 that u_txn_ctrl.abort_accepted_q took over, 8 nm by
+        # 18 nm from a corner of net8300's VIA12)
         if { ([touching [list $left] $obstacles] && [touching [list $right] $obstacles])
-             || [touching [list $near_left] $obstacles] || [touching [list $near_right] $obstacles] } {
+             || [touching [list $near_left] $obstacles] || [touching [list $near_right] $obstacles]
+             || [corner_near $box $obstacles $m2_corner] } {
           lappend boxed $shape
         }
       }
@@ -1026,10 +1057,21 @@ foreach name $changed {
           if { $layer == "M1" && ![covered $via_box $pin_at] } {
             set clear 0
           }
-          set grown [list $layer [expr { $via_xl - $spacing + 1 }] [expr { $via_yl - $spacing + 1 }] \
-                       [expr { $via_xh + $spacing - 1 }] [expr { $via_yh + $spacing - 1 }]]
-          if { $layer != "M1" && [touching [list $grown] $obstacles] } {
+          # M2 keeps the kit's end-to-end spacing along its track (run r28:
+          # the M2 of a new wire of net9181 26 nm from the VIA12 placed for
+          # b0_loss_or_flag, which the route session could not mend), and
+          # its corner spacing, as for VIA12s taken over above
+          set clearances [expr { $layer == "M2" ? [list [list $m2_end_to_end $spacing]] : [list [list $spacing $spacing]] }]
+          if { $layer == "M2" && [corner_near $via_box $obstacles $m2_corner] } {
             set clear 0
+          }
+          foreach clearance $clearances {
+            lassign $clearance clear_x clear_y
+            set grown [list $layer [expr { $via_xl - $clear_x + 1 }] [expr { $via_yl - $clear_y + 1 }] \
+                         [expr { $via_xh + $clear_x - 1 }] [expr { $via_yh + $clear_y - 1 }]]
+            if { $layer != "M1" && [touching [list $grown] $obstacles] } {
+              set clear 0
+            }
           }
           set along [list $layer [expr { $via_xl - 2 * $m2_pitch + 1 }] [expr { $via_yl - $spacing + 1 }] \
                        [expr { $via_xh + 2 * $m2_pitch - 1 }] [expr { $via_yh + $spacing - 1 }]]
@@ -1161,6 +1203,22 @@ if { $::env(B0_STEP) == "prepare" } {
     write_wire $net {}
   }
   utl::info FLW 1034 "[llength $routed_nets] nets to route with $terminals terminals of kept shapes over $held_pins pins"
+  # Gaps between corners where the routing check after an earlier round
+  # found a Corner Spacing marker that A0 does not have (b0_drc.tcl), as
+  # obstructions that the new wires keep clear of
+  if { [file exists $::env(RESULTS_DIR)/7_b0_blocks.txt] } {
+    set file [open $::env(RESULTS_DIR)/7_b0_blocks.txt]
+    set blocks [lmap line [split [string trim [read $file]] "\n"] { expr { [string trim $line] == "" ? [continue] : $line } }]
+    close $file
+    foreach box $blocks {
+      lassign $box layer xl yl xh yh
+      if { ![dict exists $layers $layer] || [[dict get $layers $layer] getType] != "ROUTING" } {
+        utl::error FLW 1067 "7_b0_blocks.txt names $layer, which is no routing layer: $box"
+      }
+      odb::dbObstruction_create $block [dict get $layers $layer] $xl $yl $xh $yh
+    }
+    utl::info FLW 1068 "[llength $blocks] corner-spacing gaps of earlier rounds kept clear: $blocks"
+  }
   # The kept cuts with their nets, for the route session, which sees them
   # only as blockages
   set file [open $::env(RESULTS_DIR)/7_b0_kept_cuts.txt w]

@@ -7,6 +7,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/7_b0_route.def
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 set routed_nets [lmap net [$block getNets] { expr { [$net isSpecial] ? [continue] : $net } }]
 
@@ -46,6 +47,25 @@ foreach line [split [string trim [read $file]] "\n"] {
   }
 }
 close $file
+# The boxes that this round keeps clear (b0_eco.tcl), from the checks of
+# earlier rounds. A violation between a routed net and such a box alone is
+# counted out and named: the box is no shape of the layout, and the check
+# after the splice judges the wires that stand next to it.
+set blocks {}
+if { [file exists $::env(RESULTS_DIR)/7_b0_blocks.txt] } {
+  set file [open $::env(RESULTS_DIR)/7_b0_blocks.txt]
+  set blocks [lmap line [split [string trim [read $file]] "\n"] { expr { [string trim $line] == "" ? [continue] : $line } }]
+  close $file
+}
+proc at_block { blocks layer xl yl xh yh } {
+  foreach box $blocks {
+    lassign $box block_layer bxl byl bxh byh
+    if { $block_layer == $layer && $xl <= $bxh && $xh >= $bxl && $yl <= $byh && $yh >= $byl } {
+      return 1
+    }
+  }
+  return 0
+}
 set own_cuts 0
 if { $violations > 0 } {
   set file [open $::env(REPORTS_DIR)/7_b0_eco_drc.rpt]
@@ -63,6 +83,10 @@ if { $violations > 0 } {
            && [dict exists $owners $key] && "net:[dict get $owners $key]" == [lindex $nets 0] } {
         incr own_cuts
         utl::info FLW 1057 "Cut Short of [dict get $owners $key] on its own kept cut at $key, not counted"
+      } elseif { [llength $nets] == 1 && [regexp {^\s*net:\S+\s+obstruction:\s*$} $sources] && [at_block $blocks {*}$key] } {
+        incr own_cuts
+        utl::info FLW 1070 "[string trim $type] of [string range [lindex $nets 0] 4 end] against a box kept clear at $key,\
+          not counted"
       }
     }
   }
@@ -82,11 +106,53 @@ if { [file exists $::env(RESULTS_DIR)/7_b0_rip.txt] } {
   set ripped [split [string trim [read $file]] "\n"]
   close $file
 }
+# A violation between two routed nets, which the router could not mend
+# since at least one of the two shapes is a kept shape or a placed VIA12
+# (run r28: the M2 of a new wire of net9181 26 nm from the VIA12 placed for
+# b0_loss_or_flag on the same track, against 31 nm end to end), goes to
+# 7_b0_blocks_next.txt with the gaps of earlier rounds, and the next
+# round's route session keeps its box clear (b0_eco.tcl).
+set new_blocks {}
 set in_way {}
+# Around each violation between two routed nets, held signal nets with
+# wiring on M2 to M4 within 0.1 um are routed again in the next round too:
+# in run r28 the VIA12 of net9181 stood under the M3 of held _011953_, with
+# the kept VIA12s of two other routed nets 62 and 44 nm away along its M2
+# track, so it had no way out until that M3 could move.
+set halo [expr { $dbu / 10 }]
+set between {}
 if { $violations > 0 } {
   set file [open $::env(REPORTS_DIR)/7_b0_eco_drc.rpt]
+  set type ""
+  set sources ""
   foreach line [split [read $file] "\n"] {
-    if { ![regexp {^\s*srcs:} $line] } {
+    if { [regexp {^violation type: (.*)$} $line -> type] } {
+      set type [string trim $type]
+      set sources ""
+      continue
+    }
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+            -> x1 y1 x2 y2 layer] } {
+      set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+      if { $type != "Recheck" && [llength $nets] == 2 && ![string match *obstruction* $sources]
+           && [[$tech findLayer $layer] getType] == "ROUTING"
+           && [lsearch -exact [lmap net $nets { [$block findNet [string range $net 4 end]] isSpecial }] 1] < 0 } {
+        lassign [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }] xl yl xh yh
+        if { $xh - $xl < 2 } {
+          lassign [list [expr { $xl - 1 }] [expr { $xh + 1 }]] xl xh
+        }
+        if { $yh - $yl < 2 } {
+          lassign [list [expr { $yl - 1 }] [expr { $yh + 1 }]] yl yh
+        }
+        set box "$layer $xl $yl $xh $yh"
+        if { $box ni $blocks && $box ni $new_blocks } {
+          lappend new_blocks $box
+        }
+        lappend between [list [expr { $xl - $halo }] [expr { $yl - $halo }] [expr { $xh + $halo }] [expr { $yh + $halo }]]
+      }
+      continue
+    }
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
       continue
     }
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
@@ -99,6 +165,52 @@ if { $violations > 0 } {
       }
     }
   }
+  close $file
+}
+if { $between != {} } {
+  set near_layers { M2 V2 M3 V3 M4 }
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net getName] in $ripped
+         || [$net getName] in $in_way } {
+      continue
+    }
+    set found 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if { [$sbox isVia] } {
+          set via [$sbox getTechVia]
+          set via_layers [expr { $via == "NULL" ? [[$sbox getBlockVia] getName] : [$via getName] }]
+          if { ![regexp {^VIA(23|34)} $via_layers] } {
+            continue
+          }
+        } elseif { [[$sbox getTechLayer] getName] ni $near_layers } {
+          continue
+        }
+        foreach window $between {
+          lassign $window wxl wyl wxh wyh
+          if { [$sbox xMin] <= $wxh && [$sbox xMax] >= $wxl && [$sbox yMin] <= $wyh && [$sbox yMax] >= $wyl } {
+            set found 1
+            break
+          }
+        }
+        if { $found } {
+          break
+        }
+      }
+      if { $found } {
+        break
+      }
+    }
+    if { $found } {
+      lappend in_way [$net getName]
+    }
+  }
+}
+file delete $::env(RESULTS_DIR)/7_b0_blocks_next.txt
+if { $new_blocks != {} } {
+  utl::info FLW 1069 "[llength $new_blocks] violations between routed nets to keep clear in another round: $new_blocks"
+  set file [open $::env(RESULTS_DIR)/7_b0_blocks_next.txt w]
+  puts $file [join [concat $blocks $new_blocks] "\n"]
   close $file
 }
 file delete $::env(RESULTS_DIR)/7_b0_rip_next.txt
