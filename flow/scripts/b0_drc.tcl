@@ -112,19 +112,7 @@ foreach marker $new {
       lappend rippable $name
     }
   }
-  # A Corner Spacing marker between a held net and a kept shape of a routed
-  # net stands between two shapes that the route session does not move
-  # (run r28: the VIA12 that u_txn_ctrl.abort_accepted_q takes over from
-  # spare_44_tie_lo, whose M2 ran on in A0, 8 nm by 18 nm from a corner of
-  # held net8300), so its held nets are routed again as well
   set corner [string match "violation type: Corner Spacing |*" $marker]
-  if { $corner } {
-    foreach name $rippable {
-      if { $name ni $changed && $name ni $in_way } {
-        lappend in_way $name
-      }
-    }
-  }
   if { $corner || $rippable == {} } {
     if { ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
            -> x1 y1 x2 y2 layer] } {
@@ -152,6 +140,19 @@ foreach marker $new {
     set box "$layer $xl $yl $xh $yh"
     if { $box ni $blocks && $box ni $new_blocks } {
       lappend new_blocks $box
+    } elseif { $corner } {
+      # A Corner Spacing marker that stays where an earlier round kept the
+      # gap clear stands between two shapes that the route session does not
+      # move (run r28: the VIA12 that u_txn_ctrl.abort_accepted_q takes over
+      # from spare_44_tie_lo, whose M2 ran on in A0, 8 nm by 18 nm from a
+      # corner of held net8300), so its held nets are routed again. Routing
+      # them at a marker's first sight made the rounds grow (run r29: 19, 23
+      # and 31 nets in rounds 2 to 4).
+      foreach name $rippable {
+        if { $name ni $changed && $name ni $in_way } {
+          lappend in_way $name
+        }
+      }
     }
     continue
   }
