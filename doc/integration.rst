@@ -14,7 +14,9 @@ and registers themselves are specified in the Awka-DTF interface. The block
 ECO stage on r17's own routed database (variant ``base``). Both were built by
 one ``make signoff`` from a clean checkout. Sign-off passes all 28 checks on
 ``base_eco``, and every measured figure on this page comes from r17, but for
-the clocks of release 1.1 (run r27), which is not signed off.
+the clocks of release 1.1, whose A0 is signed off on run r29 (its database
+equal by md5 to that of run r27, on which the clock figures were first
+read).
 Release 1.0 (run r19, one ``make release`` from a clean checkout) built A0's
 and B0's databases again with the same checksums as r17's and r18's, and
 sign-off and every own check passed on both, so these figures hold for the
@@ -139,12 +141,12 @@ Because the report averages late arrivals and sign-off the midpoint of early
 and late, the two means differ (283.1 and 263.3 ps at SS). The budgets use
 sign-off's. The ring tree has no insertion limit and was not reported.
 
-Release 1.1, which is not yet signed off, builds the tree for power and so
-moves the mean arrival, which the port budgets count from. A top that
-balances its load-store unit and trace fabric to the block must take 1.1's
-figures below, not 1.0's above. They are sign-off's clocks check and the
-clock report on A0's database of run r27, on which every check of sign-off but the comparison
-with release 1.0's recorded figures passes (run record r27):
+Release 1.1 builds the tree for power and so moves the mean arrival, which
+the port budgets count from. A top that balances its load-store unit and
+trace fabric to the block must take 1.1's figures below, not 1.0's above.
+They are sign-off's clocks check and the clock report on A0's database of
+run r27, which run r29 built again to the same md5 and signed off with the
+release bars, with the same clock figures (run records r27 and r29):
 
 .. list-table:: Clocks of release 1.1 (r27, sign-off)
    :header-rows: 1

@@ -1033,7 +1033,28 @@ removed, moved or changed. After the finish pass the router's DRC engine
 checks the routing rules of the whole database around every shape that came
 or went, and of A0's database in the same windows. A marker that A0 does not
 have fails the step (run record r18), and the nets that it names are routed
-again in another round, up to four rounds in all.
+again in another round.
+
+The route session does not check corner spacing against special wiring or
+terminals: on release 1.1's A0 the check after the splice found Corner
+Spacing markers where the router's min-area patches stood 18 nm by 3 nm from
+a held via, which check_drc on the route session's own database did not
+report, and routing the named nets again only moved the markers (run
+record r28). Each such marker's box, the gap between the two shapes, is
+therefore an obstruction in the next round's route session, which keeps its
+new wires clear of it; a held net that a corner marker names is routed
+again too. So is the box of any marker that names no net to route again,
+and a Min Area marker on a kept pad keeps the layer above the pad clear, so
+that the router joins the pad along its own layer. A violation that the
+route leaves between two routed nets is kept clear in the same way, and
+held signal nets within 0.1 um of it are routed in the next round; one
+against a kept-clear box alone is counted out, since the box is no shape of
+the layout and the check after the splice judges what stands beside it. A
+placed VIA12 keeps M2's end-to-end spacing (31 nm) along its track and its
+corner spacing (20 nm), and a VIA12 taken over from another net is placed
+again within its pin when it stands within the corner spacing of another
+net, since alone it has corners that A0's longer wire did not have. The
+rounds go on while a round adds nets or boxes, up to eight.
 
 Timing is taken at SS in mode ``func`` with propagated clocks. The r10
 figures use the extracted parasitics. For B0 the edits were tried in memory

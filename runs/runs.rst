@@ -23,7 +23,10 @@ the new hold buffers. r25 is three trials of the ECO stage's hold route on
 r22's database, the last of which routes the whole block again along its
 guides. r26 is the second ``make signoff`` of release 1.1, whose A0 failed
 sign-off on the slew of one net, and r27 the ECO stage with slew repair on
-the same flow database, with A0's sign-off and B0. Cells are placed standard cells without
+the same flow database, with A0's sign-off and B0. r28 is five trials of
+B0's route on r27's A0 with the gaps of the route session's unseen markers
+kept clear, and r29 the third release run of 1.1, built in steps, whose A0
+is signed off with the release bars. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -307,6 +310,26 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (sign-off's DRC passes)
      - 15,766
      - 83,149
+   * - r28
+     - 12
+     - B0's ECO on r27's A0 in five trials: kept-clear boxes in the route session for the corner-spacing markers that it cannot see, for violations between routed nets and for Min Area on kept pads, VIA12 placement by end-to-end and corner spacing; each trial stopped once it showed the next cause
+     - (A0 of r27)
+     -
+     -
+     -
+     - markers against A0 after the splice: 9, 5 to 7 by trial
+     -
+     -
+   * - r29
+     - 12
+     - release run of 1.1 in steps (flow and ECO at 6b9a0e0, sign-off at 15e3ce6, B0 at eb0107f): A0 SIGNOFF PASS with ``--record`` (28 checks) and with the release bars (29), every own check passing, power 83.31 mW, standard cells 33.74 mW; B0 not finished (run record r29)
+     - +14.9 (sign-off)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off's DRC passes)
+     - 15,766
+     - 83,149
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -322,7 +345,7 @@ is the flow's own at global route, since detailed routing did not finish.
 r20's is the flow's own at global route (trial p2), and r21's and r22's the
 ECO stage's extraction of the routed database before its swaps, since
 neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
-r26 and r27 sign-off's.
+r26, r27 and r29 sign-off's.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -336,8 +359,10 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r16_b0_route.rst``, ``r17_clean_signoff.rst``, ``r18_b0_on_r17.rst``, ``r19_release.rst``,
 ``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
-``r26_release_attempt.rst``, ``r27_slew_repair.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
+``r29_release_attempt.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
-database of release 1.0.
+database of release 1.0, and ``r29_final.png`` A0's routed database of
+release 1.1.

@@ -1,0 +1,92 @@
+r29: third release run of release 1.1
+======================================
+
+Run r29 is a fresh clone in a folder of its own, with ``build/`` linked to an
+empty cache folder and an empty HOME, built in steps at the same flow and
+ECO scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - time (UTC)
+     - result
+   * - ``make finish THREADS=8``
+     - 6b9a0e0
+     - 01:46 to 03:27 (1 h 41 min)
+     - ``6_final.odb`` equal by md5 to r22's and r26's (c9ecfe16...)
+   * - ``make eco THREADS=8``
+     - 6b9a0e0 (the checkout moved to 15e3ce6 during the hold step; no ECO stage script changed)
+     - 03:27 to 04:44 (1 h 17 min)
+     - ``6_final.odb`` of ``base_eco`` equal by md5 to r27's A0 (25ffabfd...)
+   * - ``make signoff -o eco THREADS=8 SIGNOFF_ARGS=--record``
+     - 15e3ce6
+     - 04:44 on
+     - A0 below; B0's branch stopped by hand at 05:43 in its fourth round
+   * - ``make release-b0 THREADS=8 SIGNOFF_ARGS=--record``
+     - eb0107f
+     - 05:43 on
+     - B0 below
+
+The commits between 6b9a0e0 and eb0107f change only B0's scripts
+(``flow/scripts/b0_*.tcl``, ``mk/b0.mk``), documents and records, so the
+flow and ECO databases are those that ``make signoff`` at eb0107f would
+build; ``-o eco`` keeps make from running the ECO stage a second time. It
+is not one ``make signoff`` from a clean checkout, which the release asks
+for.
+
+A0
+--
+
+``signoff run signoff/awka_dtf.toml -j 6 -D variant=base_eco --record``:
+SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, and record (``--record`` writes the figures rather than
+comparing them). The figures equal r27's, the same database: power 83.31 mW
+(SRAMs 49.57, clock network 9.55, sequential 11.74, combinational 12.45,
+leakage 1.32; standard cells 33.74 mW, 24% under release 1.0's 44.37), setup
++14.9 ps at SS, hold +4.5 ps at FF, IR drop 1.65%, 83,149 placed cells, cell
+area 12,354 um2, port skew 15.0 ps. A0's own checks all passed: CLOCK TREE
+PASS (241.8 ps and 45.6 ps at SS, 166.4 ps and 35.9 ps at FF), the floorplan
+and placement checks, SCAN SHIFT PASS (17 chains), RESET X PASS, VIEWS PASS.
+
+The release bars, ``signoff run signoff/awka_dtf.toml -j 6 -D
+variant=base_eco --release``, then gave SIGNOFF PASS with 29 checks passed
+(not applicable: frozen, antenna, rebuilt, levels, faults), so A0 of release
+1.1 is signed off. ``runs/signoff.csv`` takes A0's figures from this run
+(power_mw 83.3102, cell_area_um2 12354.3, setup_slack_ns 0.014902,
+hold_slack_ns 0.004524, wire_length_um 624988); B0's rows stay release
+1.0's, since B0 of 1.1 has not reached sign-off.
+
+B0 at 15e3ce6
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - route
+     - check after the splice
+   * - 1
+     - 18
+     - 1 violation between ``net9181`` and ``b0_loss_or_flag`` (M2), kept clear; held ``_011953_`` within 0.1 um routed in round 2
+     - not run (the round went on from the route)
+   * - 2
+     - 19
+     - clean
+     - 5 markers: 4 corner gaps kept clear, Min Area on ``net9181``'s pad; 5 nets routed again
+   * - 3
+     - 23
+     - clean
+     - 10 markers, all new: the 5 of round 2 were gone, the new ones lay on the new wires of the nets routed again; 8 more held nets named
+   * - 4
+     - 31
+     - stopped at 05:43
+     -
+
+The rounds grew because a corner marker's held nets were routed again at
+its first sight, while keeping the gap clear had been enough for every one
+of round 2's markers. Commit eb0107f routes them only where a marker stays
+in a gap that an earlier round kept clear, and ``make release-b0`` ran
+again from the first round.
