@@ -1045,7 +1045,10 @@ therefore an obstruction in the next round's route session, which keeps its
 new wires clear of it; a held net that a corner marker names is routed
 again too. So is the box of any marker that names no net to route again,
 and a Min Area marker on a kept pad keeps the layer above the pad clear, so
-that the router joins the pad along its own layer. A violation that the
+that the router joins the pad along its own layer; in run r29 that left one
+pad boxed in between kept-clear boxes and another net's pad, and a patch on
+the pad itself (666 nm2 of M2 needed, 504 there) is the cure that was not
+written. A violation that the
 route leaves between two routed nets is kept clear in the same way, and
 held signal nets within 0.1 um of it are routed in the next round; one
 against a kept-clear box alone is counted out, since the box is no shape of

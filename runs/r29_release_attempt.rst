@@ -90,3 +90,47 @@ its first sight, while keeping the gap clear had been enough for every one
 of round 2's markers. Commit eb0107f routes them only where a marker stays
 in a gap that an earlier round kept clear, and ``make release-b0`` ran
 again from the first round.
+
+B0 at eb0107f
+-------------
+
+``make release-b0 THREADS=8 SIGNOFF_ARGS=--record`` from 05:43, B0's ECO
+from its first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - route
+     - check after the splice
+   * - 1
+     - 18
+     - as at 15e3ce6: 1 violation kept clear, ``_011953_`` routed in round 2
+     - not run
+   * - 2
+     - 19
+     - clean
+     - 5 markers, as at 15e3ce6: 4 corner gaps kept clear, ``net9181`` routed again for its Min Area marker
+   * - 3
+     - 19
+     - clean
+     - 7 markers: 3 of round 2's 4 gaps gone; the gap between ``u_txn_ctrl.abort_accepted_q`` and held ``net8300`` stayed, so ``net8300`` is routed in round 4; 5 new gaps on the new wires (one beside a clock leaf net on M4) and Min Area on ``net9181``'s pad again, whose M3 is kept clear in round 4
+   * - 4
+     - 20
+     - 1 violation: a short on M2 between ``net9181`` and the VIA12 pad of ``spare_18_tie_lo``, 44 nm to the east on the same track
+     - 2 markers: that short, and one new corner gap (``_001846_`` and ``b0_capture_select`` on M3); every other gap of rounds 2 and 3 gone
+
+In round 4 ``net9181``'s VIA12 pad had no way out: west of it the gap kept
+clear since round 1, above it the M3 kept clear for its Min Area marker,
+and east of it another routed net's kept pad. Keeping the layer above a
+short pad clear is therefore the wrong cure for its Min Area marker: the
+pad needs 666 nm2 of M2 (the kit's AREA 0.000666) and has 504 (28 nm by
+18 nm), so a patch of 9 nm along its track, put on by the finish pass,
+would meet the rule without a route. That was not written.
+
+The fifth round, with ``spare_18_tie_lo`` routed again and the short's box
+kept clear, was running when this record was written (06:55 UTC), and the
+session's end stops it; with ``net9181``'s pad boxed in as above it was not
+expected to end clean. B0 of release 1.1 is not built, and its sign-off,
+own checks and release bars did not run in r29.

@@ -65,8 +65,11 @@ power and IR drop rest on the SRAM's typical-only view and are estimates.
 
 - Release 1.1's B0: the ECO's route session does not check corner spacing
   against held wiring and kept shapes, and the rounds now keep the gaps of
-  such markers clear (the plan (doc/plan.rst), Revision B0); no round of it
-  has yet ended clean on 1.1's A0 (run record r29). B0's recorded figures in
+  such markers clear (the plan (doc/plan.rst), Revision B0). On 1.1's A0
+  the markers went 5, 7, 2 over rounds 2 to 4 of r29, but no round ended
+  clean: in the fourth a kept VIA12 pad of `net9181` was boxed in, partly
+  by the M3 kept clear for its own Min Area marker, which an M2 patch on
+  the pad would meet instead (not written). B0's recorded figures in
   `runs/signoff.csv` are release 1.0's.
 - Release 1.1 was built in steps (run record r29), not by one `make
   signoff` from a clean checkout; the flow and ECO scripts did not change
