@@ -40,7 +40,7 @@ marker that A0 does not have (run records r28 and r29).
 | records per cycle, drain rate, latency | at least 4.0 records and 32 bytes a cycle; row-completing record on `trace_data` by C12 | 4.000, 32.000, 12 cycles | same |
 | coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | 100% and 96.9%; 93.3% and 100% | same |
 | size | about 50,000 instances | 75,686 synthesised cells, 83,149 placed | 75,686 and 85,062 |
-| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not signed off: its ECO's rule check after the route still finds corner-spacing markers that A0 does not have (r28, r29) | SIGNOFF PASS, 7 spare cells, setup +16.5 ps, hold +1.2 ps |
+| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not signed off: its ECO's rule check after the route still finds markers that A0 does not have (r28, r29) | SIGNOFF PASS, 7 spare cells, setup +16.5 ps, hold +1.2 ps |
 
 Power at TT on the workload, from sign-off's power report:
 
@@ -58,8 +58,9 @@ checkout without the lock beside it, `lock` is not applicable and counts
 one fewer. Sign-off's DRC deck runs 258 rules on 72 of the die's 357 windows
 and leaves about 43,000 markers in 17 rules that stock blocks also break
 unjudged. LVS traces the GDS's metal and vias to the cells' pins, since the
-kit has no LVS deck. Equivalence is proved with `scan_en` at 0 and without the scan outputs. SRAM paths,
-power and IR drop rest on the SRAM's typical-only view and are estimates.
+kit has no LVS deck. Equivalence is proved with `scan_en` at 0 and without
+the scan outputs. SRAM paths, power and IR drop rest on the SRAM's
+typical-only view and are estimates.
 
 ## Open items
 
