@@ -129,8 +129,10 @@ pad needs 666 nm2 of M2 (the kit's AREA 0.000666) and has 504 (28 nm by
 18 nm), so a patch of 9 nm along its track, put on by the finish pass,
 would meet the rule without a route. That was not written.
 
-The fifth round, with ``spare_18_tie_lo`` routed again and the short's box
-kept clear, was running when this record was written (06:55 UTC), and the
-session's end stops it; with ``net9181``'s pad boxed in as above it was not
-expected to end clean. B0 of release 1.1 is not built, and its sign-off,
+The fifth round routed ``spare_18_tie_lo`` again with the short's box kept
+clear; its route (07:02 to 07:10 UTC) left ``net9181`` shorted on M2 to the
+VIA12 pad of ``b0_loss_or_flag`` 62 nm to the west, through the box kept
+clear there since round 1, so the pad was still boxed in. The rounds after
+it were running when this record was written, and the session's end stops
+them. B0 of release 1.1 is not built, and its sign-off,
 own checks and release bars did not run in r29.
