@@ -21,7 +21,7 @@ B0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(B0_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: b0-src b0-synth b0-eco b0-count b0-count-fault b0-drc-fault b0-force
+.PHONY: b0-src b0-synth b0-eco b0-count b0-count-fault b0-drc-fault b0-force b0-patch-probe
 
 # Patched copy of the RTL and testbench
 b0-src: $(B0_SRC)/patched
@@ -198,4 +198,31 @@ b0-drc-fault:
 			echo "B0 routing check failed with no window listed, as it must"; \
 		else \
 			echo "B0 routing check did not fail with no window listed"; exit 1; \
+		fi
+
+# Probe of the ECO's M2 patch on small kept VIA12 pads, on A0's final
+# database: it must pass, and fail when any side is taken as clear
+# (tests/cases/b0_patch_probe.tcl). About five minutes a case, outside CI.
+B0_PATCH_PROBE := $(B0_WORK)/patch_probe
+PROBE_NETS ?= 60
+
+b0-patch-probe:
+	@test -f $(A0_RESULTS)/6_final.odb || { echo "no A0 database in $(A0_RESULTS)"; exit 1; }
+	rm -rf $(B0_PATCH_PROBE)
+	mkdir -p $(B0_PATCH_PROBE)/own $(B0_PATCH_PROBE)/fault
+	@PROBE_DB=$(A0_RESULTS)/6_final.odb PROBE_NETS=$(PROBE_NETS) PROBE_DIR=$(B0_PATCH_PROBE)/own \
+		openroad -no_init -exit tests/cases/b0_patch_probe.tcl > $(B0_PATCH_PROBE)/own.log 2>&1; status=$$?; \
+		grep -E "FLW-108" $(B0_PATCH_PROBE)/own.log | cut -c1-300; \
+		if [ $$status -eq 0 ] && grep -q "FLW-1086" $(B0_PATCH_PROBE)/own.log; then \
+			echo "patch probe passed on A0's database, as it must"; \
+		else \
+			echo "patch probe did not pass on A0's database"; exit 1; \
+		fi
+	@PROBE_DB=$(A0_RESULTS)/6_final.odb PROBE_NETS=$(PROBE_NETS) PROBE_DIR=$(B0_PATCH_PROBE)/fault PROBE_FAULT=1 \
+		openroad -no_init -exit tests/cases/b0_patch_probe.tcl > $(B0_PATCH_PROBE)/fault.log 2>&1; status=$$?; \
+		grep -E "FLW-108" $(B0_PATCH_PROBE)/fault.log | cut -c1-300; \
+		if [ $$status -ne 0 ] && grep -q "FLW-1085" $(B0_PATCH_PROBE)/fault.log; then \
+			echo "patch probe failed with every side taken as clear, as it must"; \
+		else \
+			echo "patch probe did not fail with every side taken as clear"; exit 1; \
 		fi

@@ -21,7 +21,9 @@
 # obstruction there, which it keeps its new wires clear of; held nets that
 # the marker names are routed again too. So does the box of any other new
 # marker that names no net to route again, and a Min Area marker keeps the
-# layer above its box clear.
+# layer above its box clear. The finish pass of b0_eco.tcl patches a kept
+# VIA12's M2 that is under the minimum area where the patch keeps clear of
+# other nets, so a Min Area marker here is one that no patch could mend.
 
 read_db $::env(B0_DRC_DB)
 set block [ord::get_db_block]

@@ -1325,6 +1325,168 @@ foreach name $routed_nets {
 }
 utl::info FLW 1020 "$restored kept shapes joined to the new wires"
 
+# Minimum area of M2 on kept VIA12s
+# A kept VIA12 whose M2 the route joined only by vias straight up keeps the
+# via's own M2, 28 nm by 18 nm, under the kit's minimum area of M2 (AREA
+# 0.000666 um2, MINSIZE 0.037 by 0.018): the route session holds kept shapes
+# as terminals and does not check their area (run r29, third round: net9181,
+# whose Min Area marker the check after that round found). Such an M2 gets a
+# patch along its track to the minimum length, half on each side, or all to
+# the east or to the west, the first of these that keeps the kit's M2 rules
+# to every other net's M2: end to end along the track (31 nm), convex corners
+# (20 nm), and a line end on a track beside it, facing the new end, that
+# the end-of-line rule would see within 31 nm. check_drc cannot judge the
+# choice here, since it keeps the design that it read at its first call in a
+# session; the routing check after this step (b0_drc.tcl) judges the result.
+# A pad for which no side serves keeps its marker, which that check reports.
+
+# Area of the union of boxes on one layer
+proc union_area { boxes } {
+  set xs [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+  set ys [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 2] [lindex $box 4] }]]]
+  set area 0
+  for { set i 1 } { $i < [llength $xs] } { incr i } {
+    set x0 [lindex $xs [expr { $i - 1 }]]
+    set x1 [lindex $xs $i]
+    for { set j 1 } { $j < [llength $ys] } { incr j } {
+      set y0 [lindex $ys [expr { $j - 1 }]]
+      set y1 [lindex $ys $j]
+      foreach box $boxes {
+        lassign $box - xl yl xh yh
+        if { $xl <= $x0 && $x1 <= $xh && $yl <= $y0 && $y1 <= $yh } {
+          incr area [expr { ($x1 - $x0) * ($y1 - $y0) }]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Whether a patch of M2 keeps the rules above to the boxes of other nets
+proc patch_clear { box others } {
+  lassign $box - xl yl xh yh
+  set end_to_end [expr { round(0.031 * $::dbu) }]
+  set corner [expr { round(0.020 * $::dbu) }]
+  set spacing [[$::tech findLayer M2] getSpacing]
+  set along [list M2 [expr { $xl - $end_to_end + 1 }] [expr { $yl - $spacing + 1 }] \
+               [expr { $xh + $end_to_end - 1 }] [expr { $yh + $spacing - 1 }]]
+  if { [touching [list $along] $others] || [corner_near $box $others $corner] } {
+    return 0
+  }
+  foreach other $others {
+    lassign $other - other_xl other_yl other_xh other_yh
+    set dy [expr { max($other_yl - $yh, $yl - $other_yh) }]
+    if { $dy > 0 && $dy < $corner
+         && (($other_xl > $xh && $other_xl < $xh + $end_to_end) || ($other_xh < $xl && $other_xh > $xl - $end_to_end)) } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The pads of routed_nets whose kept VIA12 has too little M2, patched where
+# they can be; kept_shapes gives each net's kept shapes
+proc patch_small_pads { block routed_nets kept_shapes } {
+  set m2_min_area [expr { round([[$::tech findLayer M2] getArea] * $::dbu * $::dbu) }]
+  set m2_width [[$::tech findLayer M2] getWidth]
+  set small_pads {}
+  foreach name $routed_nets {
+    set wire [[$block findNet $name] getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    set net_shapes [wire_shapes $wire]
+    set m2_boxes [lsearch -all -inline -index 0 [concat {*}[lmap shape $net_shapes { shape_boxes $shape }]] M2]
+    foreach shape $net_shapes {
+      if { [lindex $shape 0] != "via" || [lindex $shape 1] != "tech" || [lindex $shape 2] != "VIA12"
+           || $shape ni [dict get $kept_shapes $name] } {
+        continue
+      }
+      # the M2 boxes of the net that touch the via's M2, one through another
+      set group [lsearch -all -inline -index 0 [shape_boxes $shape] M2]
+      set growing 1
+      while { $growing } {
+        set growing 0
+        foreach box $m2_boxes {
+          if { $box ni $group && [touching [list $box] $group] } {
+            lappend group $box
+            set growing 1
+          }
+        }
+      }
+      set area [union_area $group]
+      if { $area >= $m2_min_area } {
+        continue
+      }
+      set xl [tcl::mathfunc::min {*}[lmap box $group { lindex $box 1 }]]
+      set yl [tcl::mathfunc::min {*}[lmap box $group { lindex $box 2 }]]
+      set xh [tcl::mathfunc::max {*}[lmap box $group { lindex $box 3 }]]
+      set yh [tcl::mathfunc::max {*}[lmap box $group { lindex $box 4 }]]
+      lappend small_pads [list $name $shape [list M2 $xl $yl $xh $yh] $area $group]
+    }
+  }
+  set patched 0
+  if { $small_pads != {} } {
+    # every other net's M2 around the pads, special wiring too
+    set pad_windows [lmap pad $small_pads {
+      lassign [lindex $pad 2] - xl yl xh yh
+      list M2 [expr { $xl - $::dbu / 10 }] [expr { $yl - $::dbu / 10 }] [expr { $xh + $::dbu / 10 }] [expr { $yh + $::dbu / 10 }]
+    }]
+    set around [lindex [wire_scan $block $pad_windows] 1]
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] } {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          set layer [$sbox getTechLayer]
+          if { $layer != "NULL" && [$layer getName] == "M2" } {
+            set box [list M2 [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            if { [touching [list $box] $pad_windows] } {
+              lappend around [list [$net getName] $box]
+            }
+          }
+        }
+      }
+    }
+    foreach pad $small_pads {
+      lassign $pad name via box area group
+      lassign $box - xl yl xh yh
+      set net [$block findNet $name]
+      if { $yh - $yl != $m2_width || ![covered $box $group] } {
+        utl::info FLW 1074 "$name: M2 of $area nm2 at $box is not one track wide, not patched"
+        continue
+      }
+      set others [lmap item $around {
+        expr { [lindex $item 0] == $name || [lindex $item 1 0] != "M2" ? [continue] : [lindex $item 1] }
+      }]
+      set length [expr { ($m2_min_area + $m2_width - 1) / $m2_width }]
+      set extra [expr { $length - ($xh - $xl) }]
+      set half [expr { $extra / 2 }]
+      lassign $via - - - x y
+      set done 0
+      foreach { side west east } [list "both sides" $half [expr { $extra - $half }] east 0 $extra west $extra 0] {
+        set patch_box [list M2 [expr { $xl - $west }] $yl [expr { $xh + $east }] $yh]
+        if { [patch_clear $patch_box $others] } {
+          set patch [list patch M2 $x $y [expr { $xl - $west - $x }] [expr { $yl - $y }] [expr { $xh + $east - $x }] [expr { $yh - $y }]]
+          write_wire $net [concat [wire_shapes [$net getWire]] [list $patch]]
+          utl::info FLW 1072 "$name: M2 of $area nm2 at $box patched to $length nm on $side"
+          incr patched
+          set done 1
+          break
+        }
+      }
+      if { !$done } {
+        utl::info FLW 1074 "$name: M2 of $area nm2 at $box has no side for a patch clear of other nets, not patched"
+      }
+    }
+  }
+  utl::info FLW 1076 "[llength $small_pads] kept VIA12s with M2 under the minimum area, $patched patched"
+  return $patched
+}
+patch_small_pads $block $routed_nets $kept_shapes
+
 # Windows of the shapes that came or went, for the DRC check of b0_drc.tcl,
 # and the changed nets, which that check does not count as held
 set moved_boxes {}
