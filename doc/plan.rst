@@ -1043,12 +1043,18 @@ report, and routing the named nets again only moved the markers (run
 record r28). Each such marker's box, the gap between the two shapes, is
 therefore an obstruction in the next round's route session, which keeps its
 new wires clear of it; a held net that a corner marker names is routed
-again too. So is the box of any marker that names no net to route again,
-and a Min Area marker on a kept pad keeps the layer above the pad clear, so
-that the router joins the pad along its own layer; in run r29 that left one
-pad boxed in between kept-clear boxes and another net's pad, and a patch on
-the pad itself (666 nm2 of M2 needed, 504 there) is the cure that was not
-written. A violation that the
+again too. So is the box of any marker that names no net to route again.
+The route session does not check the area of a terminal either, so a kept
+VIA12 that it joins by vias straight up keeps only the via's own M2, 504
+nm2 against the kit's 666 (run r29: net9181). The finish pass therefore
+extends such an M2 along its track to 37 nm, half on each side or all to
+one side, where it keeps end-to-end (31 nm), corner (20 nm) and facing
+line-end spacing to every other net's M2; ``make b0-patch-probe`` tries this
+on 60 pads of A0 cut down to a via stack and checks each with check_drc
+(51 patched with no M2 marker of their net, run r30). A Min Area marker
+that no patch mends keeps the layer above the pad clear, so that the router
+joins the pad along its own layer; in run r29, before the patch, that boxed
+one pad in between kept-clear boxes and another net's pad. A violation that the
 route leaves between two routed nets is kept clear in the same way, and
 held signal nets within 0.1 um of it are routed in the next round; one
 against a kept-clear box alone is counted out, since the box is no shape of
