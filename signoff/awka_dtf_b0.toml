@@ -22,11 +22,13 @@ layers = ["M1"]
 # M1, so the mask keeps A0's M1: one that the ECO script places on each
 # spare output that B0 uses, and the VIA12s of pins that leave the island's
 # tie net where the one they bring stands boxed in on its M2 track, moved
-# within the same pin (net10172, net9181, b0_kept_refused_n; the old ones
-# leave spare_18_tie_lo). The GDS XOR of A0 and B0 (make xor) is the
+# within the same pin (b0_kept_refused_n; the old one leaves
+# spare_18_tie_lo). On release 1.1's A0, net10172 and net9181 keep the
+# VIA12s that they take over (run r30), so their M1 stays as it was and
+# they are not listed. The GDS XOR of A0 and B0 (make xor) is the
 # mask-level check of every layer through M1.
 except = ["b0_capture_select", "b0_flag_next", "b0_kept_lanes_0_1", "b0_kept_lanes_2_3",
-          "b0_kept_refused_n", "b0_loss_or_flag", "net10172", "net9181", "spare_18_tie_lo"]
+          "b0_kept_refused_n", "b0_loss_or_flag", "spare_18_tie_lo"]
 reason = "VIA12 placed or moved inside a pin's own M1 at the spare island; the A0 to B0 GDS XOR is clean through M1"
 
 [[macro]]
