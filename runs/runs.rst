@@ -26,7 +26,8 @@ sign-off on the slew of one net, and r27 the ECO stage with slew repair on
 the same flow database, with A0's sign-off and B0. r28 is five trials of
 B0's route on r27's A0 with the gaps of the route session's unseen markers
 kept clear, and r29 the third release run of 1.1, built in steps, whose A0
-is signed off with the release bars. Cells are placed standard cells without
+is signed off with the release bars. r30 is B0's ECO on r27's A0 with the
+M2 patch on short kept pads, the first to end its rounds clean on 1.1. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -330,6 +331,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (sign-off's DRC passes)
      - 15,766
      - 83,149
+   * - r30
+     - 12
+     - B0's ECO on r27's A0 at 1f0c4cc: markers after the splice 4, 2, 1, 0 in rounds 2 to 5, clean in round 5; B0's sign-off as a preview: every check passes but ``frozen`` (two stale exceptions, fixed in 9be8283) and ``record`` (1.0's figures); power 83.31 mW
+     - +14.8 (sign-off)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off's DRC passes)
+     -
+     - 83,149 (A0's placement, kept)
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -345,7 +356,7 @@ is the flow's own at global route, since detailed routing did not finish.
 r20's is the flow's own at global route (trial p2), and r21's and r22's the
 ECO stage's extraction of the routed database before its swaps, since
 neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
-r26, r27 and r29 sign-off's.
+r26, r27, r29 and r30 sign-off's.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -360,7 +371,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
-``r29_release_attempt.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r29_release_attempt.rst``, ``r30_b0_patch.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
