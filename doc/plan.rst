@@ -319,7 +319,7 @@ The requirements estimate the block at about 50,000 instances. The frozen RTL,
 at the smallest stream count (``N_STREAMS`` = 12), synthesises to 75,686
 standard cells and 10,262.2 um2. The final layout of run r10 held 90,021
 standard cells and 13,746.7 um2, without taps and fill, and that of release
-1.1 (A0 of run r26) holds 83,148 and 12,353.9 um2, since the flow now needs
+1.1 (A0 of run r31) holds 83,149 and 12,354.3 um2, since the flow now needs
 about half the hold buffers and a smaller clock tree. The block is thus
 about 76,000 cells after synthesis and 83,000 placed, 51% and 66% over the
 estimate, with the eight SRAMs (5,617.9 um2) on top. The size is set
@@ -328,8 +328,9 @@ streams (runs r03 and r05) gave 77,825 and 75,196 standard cells, so a step of
 four streams moves the size by only about 2,600 cells.
 
 The table below splits both counts by unit. The synthesised columns come from
-the frozen netlist of run r09, which run r26 synthesised again to the same
-figures, the placed ones from A0's final database of run r26 (release 1.1),
+the frozen netlist of run r09, which runs r26 and r31 synthesised again to
+the same figures, the placed ones from A0's final database of run r31
+(release 1.1),
 and ``make unit-size`` prints both. Areas are the cells'
 LEF sizes. Flops and the tie cell of the B0 loss flag carry their RTL
 hierarchy in their instance names and are counted by it, and the clock gates
@@ -344,7 +345,7 @@ between two units is counted with the unit that feeds it.
    * - unit
      - cells, synthesised (r09)
      - area (um2), synthesised
-     - cells, placed (r26)
+     - cells, placed (r31)
      - area (um2), placed
    * - lane capture
      - 877
@@ -414,8 +415,8 @@ between two units is counted with the unit that feeds it.
    * - timing and slew repair buffers
      -
      -
-     - 4,817
-     - 587.2
+     - 4,818
+     - 587.6
    * - port buffers
      -
      -
@@ -429,8 +430,8 @@ between two units is counted with the unit that feeds it.
    * - standard cells
      - 75,686
      - 10,262.2
-     - 83,148
-     - 12,353.9
+     - 83,149
+     - 12,354.3
    * - SRAMs
      - 8
      - 5,617.9
@@ -445,7 +446,7 @@ to about 2,550 cells a lane.
 
 The last five rows exist only after placement. The flow removes the 7,049
 buffers that synthesis puts between named nets, which is most of why the units
-hold 7,184 fewer cells placed than synthesised, and adds 14,646 cells of its
+hold 7,184 fewer cells placed than synthesised, and adds 14,647 cells of its
 own (r10: 21,519), most of them hold buffers and repair buffers. Placement
 thus grows the count by 10% (r10: 19%). The hold buffers include the ECO
 stage's 25, and the clock tree row counts the buffers of both clocks; the
@@ -821,7 +822,7 @@ counts the flow's hold buffers on a final database by class:
 
    * - class
      - release 1.0 (r19)
-     - release 1.1 (r26)
+     - release 1.1 (r31)
    * - scan hops
      - 1,273
      - 525
@@ -844,7 +845,7 @@ counts the flow's hold buffers on a final database by class:
 With the tree of release 1.1 (see Clock tree), scan hops and shadow paths
 take 1,093 fewer buffers and SRAM inputs and other paths 917 more; the cause
 in each class has not been traced. The ECO stage adds its own few on top
-(25 in r26).
+(25 in r26 and in r31).
 
 B0 hooks
 --------

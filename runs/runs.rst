@@ -27,7 +27,9 @@ the same flow database, with A0's sign-off and B0. r28 is five trials of
 B0's route on r27's A0 with the gaps of the route session's unseen markers
 kept clear, and r29 the third release run of 1.1, built in steps, whose A0
 is signed off with the release bars. r30 is B0's ECO on r27's A0 with the
-M2 patch on short kept pads, the first to end its rounds clean on 1.1. Cells are placed standard cells without
+M2 patch on short kept pads, the first to end its rounds clean on 1.1. r31
+is release 1.1, A0 and B0 by one ``make signoff`` from a clean checkout, both
+signed off with their release bars. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -341,6 +343,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (sign-off's DRC passes)
      -
      - 83,149 (A0's placement, kept)
+   * - r31
+     - 12
+     - release 1.1 by one ``make signoff`` on a fresh clone (c024d3c, moved to 9be8283 before B0's files were read): A0 SIGNOFF PASS with ``--record`` (28 checks) and the release bars (29), B0 SIGNOFF PASS with ``--record`` (29) and the release bars (30), every own check passing; power 83.31 mW on both, standard cells 33.74 mW; 5 h 37 min (run record r31)
+     - +14.9 A0, +14.8 B0 (sign-off)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off's DRC passes)
+     - 15,766
+     - 83,149
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -356,7 +368,7 @@ is the flow's own at global route, since detailed routing did not finish.
 r20's is the flow's own at global route (trial p2), and r21's and r22's the
 ECO stage's extraction of the routed database before its swaps, since
 neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
-r26, r27, r29 and r30 sign-off's.
+r26, r27, r29, r30 and r31 sign-off's.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -371,9 +383,10 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
-``r29_release_attempt.rst``, ``r30_b0_patch.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
-database of release 1.0, and ``r29_final.png`` A0's routed database of
-release 1.1.
+database of release 1.0, ``r29_final.png`` A0's routed database of
+release 1.1 (equal by md5 to r31's), and ``r31_b0_final.png`` B0's routed
+database of release 1.1.

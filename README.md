@@ -9,24 +9,32 @@ inside a memory transaction are held until it commits and dropped if it
 aborts. Committed rows leave over a 256-bit credit link. The block is one flat
 level on ASAP7 at 1.125 GHz, with a metal-only revision B0.
 
-![Routed layout of A0, release 1.1, run r29](runs/r29_final.png)
+![Routed layout of A0, release 1.1 (the database of runs r29 and r31)](runs/r29_final.png)
 
 ## Targets and results
 
-Release 1.0 (run r19, commit f75d18b) is signed off for A0 and B0, with the
-release bars, from one `make release` on a clean checkout. Release 1.1 is
-power recovery on the same RTL. Its A0 is signed off: SIGNOFF PASS with
-`--record` and with the release bars on run r29 (flow and ECO stage at
-6b9a0e0, sign-off at 15e3ce6), every own check passing, and its figures are
-in `runs/signoff.csv`. Its B0 is not signed off, so release 1.1 is not made:
-B0's metal-only ECO on 1.1's A0 has not yet ended its rounds with no routing
-marker that A0 does not have (run records r28 and r29).
+Release 1.1 (run r31, commit 9be8283) is signed off for A0 and B0, each
+with `signoff run --record` and then the release bars, from one `make
+signoff` on a clean checkout with an empty `build/`, with every own check
+passing. It is power recovery on the same RTL as release 1.0 (run r19,
+commit f75d18b). Run r31 started at c024d3c and its checkout moved to
+9be8283 before any file that changed was read, but for one make fragment
+whose change adds a target that the run does not use (run record r31).
+Its figures are in `runs/signoff.csv`.
 
-| target | specification | release 1.1, A0 (r29) | release 1.0 (r19) |
+| revision | `signoff run --record` | release bars | own checks |
 |---|---|---|---|
-| core clock | 888.888 ps at SS 0.63 V 100 C | setup +14.9 ps at SS, +210.6 at TT, +257.6 at FF | +16.5 ps at SS, +214.6 at TT, +252.7 at FF |
+| A0 (`base_eco`) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | clock tree, floorplan, placement and supplies, scan shift, four-state reset, views: all pass |
+| B0 (`base_eco_b0`) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | ECO rounds clean against A0, spare count, XOR through M1, clock tree, floorplan, placement, scan shift, views: all pass |
+
+The counts include `lock`, which on a checkout without the lock beside it
+is not applicable, so there they are one fewer.
+
+| target | specification | release 1.1, A0 and B0 (r31) | release 1.0 (r19) |
+|---|---|---|---|
+| core clock | 888.888 ps at SS 0.63 V 100 C | setup +14.9 ps at SS (B0 +14.8), +210.6 at TT, +257.6 at FF | +16.5 ps at SS, +214.6 at TT, +252.7 at FF |
 | ring clock, scan shift | 10 ns, asynchronous; 10 ns on both clocks | met; met in shift mode at every corner | same |
-| hold | every corner and mode | +4.5 ps at FF, +12.1 at SS, +8.6 at TT | +1.2 ps at FF (SRAM address pin), +16.4 at SS, +9.1 at TT |
+| hold | every corner and mode | +4.5 ps at FF, +12.1 at SS, +8.6 at TT (B0 +12.2, +9.7) | +1.2 ps at FF (SRAM address pin), +16.4 at SS, +9.1 at TT |
 | clock tree | insertion at most 350 ps, skew at most 80 ps | 241.8 and 45.6 ps at SS, 166.4 and 35.9 at FF, no leaf swap | 332.2 and 78.0 ps at SS, 231.3 and 55.5 at FF |
 | port registers | within the port budget's share of the mean arrival | port skew 15.0 ps at SS, mean arrival 207.4 ps; clocks check passes | port skew 25.0 ps at SS |
 | port budgets | lanes and events 355 ps, credit 400 ps, trace 445 ps, ring 5 ns | in the constraints at the mean arrival; sdc and constrained checks pass | same |
@@ -40,22 +48,22 @@ marker that A0 does not have (run records r28 and r29).
 | records per cycle, drain rate, latency | at least 4.0 records and 32 bytes a cycle; row-completing record on `trace_data` by C12 | 4.000, 32.000, 12 cycles | same |
 | coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | 100% and 96.9%; 93.3% and 100% | same |
 | size | about 50,000 instances | 75,686 synthesised cells, 83,149 placed | 75,686 and 85,062 |
-| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | not signed off: its ECO's rule check after the route still finds markers that A0 does not have (r28, r29) | SIGNOFF PASS, 7 spare cells, setup +16.5 ps, hold +1.2 ps |
+| B0 | metal-only ECO, proved equivalent, XOR clean through M1 | ECO rounds end with no routing marker that A0 lacks; 7 spare cells (1 and 6 by change); equivalence and XOR pass | 7 spare cells, XOR clean |
 
 Power at TT on the workload, from sign-off's power report:
 
 | mW | `power_mw` | SRAMs | standard cells | clock network | sequential | combinational | leakage |
 |---|---|---|---|---|---|---|---|
-| release 1.1, A0 (r29) | 83.31 | 49.57 | 33.74 | 9.55 | 11.74 | 12.45 | 1.32 |
-| release 1.0 (r19) | 93.94 | 49.57 | 44.37 | 20.02 | 11.72 | 12.63 | 1.59 |
+| release 1.1, A0 (r31) | 83.31 | 49.57 | 33.74 | 9.55 | 11.74 | 12.45 | 1.32 |
+| release 1.1, B0 (r31) | 83.31 | 49.57 | 33.74 | 9.55 | 11.74 | 12.45 | 1.32 |
+| release 1.0, A0 (r19) | 93.94 | 49.57 | 44.37 | 20.02 | 11.72 | 12.63 | 1.59 |
 
 The saving is the clock tree, built for power (the plan (doc/plan.rst),
 Clock tree): BUFx12f on its levels, BUFx6f leaves, one buffer behind each
 clock gate and a spacing rule on the trunk and gate drivers (run records
-r20 to r27). Sign-off's A0 counts are 28 checks with `--record` (which then
-writes rather than compares the figures) and 29 with the release bars; on a
-checkout without the lock beside it, `lock` is not applicable and counts
-one fewer. Sign-off's DRC deck runs 258 rules on 72 of the die's 357 windows
+r20 to r27). With `--record` sign-off writes rather than compares the
+figures, so `record` counts only with the release bars; A0 has no `frozen`
+check, which judges B0's M1 against A0's. Sign-off's DRC deck runs 258 rules on 72 of the die's 357 windows
 and leaves about 43,000 markers in 17 rules that stock blocks also break
 unjudged. LVS traces the GDS's metal and vias to the cells' pins, since the
 kit has no LVS deck. Equivalence is proved with `scan_en` at 0 and without
@@ -64,19 +72,13 @@ typical-only view and are estimates.
 
 ## Open items
 
-- Release 1.1's B0: the ECO's route session does not check corner spacing
-  against held wiring and kept shapes, and the rounds now keep the gaps of
-  such markers clear (the plan (doc/plan.rst), Revision B0). On 1.1's A0
-  the markers went 5, 7, 2 over rounds 2 to 4 of r29, but no round ended
-  clean: in the fourth a kept VIA12 pad of `net9181` was boxed in, partly
-  by the M3 kept clear for its own Min Area marker, which an M2 patch on
-  the pad would meet instead (not written). B0's recorded figures in
-  `runs/signoff.csv` are release 1.0's.
-- Release 1.1 was built in steps (run record r29), not by one `make
-  signoff` from a clean checkout; the flow and ECO scripts did not change
-  between the steps.
-- The ECO stage routes the whole block again (about 52 minutes of detailed
-  routing): its incremental route lost pin access on 1.1's database, for a
+- B0's ECO needs five route rounds on 1.1's A0 (about 75 minutes): the
+  route session does not check corner spacing against held wiring and kept
+  shapes, so each round's check after the splice finds such markers (4, 2,
+  1, 0 in r31), and the next round keeps their gaps clear (the plan
+  (doc/plan.rst), Revision B0).
+- The ECO stage routes the whole block again (about 60 minutes of detailed
+  routing in r31): its incremental route lost pin access on 1.1's database, for a
   cause that was not found (run records r22 to r25).
 - Slew at FF is 305.4 ps against 320; the ECO stage repairs slew at SS only.
 - Hold at FF has 4.5 ps of margin, and SRAM paths are timed on the SRAM's
