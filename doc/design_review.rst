@@ -386,7 +386,7 @@ plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
        more. At the tree stage the old tree read 77.1 ps at SS and 53.9 ps
        at FF, the new one without dummy loads 47.7 and 30.6 ps (q1), and with
        one buffer behind each gate 51.7 and 39.8 ps (c2).
-     - r20 (tree stage); on the extracted layout r26 (A0 after the ECO stage): 46.5 ps at SS and 35.5 ps at FF with no leaf swap
+     - r20 (tree stage); on the extracted layout r26 (A0 after the ECO stage): 46.5 ps at SS and 35.5 ps at FF with no leaf swap; release 1.1 (r31, A0 and B0): 45.6 ps at SS and 35.9 ps at FF with no leaf swap
    * - CR-2
      - The mean clock arrival at the registers, which the port budgets count
        from and the load-store unit and the fabric balance to, moves about
@@ -400,7 +400,7 @@ plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
        notes give the mean arrival and the insertion among the port
        registers of release 1.1 at each corner, which the top balances to;
        sign-off's clocks check keeps judging the port registers' skew.
-     - sign-off's clocks check on r26 (mean 207.6 ps at SS, port skew 16.0 ps, passes) and the integration notes, Clocks; no 1.1 database is signed off yet
+     - sign-off's clocks check on r26 (mean 207.6 ps at SS, port skew 16.0 ps, passes); on release 1.1 (r31, A0 and B0): mean 207.4, 162.4 and 139.3 ps at SS, TT and FF, port skew 15.0, 10.2 and 11.1 ps, passes; the integration notes, Clocks
    * - CR-3
      - The plan says that a gate takes the place of a leaf buffer and adds no
        level, but the tree builder puts a root buffer and two leaf buffers
@@ -423,7 +423,7 @@ plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
        nearest ungated leaf of ``clk_core``. At the tree stage the SRAMs
        arrive at 252.7 to 269.7 ps at SS with the latest register at
        270.1 ps (c2).
-     - r20 (c2); r26: SRAM clock pins at 225.9 to 241.9 ps at SS among sinks at 196.6 to 243.1 ps, hold +3.5 ps at FF by sign-off; 1,873 hold buffers on SRAM inputs (r19: 1,472)
+     - r20 (c2); r26: SRAM clock pins at 225.9 to 241.9 ps at SS among sinks at 196.6 to 243.1 ps, hold +3.5 ps at FF by sign-off; 1,873 hold buffers on SRAM inputs (r19: 1,472); release 1.1 (r31): SRAM clock pins at 226.0 to 241.6 ps at SS among sinks at 196.2 to 241.8 ps, hold +4.5 ps at FF by sign-off, 1,873 hold buffers on SRAM inputs
    * - CR-5
      - The spacing rule as written (nets whose loads are all tree buffers or
        inverters) also catches the 730 gate outputs and the 730 nets behind
@@ -434,7 +434,7 @@ plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
        the gates whose loads are all buffers, inverters or gate clock pins,
        so the trunk and the gate drivers, and no net behind a gate, into a
        register or an SRAM, nor of clk_ring (348 nets in c2).
-     - r22 detailed route (converged, 0 violations); r26's sign-off passes routing and DRC with it
+     - r22 detailed route (converged, 0 violations); r26's sign-off passes routing and DRC with it, and r31's on A0 and B0 (release 1.1)
    * - CR-6
      - The plan claims a large cut of the clock network's 20.02 mW but gives
        no figure; the model gives 10.2 mW, of which 4.9 mW is switching of
@@ -443,14 +443,14 @@ plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
      - Confirmed: the estimate at the tree stage reads 9.79 mW for the
        clock network of c2 against 20.12 mW for r19. The plan gives the
        figures.
-     - r20; r22 flow database (33.94 mW estimated); sign-off on r26: clock network 9.56 mW, standard cells 33.74 mW
+     - r20; r22 flow database (33.94 mW estimated); sign-off on r26: clock network 9.56 mW, standard cells 33.74 mW; on release 1.1 (r31, A0 and B0): clock network 9.55 mW, standard cells 33.74 mW
    * - CR-7
      - clk_ring (854 registers at 10 ns) is built with the same SLVT
        buffers, which count in the SLVT share and buy it nothing.
      - low
      - ``post_cts.tcl`` moves the clk_ring tree's 96 cells to their LVT
        twins, which keep the footprint.
-     - r20 (c2); r26: sign-off's timing passes on clk_ring at every corner, ring port skew 6.5 ps at SS
+     - r20 (c2); r26: sign-off's timing passes on clk_ring at every corner, ring port skew 6.5 ps at SS; the same on release 1.1 (r31), ring port skew 6.6 ps at SS
    * - CR-8
      - Text: the Structure part kept "about 300 leaves" beside "490 leaves",
        the BUFx24 count and power mixed in the dummy inverters, the plan
