@@ -9,18 +9,21 @@ north edge. Clocks, resets and scan come in from the south. The eight SRAMs
 stand in two rows at the east end, flush with the north and south edges.
 
 This page is what the top level needs to place and time the block. The ports
-and registers themselves are specified in the Awka-DTF interface. The block
-(revision A0) is signed off on run r17, flow variant ``base_eco``, which is the
-ECO stage on r17's own routed database (variant ``base``). Both were built by
-one ``make signoff`` from a clean checkout. Sign-off passes all 28 checks on
-``base_eco``, and every measured figure on this page comes from r17, but for
-the clocks of release 1.1, whose A0 is signed off on run r29 (its database
-equal by md5 to that of run r27, on which the clock figures were first
-read).
-Release 1.0 (run r19, one ``make release`` from a clean checkout) built A0's
-and B0's databases again with the same checksums as r17's and r18's, and
-sign-off and every own check passed on both, so these figures hold for the
-release.
+and registers themselves are specified in the Awka-DTF interface. Revisions A0
+and B0 of release 1.1 are signed off by run r31, one ``make signoff`` from a
+clean checkout, which built and signed off flow variant ``base_eco`` (A0, the
+ECO stage on the run's own routed database, variant ``base``) and flow variant
+``base_eco_b0`` (B0). Sign-off passes 28 checks on ``base_eco`` and 29 with
+the release bars. A0's final database is equal by md5 to those of runs r27 and
+r29, so the figures first read on those runs hold for release 1.1. Every
+measured figure on this page is A0's in r31, unless it is marked as release
+1.0's. B0 is a metal-only change with the same ports, pins, clocks and timing
+budgets (see Revisions A0 and B0).
+
+Release 1.0 was run r19 at commit f75d18b, one ``make release`` from a clean
+checkout, whose A0 database is equal by md5 to that of run r17. The page keeps
+release 1.0's clock figures, read on r17, only where it compares the two
+releases (see Clocks). The top level takes release 1.1's.
 
 Pins
 ----
@@ -32,7 +35,7 @@ the centres of neighbouring pins are at least 0.096 um apart. The pin table
 order along the edge and the centre of its shape. Order runs south to north
 on the west and east edges and west to east on the north and south edges.
 
-.. list-table:: Pins by edge (r17)
+.. list-table:: Pins by edge (r31)
    :header-rows: 1
 
    * - edge
@@ -85,7 +88,7 @@ the mean clock arrival at the block's registers as sign-off measures it. Each
 register's arrival is taken from the clock pin, midway between its early and
 late arrival, with the constraints' BUFx4_ASAP7_75t_L driving the pin.
 
-.. list-table:: Clocks (r17, sign-off)
+.. list-table:: Clocks of release 1.1 (r31, sign-off)
    :header-rows: 1
 
    * - clock
@@ -93,19 +96,19 @@ late arrival, with the constraints' BUFx4_ASAP7_75t_L driving the pin.
      - period, ``shift``
      - port registers
      - mean arrival at SS, TT, FF (ps)
-     - farthest port register from the mean, SS (ps)
+     - farthest port register from the mean, SS, TT, FF (ps)
    * - ``clk_core``
      - 888.888 ps
      - 10 ns
      - 826
-     - 263.3, 211.4, 185.5
-     - 24.9
+     - 207.4, 162.4, 139.3
+     - 15.0, 10.2, 11.1
    * - ``clk_ring``
      - 10 ns
      - 10 ns
      - 20
-     - 146.6, 117.7, 103.5
-     - 8.4
+     - 155.6, 117.2, 96.0
+     - 6.6, 5.3, 4.9
 
 The port budgets count from this mean arrival. A neighbour whose port
 registers are clocked at the same time, measured from the same source, sees
@@ -114,57 +117,11 @@ within 30 ps of the mean, and sign-off allows 44.4 ps (5% of the period).
 
 The core tree is held to the specification's 350 ps insertion delay and 80 ps
 skew at the slow corner, and the load-store unit and the trace fabric balance
-their port registers against that. The clock report of r17 takes the late
+their port registers against that. The clock report of r31 takes the late
 arrival of the rising edge at all 12,814 register and SRAM clock pins of
 ``clk_core``:
 
-.. list-table:: ``clk_core`` tree (r17, ``make signoff-clock FLOW_VARIANT=base_eco``)
-   :header-rows: 1
-
-   * - corner
-     - earliest (ps)
-     - latest, the insertion delay (ps)
-     - skew (ps)
-     - mean of late arrivals (ps)
-   * - SS
-     - 254.2
-     - 332.2
-     - 78.0
-     - 283.1
-   * - FF
-     - 175.9
-     - 231.3
-     - 55.5
-     - 199.2
-
-Because the report averages late arrivals and sign-off the midpoint of early
-and late, the two means differ (283.1 and 263.3 ps at SS). The budgets use
-sign-off's. The ring tree has no insertion limit and was not reported.
-
-Release 1.1 builds the tree for power and so moves the mean arrival, which
-the port budgets count from. A top that balances its load-store unit and
-trace fabric to the block must take 1.1's figures below, not 1.0's above.
-They are sign-off's clocks check and the clock report on A0's database of
-run r27, which run r29 built again to the same md5 and signed off with the
-release bars, with the same clock figures (run records r27 and r29):
-
-.. list-table:: Clocks of release 1.1 (r27, sign-off)
-   :header-rows: 1
-
-   * - clock
-     - mean arrival at SS, TT, FF (ps)
-     - change from r17 at SS, TT, FF (ps)
-     - farthest port register from the mean, SS, TT, FF (ps)
-   * - ``clk_core``
-     - 207.4, 162.4, 139.3
-     - -55.9, -49.0, -46.2
-     - 15.0, 10.2, 11.1
-   * - ``clk_ring``
-     - 155.6, 117.2, 96.0
-     - +9.0, -0.5, -7.5
-     - 6.6, 5.3, 4.9
-
-.. list-table:: ``clk_core`` tree of release 1.1 (r27, ``make clock-report CLOCK_STAGE=6_final``)
+.. list-table:: ``clk_core`` tree of release 1.1 (r31, ``make signoff-clock FLOW_VARIANT=base_eco``)
    :header-rows: 1
 
    * - corner
@@ -183,9 +140,54 @@ release bars, with the same clock figures (run records r27 and r29):
      - 35.9
      - 149.7
 
+Because the report averages late arrivals and sign-off the midpoint of early
+and late, the two means differ (223.7 and 207.4 ps at SS). The budgets use
+sign-off's. The ring tree has no insertion limit and was not reported.
+
+Release 1.1 builds the tree for power and so moves the mean arrival, which
+the port budgets count from. A top that balances its load-store unit and
+trace fabric to the block must take release 1.1's figures above. Release
+1.0's figures below, read on r17, are kept only to show the change; a top
+that was balanced to them must be balanced again.
+
+.. list-table:: Change of the mean arrival from release 1.0 (r17) to release 1.1 (r31), sign-off
+   :header-rows: 1
+
+   * - clock
+     - release 1.0: mean arrival at SS, TT, FF (ps)
+     - change to release 1.1 at SS, TT, FF (ps)
+     - release 1.0: farthest port register from the mean, SS (ps)
+   * - ``clk_core``
+     - 263.3, 211.4, 185.5
+     - -55.9, -49.0, -46.2
+     - 24.9
+   * - ``clk_ring``
+     - 146.6, 117.7, 103.5
+     - +9.0, -0.5, -7.5
+     - 8.4
+
+.. list-table:: ``clk_core`` tree of release 1.0, for comparison only (r17, ``make signoff-clock FLOW_VARIANT=base_eco``)
+   :header-rows: 1
+
+   * - corner
+     - earliest (ps)
+     - latest, the insertion delay (ps)
+     - skew (ps)
+     - mean of late arrivals (ps)
+   * - SS
+     - 254.2
+     - 332.2
+     - 78.0
+     - 283.1
+   * - FF
+     - 175.9
+     - 231.3
+     - 55.5
+     - 199.2
+
 Both modes use 27 ps of setup and 8 ps of hold uncertainty and derate cells
 and wires by 5% early and late. The ``clk_core`` pin presents 13.6 fF in the
-SS timing model.
+SS timing model of r31.
 
 Port budgets
 ------------
@@ -248,17 +250,19 @@ changed exactly at the mean arrival, so the neighbour's own clock-to-output
 and wire are its hold margin. Data inputs are driven by a BUFx2_ASAP7_75t_L
 and outputs carry 5 fF in the constraints.
 
-In r17 every budget is met at SS, TT and FF in both modes. The output with
-the least setup slack is ``scan_out[15]``, which leaves the spare flop that
-ends chain 15 and has 151.7 ps to spare at SS in mode ``func``. The least hold
-slack at an input is 2.7 ps, at ``lane3_addr[43]`` at FF. Inside the block
-the least hold slack is 1.2 ps at FF, from ``u_packer.row_seq[4]`` to an
-SRAM address pin; the timing models hold only port arcs and do not show it.
+In r31 every budget is met at SS, TT and FF in both modes. The output with
+the least setup slack is ``scan_out[13]``, which leaves the flop that ends
+chain 13 (``u_packer.g_row[6].g_byte[14].byte_q[0]``) and has 148.6 ps to
+spare at SS in mode ``func``. The least hold slack at an input is 4.8 ps, at
+``scan_in[8]`` at FF in both modes, and the least at a lane input is 6.5 ps,
+at ``lane0_addr[11]`` at FF. Inside the block the least hold slack is 4.5 ps
+at FF, from ``u_packer.g_row[4].g_byte[38].byte_q[1]`` to a write data pin of
+SRAM 4; the timing models hold only port arcs and do not show it.
 Flat timing at the top, with the top's own parasitics and clock around the
 block, can read a few ps less hold inside the block than the block's own
-sign-off, so a top that times the block flat should check these paths. The SS timing model
-gives 342.6 to 476.5 ps from ``clk_core`` to ``trace_*`` at the smallest load
-(1.44 fF), tree included.
+sign-off, so a top that times the block flat should check these paths. The
+SS timing model of r31 gives 297.1 to 424.2 ps from ``clk_core`` to
+``trace_*`` at the smallest load (1.44 fF), tree included.
 
 Resets
 ------
@@ -338,10 +342,10 @@ chain  domain      input             output             length
 16     clk_ring    ``scan_in[16]``   ``scan_out[16]``   854
 =====  ==========  ================  =================  ======
 
-The lengths are those of r17 (``scan_chains.txt`` in the flow's results of the
+The lengths are those of r31 (``scan_chains.txt`` in the flow's results of the
 variant), which has the chains of variant ``base``. The longest chain takes 854
-shift cycles, 8.54 us at 100 MHz, to load. In r17 shift mode meets setup with
-at least 374.6 ps at SS and meets hold, and the scan shift simulation passes
+shift cycles, 8.54 us at 100 MHz, to load. In r31 shift mode meets setup with
+at least 381.5 ps at SS and meets hold, and the scan shift simulation passes
 through all 17 chains of the final netlist.
 
 Sign-off holds ``scan_en`` constant in each mode, so its own transitions are
@@ -359,29 +363,29 @@ a pitch of 21.6 um, running from y 2.151 to 159.849 um, with each VDD strap
 3.2 um east of a VSS strap (the first VSS strap is at x 5.36 um). On M8, VDD
 has seven and VSS eight horizontal straps of the same width across the core.
 
-.. list-table:: Power and static IR drop (r17, sign-off, estimates)
+.. list-table:: Power and static IR drop (r31, sign-off, estimates)
    :header-rows: 1
 
    * - figure
      - value
    * - total power, TT, mode ``func``, on the testbench workload
-     - 93.9 mW (about 134 mA at 0.70 V)
+     - 83.3 mW (about 119 mA at 0.70 V)
    * - of it in the eight SRAMs
      - 49.6 mW
    * - of it in the clock network
-     - 20.0 mW
+     - 9.6 mW
    * - leakage
-     - 1.6 mW
+     - 1.3 mW
    * - static IR drop, VDD
-     - 1.97% (13.8 mV), at the leaf buffer of SRAM 6
+     - 1.65% (11.5 mV), at the leaf buffer of SRAM 6
    * - static IR drop, VSS
-     - 1.48% (10.4 mV)
+     - 0.99% (6.9 mV)
 
 The specification allows 3% of each rail. The drop was computed at the power
 above with ideal supplies on the ten M9 straps of each net. Drops of the
 levels add, so the top level's grid drop to these straps comes on top. If the
-top holds the whole path to 3%, its share at this power is 1.03% (7.2 mV) on
-VDD and 1.52% (10.6 mV) on VSS. The workload's activity comes from a
+top holds the whole path to 3%, its share at this power is 1.35% (9.5 mV) on
+VDD and 2.01% (14.1 mV) on VSS. The workload's activity comes from a
 simulation without cell delays, so glitch power is not counted.
 
 Estimates on the SRAM's typical view
@@ -402,9 +406,14 @@ B0 is the metal-only revision. It is built from the routed A0 database with
 new wires on M2 to M7 and spare cells, and placement, filler cells and
 everything through M1 stay as in A0 (Awka-DTF plan, Revision B0). The
 outline, the pins and the supply pins are therefore A0's. ``make xor``
-compares the two GDS files through M1. B0 is held to the same targets, but
-it has no signed-off database yet, because its metal-only ECO is still open.
-This page therefore gives no B0 figure.
+compares the two GDS files through M1, and in r31 no base layer differs. B0
+is held to the same targets and is signed off by r31 (flow variant
+``base_eco_b0``), with the same ports, pins, clocks and timing budgets as A0:
+its pin table and LEF abstract equal A0's, its clock report gives A0's
+insertion delay and skew, and sign-off reads the same mean arrival of
+``clk_core`` (207.4 ps at SS). Sign-off's figures of B0 are setup +14.8 ps at
+SS, hold +4.5 ps at FF and 83.31 mW. The other figures on this page are
+A0's.
 
 .. list-table:: What the top level sees of each revision (Awka-DTF interface)
    :header-rows: 1
@@ -429,8 +438,8 @@ Hand-off views
 
 ``make views FLOW_VARIANT=<variant>`` writes the views of a routed variant
 into ``build/views/<variant>/``, from the variant's final flow results. For
-r17 the variant is ``base_eco``. A README in the same folder lists the files
-with their sizes.
+r31 the variants are ``base_eco`` (A0) and ``base_eco_b0`` (B0). A README in
+the same folder lists the files with their sizes.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -461,10 +470,10 @@ since each corner would then need its own extraction.
 Each Liberty model is written in a session of its own, from the functional
 constraints with propagated clocks and the SPEF. The driving cell on the clock
 ports is left out of that copy of the constraints, because
-``write_timing_model`` would add its delay to every arc. The models' clock
-tree paths (210.1 to 294.6 ps on the rising edge at SS) carry neither that
-driving cell nor the 5% derate. Timed on r17's database with both, the same
-earliest and latest pins read 254.2 and 332.2 ps, which are the clock
+``write_timing_model`` would add its delay to every arc. The clock tree paths
+of r31's models (157.0 to 210.4 ps on the rising edge at SS) carry neither
+that driving cell nor the 5% derate. Timed on r31's database with both, the
+same earliest and latest pins read 196.2 and 241.8 ps, which are the clock
 report's figures, so the top level should add its own driver and derate when
 it balances on the models. The models time mode ``func`` only, in which
 ``scan_en`` has no arcs. Their area attribute is the summed cell area,
@@ -472,15 +481,15 @@ not the outline, and VDD and VSS appear as plain input pins.
 
 The written SDC files are self-contained. For each clock they name the
 register nearest the mean arrival at SS as the reference pin of the port
-budgets, in place of the procedure that the source constraints call. In r17
-that is ``u_regs.g_range[2].high_q[47]`` for ``clk_ring`` in both files, and
-for ``clk_core`` ``u_stream_array.lane_slice[0].stream[1].shadow_q[107]`` in
-``func`` and ``u_stream_array.s_addr[134]`` in ``shift``.
+budgets, in place of the procedure that the source constraints call. In r31
+that is ``u_regs.g_range[0].low_q[47]`` for ``clk_ring`` in both files, and
+for ``clk_core`` ``u_packer.g_row[2].g_byte[58].byte_q[1]`` in ``func`` and
+``u_trace_out.trace_data[201]`` in ``shift``.
 
 ``make views-check FLOW_VARIANT=<variant>`` compares the LEF, the netlist,
 the three models, the pin table and the database: port names, directions,
 bus ranges and pin positions. ``make views-check-fault`` runs it on a copy
 with a renamed port, a flipped direction, a widened bus and a moved pin,
-which it must reject. On r17's views the check passes (854 signal pins, 25
-buses and 1,421 arcs in each model), and the fault case catches all five
-faults.
+which it must reject. On r31's views of A0 and of B0 the check passes (854
+signal pins, 25 buses and 1,421 arcs in each model), and on a copy of r31's
+views of A0 the fault case catches all five faults.
