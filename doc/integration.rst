@@ -115,6 +115,85 @@ registers are clocked at the same time, measured from the same source, sees
 exactly the budgets below. The block's target keeps every port register
 within 30 ps of the mean, and sign-off allows 44.4 ps (5% of the period).
 
+The top level balances its load-store unit and trace fabric against the port
+registers themselves. The next table gives the clock's arrival over the port
+registers alone: their count, their mean arrival, the earliest and the latest
+arrival among them (the latest is the insertion delay among them) and their
+spread, latest minus earliest.
+
+.. list-table:: Port registers of release 1.1 (r31)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - port registers
+     - mean arrival (ps)
+     - earliest (ps)
+     - latest, the insertion among them (ps)
+     - spread (ps)
+   * - ``clk_core``
+     - SS
+     - 826
+     - 206.4
+     - 195.4
+     - 222.4
+     - 27.0
+   * - ``clk_core``
+     - TT
+     - 826
+     - 162.2
+     - 152.8
+     - 172.6
+     - 19.8
+   * - ``clk_core``
+     - FF
+     - 826
+     - 139.6
+     - 130.8
+     - 150.4
+     - 19.6
+   * - ``clk_ring``
+     - SS
+     - 20
+     - 161.1
+     - 156.3
+     - 162.1
+     - 5.8
+   * - ``clk_ring``
+     - TT
+     - 20
+     - 121.6
+     - 117.9
+     - 122.4
+     - 4.5
+   * - ``clk_ring``
+     - FF
+     - 20
+     - 100.2
+     - 96.8
+     - 100.9
+     - 4.1
+
+A port register is a register whose data input (D or SI) is reached from an
+input port, or whose output reaches an output port, with only buffers and
+inverters between. The reset inputs are asynchronous and make none: the first
+stage of the ring's reset synchroniser, which only ``rst_ring_n`` reaches, is
+not a port register, while that of the core's is one through ``scan_in[9]``
+on its scan input. The set holds the 826 and 20 registers that sign-off
+counts, and it is the same at every corner. The figures were read by
+``make port-arrival`` (``scripts/port_register_arrival.tcl``; its fault case
+``make port-arrival-fault`` must fail on a clock that the constraints do not
+have) on A0's final database of r31 with its
+extracted parasitics and the functional constraints, in one OpenROAD session
+for each corner that reads only that corner's Liberty views. Each arrival is
+taken as sign-off takes it, and the same sessions give sign-off's mean
+arrivals and farthest port registers of the first table at every corner.
+
+The mean over the port registers of ``clk_core`` lies within 1.0 ps of the
+mean over all its registers at every corner (206.4 and 207.4 ps at SS). That
+of ``clk_ring`` lies 4.2 to 5.5 ps later than the mean over all its
+registers.
+
 The core tree is held to the specification's 350 ps insertion delay and 80 ps
 skew at the slow corner, and the load-store unit and the trace fabric balance
 their port registers against that. The clock report of r31 takes the late

@@ -121,7 +121,7 @@ own checks with their fault cases (logs in `build/ci/`).
 | `make views`, `views-check` | GDS, LEF, pin order, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode, and their check |
 | `make b0-src`, `b0-synth`, `b0-eco`, `b0-count`, `xor` | B0's sources, synthesis, metal-only ECO, spare count, GDS XOR against A0 through M1 (`b0-count-fault`, `b0-drc-fault`: fault cases) |
 | `make place-image`, `final-image`, `unit-size` | layout pictures; cells and area by unit |
-| `make clock-levels`, `power-split` | the clock tree by level with its capacitance; the power split at TT on a sign-off run's activity (each with a `-fault` case) |
+| `make clock-levels`, `power-split`, `port-arrival` | the clock tree by level with its capacitance; the power split at TT on a sign-off run's activity; the clock's arrival at the port registers at each corner (each with a `-fault` case) |
 
 ## Layout of the repository
 
