@@ -86,9 +86,9 @@ typical-only view and are estimates.
   worse (the integration notes (doc/integration.rst), Port budgets).
 - The packer's window bounds are checked in `make packer-bounds`, in CI but
   not in sign-off; the two mutants that they concern survive.
-- CI takes longer than the aim of 20 minutes: 28 min 3 s (CI PASS) on a
-  clean clone of eb0107f beside the release run, 19 min 54 s on 76e7faa on
-  an idle machine.
+- CI is at or over the aim of 20 minutes: 24 min 45 s (CI PASS) on a
+  clean clone of d30776c on an idle machine, of which global placement took
+  18 min 8 s, and 22 min 44 s on d8c0adf beside short timing sessions.
 - The size is about 50% over the requirements' estimate, with the stream
   count at 12, the setting nearest it (the plan (doc/plan.rst), Size).
 - Power recovery in timing repair (downsizing, SLVT back to LVT) was not
