@@ -26,15 +26,21 @@ B0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Patched copy of the RTL and testbench
 b0-src: $(B0_SRC)/patched
 
-$(B0_SRC)/patched: eco/b0_rtl.patch $(wildcard eco/b0_tb.patch) $(wildcard rtl/* tb/*)
-	rm -rf $(B0_SRC)
-	mkdir -p $(B0_SRC)
-	cp -r rtl tb $(B0_SRC)/
+# A revision's sources are the RTL and testbench with its patches applied in
+# the order of the prerequisites
+define apply_patches
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
 	for patch in $(filter %.patch,$^); do \
-		patch -p1 -d $(B0_SRC) --batch --forward --no-backup-if-mismatch -i $(CURDIR)/$$patch || \
+		patch -p1 -d $(@D) --batch --forward --no-backup-if-mismatch -i $(CURDIR)/$$patch || \
 			{ echo "$$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+endef
+
+$(B0_SRC)/patched: eco/b0_rtl.patch $(wildcard eco/b0_tb.patch) $(wildcard rtl/* tb/*)
+	$(apply_patches)
 
 # Synthesis of the patched RTL with the flow's own settings
 B0_RTL_FILES = $(sort $(wildcard $(CURDIR)/$(B0_SRC)/rtl/*.sv))
