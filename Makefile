@@ -224,12 +224,18 @@ eco: finish
 SIGNOFF_RUN := $(SIGNOFF_OUT)/$(FLOW_VARIANT)
 RELEASE_JOBS ?= 6
 
-.PHONY: signoff-a0 signoff-checks release-a0 release-b0
+.PHONY: signoff-a0 signoff-checks release-a0 release-b0 release-run-fault
 
 signoff: eco
 	$(MAKE) --no-print-directory -j2 -k release-a0 release-b0
 
 release: signoff
+
+# A release run is make signoff in a clone of its own at one commit, started
+# by scripts/release_run.sh COMMIT FOLDER [THREADS] [BUILD_FOLDER]. Its fault
+# cases use a stand-in for make.
+release-run-fault:
+	tests/cases/release_run_fault.sh $(CURDIR)/build/release_fault
 
 # A0 alone: the flow to GDS, the ECO stage and A0's checks, without release bars
 signoff-a0: eco

@@ -341,9 +341,10 @@ records of its own cycle.
 
 With abort and begin in one cycle, revision A0 takes the new checkpoint from
 the stream state before the restore, which still holds the aborted records.
-The load-store unit must not send abort and begin together to A0. Revision B0
-keeps the old checkpoint, which equals the restored state, so abort and begin
-together are correct there. The record after an abort is always coded against
+The load-store unit must not send abort and begin together to A0. Revisions B0
+and B1 keep the old checkpoint, which equals the restored state, so abort and
+begin together are correct there. Only B1 can be told from A0 by the ring
+(``REVISION``, see Registers). The record after an abort is always coded against
 the restored state.
 
 Records of a transaction are kept in the store and not sent until the
@@ -459,6 +460,11 @@ always read consistently.
      - RW, staged
      - none
      - idle close time in core cycles, 0 for never
+   * - 0x03
+     - ``REVISION``
+     - R
+     - 0xB1
+     - revision identifier, B1 and later only (see below)
    * - 0x04
      - ``APPLY``
      - W
@@ -531,7 +537,7 @@ always read consistently.
      - R, snapshot
      - 0
      - bit 0 row count bit 8, bit 1 in transaction, bit 2 transaction lost
-       records (B0 only, reads 0 in A0)
+       records (B0 and B1, reads 0 in A0)
    * - 0x9F
      - ``CREDITS``
      - R, snapshot
@@ -550,8 +556,28 @@ the same way with bits 3 and 4, and a new snapshot clears bit 4 until it is
 done. Writes to ``APPLY`` or ``SNAPSHOT`` while one of the same kind is
 pending are answered with the error bit and ignored.
 
-In B0, ``STATE`` bit 2 is set when a record is refused inside a transaction,
+In B0 and B1, ``STATE`` bit 2 is set when a record is refused inside a transaction,
 and is cleared only by a core reset.
+
+``REVISION`` exists from revision B1 on. A0 and B0 leave 0x03 unmapped, so a
+read there gets the error bit and data 0 in both, and they cannot be told
+apart by the ring. Firmware that reads ``REVISION`` and gets the error must
+therefore treat the block as A0, and send abort and begin in separate cycles
+(see Transactions). A read that answers without the error identifies the
+revision by its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access at 0x03
+     - A0 and B0
+     - B1
+   * - read
+     - error bit, data 0
+     - no error, 0xB1, also while the core is unavailable
+   * - write
+     - error bit, data 0
+     - error bit, data 0, as a write to ``ID``
 
 Requests that meet
 ------------------
@@ -564,8 +590,12 @@ Requests that meet
    * - records and an event in one cycle
      - the event acts after the records (see Transactions)
    * - abort and begin in one cycle
-     - A0: new checkpoint holds the aborted records (not allowed); B0:
-       checkpoint equals the restored state
+     - A0: new checkpoint holds the aborted records (not allowed); B0 and
+       B1: checkpoint equals the restored state
+   * - read of 0x03 in the first frame after a ring reset, or while the core
+       is unavailable
+     - A0 and B0: error bit, data 0; B1: 0xB1 without error, since
+       ``REVISION`` needs neither the core nor a snapshot
    * - commit and begin in one cycle
      - the cycle's records are committed and the new checkpoint includes
        them

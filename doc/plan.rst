@@ -1140,3 +1140,86 @@ equal through M1. Sign-off on B0 passes with frozen, lvs, routing, drc,
 equiv and rtl among its checks, and so does every own check. Release 1.0
 (run r19) repeated the ECO on its own A0 database, came to the same B0
 database, and passed B0's release bars (run records r18 and r19).
+
+Revision B1
+-----------
+
+B1 lets firmware read which revision it runs on. It adds the read-only
+register ``REVISION`` at ring address 0x03, which reads 0xB1 (Awka-DTF
+interface, Registers). A0 and B0 answer a read at 0x03 with the error bit and
+data 0, so only B1 and later revisions can be told apart, and abort and begin
+together stay forbidden wherever the read gets the error. B1 is made on B0's
+routed database in the same way as B0 on A0's: spare cells and new wires on
+M2 to M7, no cell added, moved or resized, and everything through M1 as in
+A0. B0's wiring stays, but on the nets that the change touches.
+
+The RTL change is ``eco/b1_rtl.patch`` on top of B0's patches, and the
+testbench change ``eco/b1_tb.patch`` on top of B0's. ``make b1-src`` applies
+all four to a copy under ``build/b1/src``. The register is answered in the
+ring node and not in the register map, because the node's port flops hold
+the address of byte 2 and the read path ends in the node's flops, next to
+which the spare gates can stand. In RTL terms:
+
+.. code-block:: systemverilog
+
+   assign revision_read = take & own_frame_q & (byte_count_q == 2'd2) & ~command_write_q
+                        & (in_data_q == 8'h03);
+   // byte 2: status bit 0 is reg_error & ~revision_read
+   // byte 2: read_value_q <= (refused ? 8'h00 : reg_read_data) | (revision_read ? 8'hB1 : 8'h00)
+
+Change 3
+~~~~~~~~
+
+The decode takes the address of byte 2 straight from ``in_data_q``, the port
+flops. ``address_q`` must not be used, since at that edge it still holds the
+previous frame's address, and ``reg_address`` is the mux of the two. Every
+term is gated by the byte-2 take and the node's own frame, and the decode by a
+read command, so a foreign frame with 0x03 in its address slot and a write to
+0x03 leave every register as in B0. A write to 0x03 is refused by the
+register map as before, because 0x03 is not writable there.
+
+The edit has three parts:
+
+* the decode ``revision_read`` from the eight address bits, the take of byte
+  2 (the load enable of ``address_q`` and ``read_value_q``), ``own_frame_q``
+  and ``command_write_q``, each tapped at the polarity that the netlist has;
+* a data term on the D pins of ``read_value_q[7]``, ``[5]``, ``[4]`` and
+  ``[0]``, which ORs ``revision_read`` in (0xB1 is 1011 0001). At 0x03 the
+  register map reads 0 and refuses, so the old D is 0 in the cycle that
+  matters;
+* an error term on the D pin of ``ring_out_data[0]``, which ANDs the old D
+  with the inverted decode. The status byte leaves through that flop at byte
+  2, and it carries ``reg_error``, which is 1 at 0x03.
+
+``refused_q`` is left alone. It is read only for writes, which are still
+refused at 0x03. Because ``revision_read`` implies the load enable of the
+target flops, the hold mux of each flop keeps its function, and the B1 RTL
+states the same next state for every register, so the equivalence proof
+matches registers by name as for B0.
+
+The data terms end on the same D pins as the status crossing paths from
+``u_regs.snapshot_q*``, which the crossing constraints of mode ``func``
+bound at 800 ps. Where the netlist has a net of the read mux ahead of
+the point where the status word joins it, the term goes there, so that the
+crossing paths gain no gate. Otherwise it goes on the D pin, and those paths
+are timed before and after the edit at SS and FF, one corner a session. A
+flop in the read path would move the answer to byte 3 of the next frame, so
+none is used.
+
+The gates come from the island nearest the ring node's read path, and from
+its neighbours when it runs short, at most 30 spare cells. About 20 are
+expected: a NAND and NOR tree for the eleven decode inputs, an OR gate for
+each data bit (an AO22x1 with both pairs tied together serves as one) and an
+AND gate for the error bit. Spare cells that B0 took are not used again.
+
+Checks of B1
+~~~~~~~~~~~~
+
+Sign-off runs on ``signoff/awka_dtf_b1.toml``, which includes the locked
+limits of B1 (the same as A0's and B0's), runs every check that B0's
+configuration runs, and has a [frozen] table against A0. B1's own checks are
+the spare count of change 3 against its budget of 30, the GDS XOR against A0
+through M1, which must find no difference, and the GDS XOR against B0 on every
+layer, which lists the layers and via layers that differ with their shape
+counts. Each check has a fault case that must fail. The testbench patch
+checks 0x03 in the ``ring`` run (Verification, Revision B1).

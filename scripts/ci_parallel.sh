@@ -9,7 +9,7 @@ check_threads=${3:-2}
 logs=build/ci
 tail_lines=40
 
-parts=(model-test reset-check reset-check-fault packer-bounds packer-bounds-fault bench
+parts=(model-test reset-check reset-check-fault packer-bounds packer-bounds-fault release-run-fault bench
        synth floorplan place
        check-floorplan check-floorplan-faults check-placed check-placed-faults scan-sim-placed early)
 
@@ -55,6 +55,7 @@ trap stop INT TERM
     part reset-check-fault reset-check-fault
     part packer-bounds packer-bounds
     part packer-bounds-fault packer-bounds-fault
+    part release-run-fault release-run-fault
 } &
 lanes+=($!)
 
