@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place place-image final-image cts route finish eco clock-report clock-report-fault flow-clean \
-	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench early signoff signoff-b0 signoff-b0-command release signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults
+	model model-test vectors reset-check reset-check-fault scan-sim scan-sim-fault scan-sim-placed bench bench-revisions early signoff signoff-b0 signoff-b0-command release signoff-command signoff-clock signoff-floorplan signoff-placed check-floorplan check-floorplan-faults check-placed check-placed-faults
 
 all: place
 
@@ -136,6 +136,11 @@ SIGNOFF_OUT := build/signoff
 
 bench:
 	signoff run signoff/awka_dtf.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+# Design and bench of revisions B0 and B1 on their patched sources
+bench-revisions: b0-src b1-src
+	signoff run signoff/awka_dtf_b0.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_b0
+	signoff run signoff/awka_dtf_b1.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_b1
 
 # Constraints and taps on the placed database
 early: place

@@ -1199,12 +1199,17 @@ matches registers by name as for B0.
 
 The data terms end on the same D pins as the status crossing paths from
 ``u_regs.snapshot_q*``, which the crossing constraints of mode ``func``
-bound at 800 ps. Where the netlist has a net of the read mux ahead of
-the point where the status word joins it, the term goes there, so that the
-crossing paths gain no gate. Otherwise it goes on the D pin, and those paths
-are timed before and after the edit at SS and FF, one corner a session. A
-flop in the read path would move the answer to byte 3 of the next frame, so
-none is used.
+bound at 800 ps. They cannot enter the read mux any earlier. Synthesis makes
+``read_value_q`` a flop with load enable and synchronous clear, and the clear
+on a refusal sits in the last gate before each D pin (an AO22x1 for bits 7, 5
+and 4, an OA211x2 for bit 0), the same gate that the status word enters. A
+read of 0x03 is refused by the register map, so a term ahead of that gate
+would be masked and the read would return 0. Each term therefore goes on the
+D net, and the crossing paths gain one gate. On release 1.1's B0 (run r31)
+they have 381 to 470 ps of slack at SS and 579 to 626 ps at FF, and they are
+timed again after the edit at both corners, one corner a session. A flop in
+the read path would move the answer to byte 3 of the next frame, so none is
+used.
 
 The gates come from the island nearest the ring node's read path, and from
 its neighbours when it runs short, at most 30 spare cells. About 20 are
@@ -1217,9 +1222,15 @@ Checks of B1
 
 Sign-off runs on ``signoff/awka_dtf_b1.toml``, which includes the locked
 limits of B1 (the same as A0's and B0's), runs every check that B0's
-configuration runs, and has a [frozen] table against A0. B1's own checks are
-the spare count of change 3 against its budget of 30, the GDS XOR against A0
-through M1, which must find no difference, and the GDS XOR against B0 on every
-layer, which lists the layers and via layers that differ with their shape
-counts. Each check has a fault case that must fail. The testbench patch
-checks 0x03 in the ``ring`` run (Verification, Revision B1).
+configuration runs, and has a [frozen] table against A0 whose exceptions add
+B1's new nets (all named ``b1_*``) to B0's. ``make signoff`` gives B1 a
+branch of its own, which starts once B0's database exists and runs the same
+own checks as B0's branch (clock report, floorplan, placement, scan shift and
+the views) before B1's release bars. B1's own checks are the spare count of
+change 3 against its budget of 30, the GDS XOR against A0 through M1, which
+must find no difference, and the GDS XOR against B0, which lists the layers
+and via layers that differ with their shape counts and fails on any
+difference outside M2 to M7 and the via layers V1 to V6. Each check has a fault case that
+must fail. The testbench patch runs B0's twelve runs with ``+rev=b1``, in
+which B1 must behave as B0 everywhere but at 0x03, and checks 0x03 in the
+``ring`` run (Verification, Revision B1).

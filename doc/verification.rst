@@ -167,6 +167,52 @@ testbench. The bench allows twelve runs, so B0's list drops ``random
 +seed=2``. A probe can be refused right after back-to-back events, so each
 script ends with a second probe a few cycles later.
 
+Revision B1
+-----------
+
+Revision B1's testbench is B0's with ``eco/b1_tb.patch`` applied on top, and
+every run takes ``+rev=b1``, which sets the B0 expectations as well, so B1 must
+behave as B0 everywhere but at 0x03. The bench stays at twelve runs, and the
+new checks sit in ``ring``:
+
+* The burst of unmapped reads expects 0xB1 without error at 0x03 in B1 and
+  the error bit with data 0 in A0 and B0. The same holds for a read of 0x03
+  while an apply and a snapshot are pending.
+* A table of scripted frames, each with its response and a mask of the bits
+  that the interface leaves free, is sent in one burst and then in three
+  random bursts with gaps of up to 3 bytes, whose filler bytes are often 0x03
+  or 0x00. It reads every one-bit neighbour of 0x03 (0x01, 0x02, 0x07, 0x0B,
+  0x13, 0x23, 0x43, 0x83) and 0x00, 0x04, 0x05, 0x1D, 0x8D and 0xC3, each
+  between two reads of 0x03. It writes 0x03 with 0xB1, 0x00, 0xFF, 0x03 and
+  random values, which must get the error bit and data 0, and it sends
+  requests for other nodes (hop counts 1 to 127) and passing responses with
+  0x03 in the address slot, which must pass unchanged. Afterwards 0x03, ``ID``,
+  ``HANDSHAKE`` and all 106 staged registers are read back.
+* At the end of the run 0x03 is read during a 2000-cycle core reset, through
+  a core reset of minimum length, as the first and the second frame that the
+  node takes after a ring reset, and with both resets together while the core
+  is still in reset.
+
+The patch also adds one step to ``b0_loss_flag``: a transaction that
+overflows and commits in a cycle without records, after which the markers
+must account for every refusal. Without it the new ring traffic let a control
+mutant of the packer (``held_q != 16'd0`` stuck at 0) survive, which B0's bench
+kills only by chance.
+
+B1's bench passes all twelve runs. On B0's RTL the patched ``ring`` run with
+``+rev=b1`` fails at the first read of 0x03 (71 failures, the first one in the
+unmapped burst), and with ``+rev=b0`` it passes, which ``make b1-bench-fault``
+checks in CI. Hand-edited copies of B1's RTL each failed the ``ring`` run: a
+decode without the read command (writes to 0x03 answered without error), a
+decode of ``address_q`` (0x07 reads 0xB1), one without the own-frame term (a
+request for hop 89 answered), 0x03 flagged unavailable while the core is down,
+and ``REVISION`` answered only from the second frame after a ring reset. These
+copies are not kept as a make target. Mutants on B1 caught 28 of 30 in the
+default draw, and the two survivors are the packer mutants of Mutants above. No drawn
+mutant fell in B1's lines in seeds 1 to 3. The take and byte-count terms of the
+decode are redundant in the RTL, since every use of ``revision_read`` is
+already under them, so no test fails through the gap bytes alone.
+
 Known weak points
 -----------------
 

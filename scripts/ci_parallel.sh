@@ -9,7 +9,7 @@ check_threads=${3:-2}
 logs=build/ci
 tail_lines=40
 
-parts=(model-test reset-check reset-check-fault packer-bounds packer-bounds-fault release-run-fault bench
+parts=(model-test reset-check reset-check-fault packer-bounds packer-bounds-fault release-run-fault bench-revisions b1-bench-fault bench
        synth floorplan place
        check-floorplan check-floorplan-faults check-placed check-placed-faults scan-sim-placed early)
 
@@ -56,6 +56,8 @@ trap stop INT TERM
     part packer-bounds packer-bounds
     part packer-bounds-fault packer-bounds-fault
     part release-run-fault release-run-fault
+    part bench-revisions bench-revisions THREADS="$check_threads"
+    part b1-bench-fault b1-bench-fault
 } &
 lanes+=($!)
 
