@@ -230,8 +230,10 @@ that now covers it.
    * - RR-8
      - CI took about 48 minutes against an aim of 20.
      - low
-     - Its parts run side by side.
-     - ``.ci/run``: 29 min 43 s on commit 265b0e8; the aim is not met
+     - Its parts run side by side, and global placement runs with the SE
+       pins off ``scan_en``, which halved its time (run r32).
+     - ``make ci``: 23 min 59 s in run r32 on a busy machine; the aim is not
+       shown to be met
 
 Revision B0
 -----------

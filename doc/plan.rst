@@ -303,6 +303,13 @@ moves on to its next leaf, and the scan ports get their buffers. On r09's tree
 this cut the hops across leaves from 9,123 to 2,386. ``dtf_clkgate`` wraps the ASAP7 ICGx3 SLVT cell with its test
 enable tied to ``scan_en``.
 
+The SE pins are off ``scan_en`` through global placement and join it again
+at the stitch, and the resize step after it buffers the enable from its port
+for slew. While the pins were on it, the enable was a net of
+about 14,200 pins in the placer's first timing repair, which then took about
+ten of the stage's fifteen minutes, and the tree that it built was bypassed
+by the stitch (run r32).
+
 A gate drives at most 16 registers, so that it can take the place of a leaf
 buffer in the tree. The tree builder still puts a tree behind each gate;
 since commit 03d21ca one buffer level follows each gate (see Clock tree).

@@ -29,7 +29,9 @@ kept clear, and r29 the third release run of 1.1, built in steps, whose A0
 is signed off with the release bars. r30 is B0's ECO on r27's A0 with the
 M2 patch on short kept pads, the first to end its rounds clean on 1.1. r31
 is release 1.1, A0 and B0 by one ``make signoff`` from a clean checkout, both
-signed off with their release bars. Cells are placed standard cells without
+signed off with their release bars. r32 is global placement with the scan
+enable off its pins, on copies of r31's pin-placed database and in CI, whose
+placed database also went through the tree stage and global route. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -353,6 +355,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (sign-off's DRC passes)
      - 15,766
      - 83,149
+   * - r32
+     - 12
+     - placement with the SE pins off ``scan_en`` through global placement, on a copy of r31's pin-placed database: global placement 8 min 56 s against 15 min 23 s for r31's flow on the same copy (run record r32)
+     - +32.1 (placement, SS)
+     - 0
+     - not measured
+     - 0 (global route of the placed database)
+     - not run
+     - 15,766
+     - 75,688 placed
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -368,7 +380,8 @@ is the flow's own at global route, since detailed routing did not finish.
 r20's is the flow's own at global route (trial p2), and r21's and r22's the
 ECO stage's extraction of the routed database before its swaps, since
 neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
-r26, r27, r29, r30 and r31 sign-off's.
+r26, r27, r29, r30 and r31 sign-off's. The timing of r32 is the flow's own after detailed
+placement, with placement parasitics and ideal clocks, as for r01 to r05.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -383,7 +396,8 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r20_tree_power.rst``, ``r21_tree_trial_full.rst``, ``r22_release_attempt.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
-``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
+``r32_ci_placement.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

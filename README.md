@@ -86,9 +86,14 @@ typical-only view and are estimates.
   worse (the integration notes (doc/integration.rst), Port budgets).
 - The packer's window bounds are checked in `make packer-bounds`, in CI but
   not in sign-off; the two mutants that they concern survive.
-- CI is at or over the aim of 20 minutes: 24 min 45 s (CI PASS) on a
-  clean clone of d30776c on an idle machine, of which global placement took
-  18 min 8 s, and 22 min 44 s on d8c0adf beside short timing sessions.
+- CI is not yet measured under the aim of 20 minutes. Global placement now
+  runs with the SE pins off `scan_en`, which halved its time at 8 threads
+  (17 min 1 s to 8 min 9 s, run r32). CI then took 23 min 59 s (CI PASS) on
+  a busy machine, where the other parts ran 30% to 165% longer than in the
+  24 min 45 s of d30776c's run on an idle machine, of which placement took
+  18 min 8 s. The change moves A0's placement. Its tree and global route
+  were run, but not detailed routing, the ECO stage or sign-off, so the
+  figures above are r31's.
 - The size is about 50% over the requirements' estimate, with the stream
   count at 12, the setting nearest it (the plan (doc/plan.rst), Size).
 - Power recovery in timing repair (downsizing, SLVT back to LVT) was not
