@@ -177,6 +177,7 @@ check-placed-faults: place
 # flow's final report and GDS
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_HOLD_ATTEMPTS ?= 8
+ECO_HOLD_ROUTE ?= changed
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -193,19 +194,27 @@ eco: finish
 		$(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=7_0_extract
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=7_1_setup
-	@# The hold step routes the whole block again along its guides. With
-	@# ECO_HOLD_ROUTE=changed it routes only the changed nets, and runs again
-	@# in a new session while each failed attempt names pins that lost their
-	@# access point (flow/scripts/eco_hold.tcl), up to ECO_HOLD_ATTEMPTS times.
-	lost=$(ECO_RESULTS)/7_2_hold_lost_pins.txt; \
+	@# The hold step routes its changed nets and those whose wires end on a
+	@# pin at a routing cell line (ECO_HOLD_ROUTE=changed, flow/scripts/eco_hold.tcl).
+	@# A failed attempt that names pins which lost their access point runs
+	@# again in a new session with their nets, up to ECO_HOLD_ATTEMPTS times.
+	@# An attempt that fails otherwise, or the last one, leaves the step to
+	@# route the whole block again along its guides (ECO_HOLD_ROUTE=all).
+	lost=$(ECO_RESULTS)/7_2_hold_lost_pins.txt; mode=$(ECO_HOLD_ROUTE); \
 	for attempt in $$(seq 1 $(ECO_HOLD_ATTEMPTS)); do \
 		before=$$(cat $$lost 2>/dev/null | wc -l); \
-		if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_2_hold_$$attempt; then \
-			cp $(ECO_LOGS)/7_2_hold_$$attempt.log $(ECO_LOGS)/7_2_hold.log; exit 0; \
+		if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_2_hold_$$attempt \
+			ECO_HOLD_ROUTE=$$mode; then \
+			cp $(ECO_LOGS)/7_2_hold_$$attempt.log $(ECO_LOGS)/7_2_hold.log; \
+			echo "ECO hold step: routed in attempt $$attempt with ECO_HOLD_ROUTE=$$mode"; exit 0; \
 		fi; \
+		if [ $$mode = all ]; then echo "ECO hold step failed in attempt $$attempt"; exit 1; fi; \
 		after=$$(cat $$lost 2>/dev/null | wc -l); \
-		if [ $$after -le $$before ]; then echo "ECO hold step failed in attempt $$attempt"; exit 1; fi; \
-		echo "ECO hold step: attempt $$attempt lost $$((after - before)) more pins, trying again"; \
+		if [ $$after -le $$before ] || [ $$attempt -ge $$(($(ECO_HOLD_ATTEMPTS) - 1)) ]; then \
+			echo "ECO hold step: attempt $$attempt failed, so the block is routed again along its guides"; mode=all; \
+		else \
+			echo "ECO hold step: attempt $$attempt lost $$((after - before)) more pins, trying again"; \
+		fi; \
 	done; \
 	echo "ECO hold step: no clean route in $(ECO_HOLD_ATTEMPTS) attempts"; exit 1
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_3_clock

@@ -789,9 +789,34 @@ without an access point (DRT-1231), one flop after another, even with two
 buffers and four nets to route (runs r22 to r25). The stage therefore takes
 up every signal and clock wire once the new nets have their guides, and
 routes the block again along the guides of the flow's global route, as the
-flow's own detailed route did (``ECO_HOLD_ROUTE``). In run r25 that route
+flow's own detailed route did (``ECO_HOLD_ROUTE=all``). In run r25 that route
 converged in 52 minutes and cost the worst setup path 14.7 ps, which the
-last setup session took back with 11 swaps. What hold is
+last setup session took back with 11 swaps. Release 1.1 was made so.
+
+The lost pins have nothing to do with the new cells: the route stops on the
+same flop with no hold buffer at all (run r33). Where two workers of the
+flow's own route met, the router split a wire on the routing-cell line
+between them, and on 98 pins of release 1.1 that end lies on the pin itself
+(82 flop pins with M2 of their own, 16 SRAM pins on M4), in another cell
+than the pin's preferred access point. A later route whose worker has an
+edge on that line takes the end for the pin's connection and finds no
+access point of the pin in its box. All five pins lost in runs r22 to r25
+are among the 98, on the lines where the incremental route's first and
+third iterations put worker edges, which is where they were lost. A second
+obstacle is the clock spacing rule: reloaded from the database, the vias by
+which the trunk reaches its buffers' pins sit at the minimum spacing from
+the M2 rails, and the router reads about 540 of them as spacing markers that
+it cannot clear. The hold step therefore
+routes the nets with such an end together with the changed ones, and takes
+the clock rule off for the route only, so that the trunk keeps its wires and
+the new wires keep the minimum spacing to it. On release 1.1 it routed 148
+nets clean in 18 minutes at 4 threads, and left +4.64 ps of hold at FF and
++15.01 ps of setup at SS, against +4.52 and +13.88 ps after the whole-block
+route (run r33). This is the default from release 1.2 on
+(``ECO_HOLD_ROUTE=changed``). Where its attempts fail, the stage routes the
+whole block again as before.
+
+What hold is
 still short after routing is taken by SLVT to LVT
 swaps on the data path, and a last slow-corner session swaps again for any
 setup endpoint under 15 ps. The stage also moves the one or two leaves of

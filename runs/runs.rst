@@ -31,7 +31,9 @@ M2 patch on short kept pads, the first to end its rounds clean on 1.1. r31
 is release 1.1, A0 and B0 by one ``make signoff`` from a clean checkout, both
 signed off with their release bars. r32 is global placement with the scan
 enable off its pins, on copies of r31's pin-placed database and in CI, whose
-placed database also went through the tree stage and global route. Cells are placed standard cells without
+placed database also went through the tree stage and global route. r33 is
+trials of the ECO stage's route of its changed nets on r31's database, which
+found why that route lost pin access and then routed them clean. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -365,6 +367,14 @@ check), and area is the synthesised cell area with the SRAMs.
      - not run
      - 15,766
      - 75,688 placed
+     - trials of the ECO stage's hold step with ``ECO_HOLD_ROUTE=changed`` on r31's setup-step database: the lost pins come from wire ends of the flow's route on pins at routing-cell lines, and the clock spacing rule left about 540 markers on the reloaded trunk; trial e routed 148 nets in 17 min 40 s at 4 threads, against the whole block's 60 min at 8 in r31 (run record r33)
+     - +15.01 (ECO stage, after the step)
+     - 0
+     - +4.64 (ECO stage, FF, after the step)
+     -
+     - 0 (the router's)
+     -
+     -
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -382,6 +392,7 @@ ECO stage's extraction of the routed database before its swaps, since
 neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
 r26, r27, r29, r30 and r31 sign-off's. The timing of r32 is the flow's own after detailed
 placement, with placement parasitics and ideal clocks, as for r01 to r05.
+r33's is the ECO stage's extraction.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -397,7 +408,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

@@ -1,5 +1,6 @@
-# Hold by buffers at the failing endpoints, at the fast corner; the block is
-# then routed again along its guides (ECO_HOLD_ROUTE below)
+# Hold by buffers at the failing endpoints, at the fast corner; the nets that
+# change are then routed, or the whole block again along its guides
+# (ECO_HOLD_ROUTE below)
 source [file dirname [info script]]/eco_load.tcl
 
 eco_load 7_1_setup.odb fast 7_0_extracted.spef
@@ -8,6 +9,10 @@ eco_report "start, fast"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
+set route_mode [expr { [info exists ::env(ECO_HOLD_ROUTE)] ? $::env(ECO_HOLD_ROUTE) : "changed" }]
+if { $route_mode ni {changed all} } {
+  utl::error FLW 1061 "ECO_HOLD_ROUTE must be changed or all, not $route_mode"
+}
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -92,10 +97,9 @@ check_placement -verbose
 # ECO_HOLD_ROUTE = changed, each such pin is written to
 # 7_2_hold_lost_pins.txt and the step fails; the ECO stage then runs the
 # step again in a new session, which takes up the wires of those pins' nets
-# along with the changed ones. In one session, runs r23 and r24 routed again
-# after the error and began with the markers of the attempt that failed
-# (238, then 476, then 852 violations). In new sessions (run r25) the count
-# stayed near 600, but the next attempt lost the next pin of r23's list.
+# along with the changed ones. A session that routes again after the error
+# begins with the markers of the attempt that failed (runs r23 and r24).
+# The nets found by boundary_pin_ends below are meant to leave no such pin.
 proc access_failures { log } {
   set pins {}
   set file [open $log]
@@ -114,6 +118,110 @@ if { [file exists $lost_file] } {
   set file [open $lost_file]
   set lost [lsearch -all -inline -not [split [read $file] "\n"] {}]
   close $file
+}
+
+# Wire ends on a pin at the edge of a routing cell
+# Where two workers of the flow's route met, the router split a wire at the
+# cell line and at times left that end on the pin's own M2 (or an SRAM pin's
+# M4), in another cell than the pin's preferred access point. A later
+# incremental route whose worker has its edge on that line takes the end for
+# the pin's connection, finds no access point of the pin inside its box and
+# stops with DRT-1231, however far the pin lies from any change (run r33).
+# Those nets are routed again with the changed ones.
+proc cell_lines_between { origin step low high skip } {
+  set first [expr { int(ceil(double($low - $origin) / $step)) }]
+  set last [expr { int(floor(double($high - $origin) / $step)) }]
+  set count [expr { $last - $first + 1 }]
+  if { $count > 0 && ($skip - $origin) % $step == 0 && ($skip == $low || $skip == $high) } {
+    incr count -1
+  }
+  return $count
+}
+
+proc boundary_pin_ends { block } {
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set origin_x [lindex $grid_x 0]
+  set step_x [expr { [lindex $grid_x 1] - $origin_x }]
+  set origin_y [lindex $grid_y 0]
+  set step_y [expr { [lindex $grid_y 1] - $origin_y }]
+  if { [lindex $grid_x end] != $origin_x + ([llength $grid_x] - 1) * $step_x
+       || [lindex $grid_y end] != $origin_y + ([llength $grid_y] - 1) * $step_y } {
+    utl::error FLW 1091 "The routing cell grid is not uniform"
+  }
+  set corner [odb::Point]
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+      continue
+    }
+    set ends {}
+    $decoder begin [$net getWire]
+    while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      if { $opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+        lassign [$decoder getPoint] x y
+        if { ($x - $origin_x) % $step_x == 0 || ($y - $origin_y) % $step_y == 0 } {
+          lappend ends [[$decoder getLayer] getName] $x $y
+        }
+      }
+    }
+    if { $ends == {} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set inst [$iterm getInst]
+      set transform [$inst getTransform]
+      lassign [$inst getLocation] inst_x inst_y
+      foreach {layer x y} $ends {
+        if { $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax] } {
+          continue
+        }
+        set on_pin 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if { [$shape getTechLayer] == "NULL" || [[$shape getTechLayer] getName] != $layer } {
+              continue
+            }
+            $corner setX [$shape xMin]
+            $corner setY [$shape yMin]
+            $transform apply $corner
+            set x0 [$corner getX]
+            set y0 [$corner getY]
+            $corner setX [$shape xMax]
+            $corner setY [$shape yMax]
+            $transform apply $corner
+            set x1 [$corner getX]
+            set y1 [$corner getY]
+            if { $x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1) } {
+              set on_pin 1
+            }
+          }
+        }
+        if { !$on_pin } {
+          continue
+        }
+        # Access points are kept relative to the cell's origin, unrotated
+        set reached 0
+        foreach point [$iterm getPrefAccessPoints] {
+          lassign [$point getPoint] access_x access_y
+          set access_x [expr { $inst_x + $access_x }]
+          set access_y [expr { $inst_y + $access_y }]
+          if { [cell_lines_between $origin_x $step_x [expr { min($x, $access_x) }] [expr { max($x, $access_x) }] $access_x] == 0
+               && [cell_lines_between $origin_y $step_y [expr { min($y, $access_y) }] [expr { max($y, $access_y) }] $access_y] == 0 } {
+            set reached 1
+          }
+        }
+        if { !$reached } {
+          lappend found [list $net [$iterm getName] $layer [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+          break
+        }
+      }
+    }
+  }
+  return $found
 }
 
 set rerouted {}
@@ -141,16 +249,38 @@ foreach pin $lost {
   lappend rerouted [$net getName]
   utl::info FLW 995 "Wires of [$net getName] taken up, since $pin lost its access point before"
 }
+if { $route_mode == "changed" } {
+  set ends [boundary_pin_ends $block]
+  set file [open $::env(REPORTS_DIR)/7_2_hold_boundary_pins.txt w]
+  foreach end $ends {
+    lassign $end net pin layer x y
+    puts $file "$pin $layer $x $y [$net getName]"
+    if { [$net getName] ni $rerouted } {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+  close $file
+  utl::info FLW 1092 "[llength $ends] pins with a wire end on a routing cell line away from their access point"
+}
 utl::info FLW 993 "[llength [lsort -unique $rerouted]] nets to route again"
 global_route -end_incremental
 
-# ECO_HOLD_ROUTE = all (the default) then takes up the wires of every other
-# signal and clock net too, and the router lays the whole block again along
-# the guides that global routing left, as the flow's own detailed route did.
-# With ECO_HOLD_ROUTE = changed only the nets above are routed again; on r22's
-# database that route ripped up nets tens of microns from any change and lost
-# pin after pin (runs r23 to r25), even with only four nets to route.
-set route_mode [expr { [info exists ::env(ECO_HOLD_ROUTE)] ? $::env(ECO_HOLD_ROUTE) : "all" }]
+# Nets that the setup step's slew repair left without wires are routed here too
+set bare 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr bare
+  }
+}
+utl::info FLW 1093 "$bare nets without wires before detailed routing"
+
+# With ECO_HOLD_ROUTE = changed (the default) only the nets above are routed.
+# ECO_HOLD_ROUTE = all, which the ECO stage falls back on when that route
+# fails, takes up the wires of every other signal and clock net too, and the
+# router lays the whole block again along the guides that global routing
+# left, as the flow's own detailed route did (release 1.1).
 if { $route_mode == "all" } {
   set taken 0
   foreach net [$block getNets] {
@@ -161,8 +291,26 @@ if { $route_mode == "all" } {
     incr taken
   }
   utl::info FLW 1060 "Wires of $taken more nets taken up; the block is routed again along its guides"
-} elseif { $route_mode != "changed" } {
-  utl::error FLW 1061 "ECO_HOLD_ROUTE must be all or changed, not $route_mode"
+}
+
+# Clock spacing rule off while the changed nets are routed
+# Reloaded from the database, the vias and stubs by which the flow's route
+# reaches the clock buffers' pins keep only the minimum spacing to the M2
+# supply rails and to nearby wires, so the router reads them against the
+# rule's double spacing: about 540 M2 spacing markers on the trunk nets that
+# it cannot clear (run r33). Those wires stay as routed, new wires keep the
+# minimum spacing to them, and the rule is put back before the database is
+# written.
+set ruled {}
+if { $route_mode == "changed" } {
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" } {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 1094 "Clock spacing rule off on [expr { [llength $ruled] / 2 }] nets for the route"
 }
 
 set stem [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "7_2_hold" }]
@@ -176,6 +324,9 @@ if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/7_2_hold_drc.rpt -o
     utl::error FLW 994 "Detailed routing lost the access point of [llength $failed] pins: $failed"
   }
   utl::error FLW 999 "Detailed routing failed: $message [join $failed]"
+}
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_2_hold_antennas.log
 

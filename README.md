@@ -77,9 +77,13 @@ typical-only view and are estimates.
   shapes, so each round's check after the splice finds such markers (4, 2,
   1, 0 in r31), and the next round keeps their gaps clear (the plan
   (doc/plan.rst), Revision B0).
-- The ECO stage routes the whole block again (about 60 minutes of detailed
-  routing in r31): its incremental route lost pin access on 1.1's database, for a
-  cause that was not found (run records r22 to r25).
+- The ECO stage now routes only its changed nets and those whose wires end
+  on a pin at a routing cell line, with a whole-block route as fallback. On
+  1.1's database it routed 148 nets in 18 minutes at 4 threads against the
+  whole block's 60 minutes, hold +4.64 ps at FF and setup +15.01 ps at SS
+  after the step (run record r33). The clock rule is off on the trunk for
+  that route, so new wires keep only the kit's minimum spacing to it, which
+  is not measured. That database has not been through sign-off.
 - Slew at FF is 305.4 ps against 320; the ECO stage repairs slew at SS only.
 - Hold at FF has 4.5 ps of margin, and SRAM paths are timed on the SRAM's
   typical-only view. A top that times the block flat may read hold a few ps
