@@ -771,13 +771,25 @@ since a session with both corners loaded read hold at the fast corner up to
 4.6 ps worse than sign-off on r12, while a fast-only session read sign-off's
 figure exactly. It extracts with the platform's via resistances, which the
 tech LEF leaves out of the database, and its parasitics then equal
-sign-off's. Slew comes first: where any pin is over its limit at SS on the
-extracted layout, the setup session runs ``repair_design`` with 10% in hand,
-legalises the new cells alone and gives their nets guides, which the hold
-step then routes. The flow repairs slew on global-route estimates, and on
-release 1.1's routed database one net of 142 loads behind a BUFx10 read
-496 ps at SS against 320, which sign-off failed (run r26); the repair split
-2 nets and sign-off then read 280.0 ps (run r27). Setup is repaired by
+sign-off's. Slew comes first. The flow repairs slew on global-route
+estimates, and on release 1.1's routed database one net of 142 loads behind
+a BUFx10 read 496 ps at SS against 320, which sign-off failed (run r26).
+Release 1.1 then repaired pins over the limit at SS and signed off at
+280.0 ps at SS but 305.4 ps at FF, both on ``_107987_/B`` of ``net9026``
+(run r34). That net has 108 loads behind a BUFx24, routed as a chain of
+3.07 kOhm to its far pin, so its slew is mostly the wire's, and the FF
+Liberty gives the loads about 18% more input capacitance (NAND2x1 B 1.130
+against 0.955 fF). The driver's faster edge at FF does not make up for it, so
+such a net is worst at the fast corner, where the repair did not look, and
+``repair_design`` does not see it at all, since its own estimate reads
+107.5 ps at FF against 260.0 ps extracted. The extraction session therefore
+lists every net within 25% of its limit at FF, and the setup session those
+at SS. ``repair_design`` takes the nets that it can see, and every other one
+is split in two, with a buffer at the middle of the far half of its loads
+(``split_loads``). The new cells are legalised alone and their nets get
+guides, which the hold step routes, and the close session names any net left
+within 10% of its limit at SS. The 25% covers the change that a second route
+of a net brings, -21% to +23% in run r31. Setup is repaired by
 swapping cells on the worst paths from LVT to SLVT, which keeps every footprint, pin and wire, so nothing is routed
 again for it. Hold gets one BUFx2 in front of each endpoint under 5 ps at the
 fast corner. Up to release 1.0 only the nets that these cells split were

@@ -33,7 +33,9 @@ signed off with their release bars. r32 is global placement with the scan
 enable off its pins, on copies of r31's pin-placed database and in CI, whose
 placed database also went through the tree stage and global route. r33 is
 trials of the ECO stage's route of its changed nets on r31's database, which
-found why that route lost pin access and then routed them clean. Cells are placed standard cells without
+found why that route lost pin access and then routed them clean. r34 names
+the pin and cause of release 1.1's worst slew at FF and tries the ECO stage's
+new slew repair, whose route did not finish. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -367,12 +369,24 @@ check), and area is the synthesised cell area with the SRAMs.
      - not run
      - 15,766
      - 75,688 placed
+   * - r33
+     - 12
      - trials of the ECO stage's hold step with ``ECO_HOLD_ROUTE=changed`` on r31's setup-step database: the lost pins come from wire ends of the flow's route on pins at routing-cell lines, and the clock spacing rule left about 540 markers on the reloaded trunk; trial e routed 148 nets in 17 min 40 s at 4 threads, against the whole block's 60 min at 8 in r31 (run record r33)
      - +15.01 (ECO stage, after the step)
      - 0
      - +4.64 (ECO stage, FF, after the step)
      -
      - 0 (the router's)
+     -
+     -
+   * - r34
+     - 12
+     - worst slew of release 1.1 named (``_107987_/B`` on ``net9026``, 305.4 ps at FF, 280.0 ps at SS; wire-dominated, 18% more pin load at FF), and the ECO stage's new repair at 25% margin at SS and FF on a copy of r31's flow database: 27 buffers by ``repair_design``, 6 nets split; its route did not finish (run record r34)
+     - +21.90 (ECO stage, SS, before the route)
+     - 0
+     - not measured
+     -
+     - not run
      -
      -
 
@@ -408,7 +422,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

@@ -84,7 +84,12 @@ typical-only view and are estimates.
   after the step (run record r33). The clock rule is off on the trunk for
   that route, so new wires keep only the kit's minimum spacing to it, which
   is not measured. That database has not been through sign-off.
-- Slew at FF is 305.4 ps against 320; the ECO stage repairs slew at SS only.
+- Slew at FF was 305.4 ps against 320 in release 1.1, on `net9026`, whose
+  slew is mostly wire and which the FF Liberty loads 18% more (run record
+  r34). The ECO stage now repairs every net within 25% of its limit at SS
+  and at FF, by `repair_design` or by splitting its loads. On 1.1's database
+  it split 6 nets, `net9026` among them, but the route after it did not
+  finish, so the figures after the repair are not measured.
 - Hold at FF has 4.5 ps of margin, and SRAM paths are timed on the SRAM's
   typical-only view. A top that times the block flat may read hold a few ps
   worse (the integration notes (doc/integration.rst), Port budgets).
