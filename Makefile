@@ -199,14 +199,23 @@ eco: finish
 	@# A failed attempt that names pins which lost their access point runs
 	@# again in a new session with their nets, up to ECO_HOLD_ATTEMPTS times.
 	@# An attempt that fails otherwise, or the last one, leaves the step to
-	@# route the whole block again along its guides (ECO_HOLD_ROUTE=all).
+	@# route the whole block again along its guides (ECO_HOLD_ROUTE=all). So
+	@# does a route of the changed nets that brings other nets closer to the
+	@# clock rule's nets than the rule's spacing on M3 to M7, since that route
+	@# takes the rule off the trunk (scripts/clock_rule_spacing.py).
 	lost=$(ECO_RESULTS)/7_2_hold_lost_pins.txt; mode=$(ECO_HOLD_ROUTE); \
 	for attempt in $$(seq 1 $(ECO_HOLD_ATTEMPTS)); do \
 		before=$$(cat $$lost 2>/dev/null | wc -l); \
 		if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_2_hold_$$attempt \
 			ECO_HOLD_ROUTE=$$mode; then \
 			cp $(ECO_LOGS)/7_2_hold_$$attempt.log $(ECO_LOGS)/7_2_hold.log; \
-			echo "ECO hold step: routed in attempt $$attempt with ECO_HOLD_ROUTE=$$mode"; exit 0; \
+			if [ $$mode = all ] || $(MAKE) --no-print-directory clock-rule-spacing \
+				CLOCK_RULE_DB=$(ECO_RESULTS)/7_2_hold.odb CLOCK_RULE_BASE=$(ECO_RESULTS)/7_1_setup.odb \
+				CLOCK_RULE_LAYERS=M3,M4,M5,M6,M7 CLOCK_RULE_WORK=$(ECO_LOGS)/7_2_hold_clock_rule_$$attempt; then \
+				echo "ECO hold step: routed in attempt $$attempt with ECO_HOLD_ROUTE=$$mode"; exit 0; \
+			fi; \
+			echo "ECO hold step: attempt $$attempt broke the clock rule's spacing, so the block is routed again along its guides"; \
+			mode=all; continue; \
 		fi; \
 		if [ $$mode = all ]; then echo "ECO hold step failed in attempt $$attempt"; exit 1; fi; \
 		after=$$(cat $$lost 2>/dev/null | wc -l); \

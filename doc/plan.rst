@@ -826,7 +826,11 @@ nets clean in 18 minutes at 4 threads, and left +4.64 ps of hold at FF and
 +15.01 ps of setup at SS, against +4.52 and +13.88 ps after the whole-block
 route (run r33). This is the default from release 1.2 on
 (``ECO_HOLD_ROUTE=changed``). Where its attempts fail, the stage routes the
-whole block again as before.
+whole block again as before. It does the same where the route of the changed
+nets leaves another net closer to a net of the clock rule than the rule's
+spacing on M3 to M7 (``make clock-rule-spacing``). On release 1.1 that route
+did so in 15 nets, at the kit's minimum spacing, while the whole-block route
+with the rule on left no such place above M2 (run r33).
 
 What hold is
 still short after routing is taken by SLVT to LVT

@@ -193,11 +193,48 @@ The figures are the ECO stage's own extraction. The rest of the stage
 trial e's database. The spacing of the new wires to the trunk, which the
 route kept at the minimum only, was not checked.
 
+Clock rule spacing after the route
+----------------------------------
+
+``make clock-rule-spacing`` (``scripts/clock_rule_spacing.py``) lists every
+place where a wire of another net stands closer to a net of the clock rule
+than the rule's spacing (36 nm on M2 and M3, 48 nm on M4 and M5, 64 nm on M6
+and M7, against minima of 18, 24 and 32 nm), and keeps those that a base
+database lacks. It passes on a database against itself and fails on a copy
+with one M3 wire 18 nm from the longest trunk segment, on a copy without the
+rule and on a missing file (``make clock-rule-spacing-fault``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, against its base
+     - places in all
+     - new places
+     - new on M3 to M7
+   * - trial e's ``7_2_hold.odb`` against ``7_1_setup.odb``
+     - 537 (416 against the M2 rails)
+     - 25, in 16 nets
+     - 23 (M3 7, M4 15, M5 1)
+   * - r31's A0 (whole block, rule on) against its flow database
+     - 500 (403 against the M2 rails)
+     - 164, all on M2
+     - 0
+
+Every new place of trial e is at the kit's minimum spacing, and every net
+in them is one that the step routed (3 hold-buffer nets, 11 nets of the
+boundary list, 2 of the slew repair); no trunk net changed. The longest are
+M4 runs of about 2 to 4 um along trunk wires (``u_spec_store.g_macro[1].sram.read_data[20]``
+beside ``clknet_leaf_144_clk_core``, 24 nm). Even with the rule on, the
+router does not keep its spacing around the trunk's M2 pads, so the
+whole-block route adds places on M2 too.
+
 Outcome
 -------
 
 ``ECO_HOLD_ROUTE=changed`` is the default of the ECO stage from release 1.2
 on, and the stage falls back on the whole-block route where the attempts of
 the changed route fail. Release 1.2 rebuilds A0 with it, and B0 and B1 are
-made on that A0. No run has yet confirmed that the ``all`` mode still gives
+made on that A0. The stage runs ``make clock-rule-spacing`` on M3 to M7
+after a route of the changed nets, and routes the whole block again where it
+finds a new place, as it would on trial e's database. No run has yet confirmed that the ``all`` mode still gives
 release 1.1's database by md5 after the change of the script.

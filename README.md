@@ -82,8 +82,10 @@ typical-only view and are estimates.
   1.1's database it routed 148 nets in 18 minutes at 4 threads against the
   whole block's 60 minutes, hold +4.64 ps at FF and setup +15.01 ps at SS
   after the step (run record r33). The clock rule is off on the trunk for
-  that route, so new wires keep only the kit's minimum spacing to it, which
-  is not measured. That database has not been through sign-off.
+  that route, and on that database 15 routed nets ran at the kit's minimum
+  spacing along trunk wires on M3 to M5 (`make clock-rule-spacing`), so the
+  stage routes the whole block again whenever that check finds such a place.
+  That database has not been through sign-off.
 - Slew at FF was 305.4 ps against 320 in release 1.1, on `net9026`, whose
   slew is mostly wire and which the FF Liberty loads 18% more (run record
   r34). The ECO stage now repairs every net within 25% of its limit at SS
@@ -136,6 +138,7 @@ own checks with their fault cases (logs in `build/ci/`).
 | `make b0-src`, `b0-synth`, `b0-eco`, `b0-count`, `xor` | B0's sources, synthesis, metal-only ECO, spare count, GDS XOR against A0 through M1 (`b0-count-fault`, `b0-drc-fault`: fault cases) |
 | `make place-image`, `final-image`, `unit-size` | layout pictures; cells and area by unit |
 | `make clock-levels`, `power-split`, `port-arrival` | the clock tree by level with its capacitance; the power split at TT on a sign-off run's activity; the clock's arrival at the port registers at each corner (each with a `-fault` case) |
+| `make clock-rule-spacing` | wires of other nets closer to the nets of the clock spacing rule than the rule's spacing, new against a base database (`CLOCK_RULE_DB`, by default the ECO hold step's, against `CLOCK_RULE_BASE`, the setup step's); `clock-rule-spacing-fault`: its fault cases |
 
 ## Layout of the repository
 
