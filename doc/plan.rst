@@ -1085,7 +1085,8 @@ have fails the step (run record r18), and the nets that it names are routed
 again in another round.
 
 The route session does not check corner spacing against special wiring or
-terminals: on release 1.1's A0 the check after the splice found Corner
+terminals, since neither the router nor its check looks at corner spacing
+where one of the two nets is special wiring (run r35): on release 1.1's A0 the check after the splice found Corner
 Spacing markers where the router's min-area patches stood 18 nm by 3 nm from
 a held via, which check_drc on the route session's own database did not
 report, and routing the named nets again only moved the markers (run

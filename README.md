@@ -72,11 +72,13 @@ typical-only view and are estimates.
 
 ## Open items
 
-- B0's ECO needs five route rounds on 1.1's A0 (about 75 minutes): the
-  route session does not check corner spacing against held wiring and kept
-  shapes, so each round's check after the splice finds such markers (4, 2,
-  1, 0 in r31), and the next round keeps their gaps clear (the plan
-  (doc/plan.rst), Revision B0).
+- B0's ECO needs five route rounds on 1.1's A0 (about 75 minutes). The
+  router and its check skip corner spacing wherever one net is special
+  wiring, as every held net is in the route session, so each round's check
+  after the splice finds such markers (4, 2, 1, 0 in r31). Held nets near the
+  route as regular FIXED nets gave two rounds with no new marker, but each
+  route then took 27 minutes, so no time was saved, and that script is not
+  in the flow (run record r35).
 - The ECO stage now routes only its changed nets and those whose wires end
   on a pin at a routing cell line, with a whole-block route as fallback. On
   1.1's database it routed 148 nets in 18 minutes at 4 threads against the
