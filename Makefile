@@ -235,22 +235,26 @@ eco: finish
 	cp $(ECO_RESULTS)/7_2_hold.spef $(ECO_RESULTS)/6_final.spef
 	test -f $(ECO_RESULTS)/6_final.gds
 
-# Sign-off of both revisions from a clean checkout. After the flow to GDS and
-# the ECO stage, A0's and B0's branches run side by side with RELEASE_JOBS
-# sign-off jobs each:
+# Sign-off of every revision from a clean checkout. After the flow to GDS and
+# the ECO stage, A0's branch and the metal-only revisions run side by side
+# with RELEASE_JOBS sign-off jobs each:
 #   release-a0  signoff run on A0, the clock report, the floorplan, placement,
 #               scan shift and four-state reset checks, and the views
-#   release-b0  signoff-b0 below
-# Each branch ends with signoff run --release of its revision, run only when
-# everything before it in the branch passed. SIGNOFF_ARGS goes to the two
-# plain sign-off runs. release is another name for signoff.
+#   release-b   B0's ECO, then release-b0 (signoff-b0 below) and release-b1
+#               (signoff-b1) side by side, B_JOBS at a time
+# Each revision's branch ends with signoff run --release of it, run only when
+# everything before it in the branch passed. SIGNOFF_ARGS goes to the plain
+# sign-off runs. release is another name for signoff. B1's ECO starts from
+# B0's final database, so it waits for B0's ECO; B_JOBS=1 runs B0's and B1's
+# checks one after the other where memory is short.
 SIGNOFF_RUN := $(SIGNOFF_OUT)/$(FLOW_VARIANT)
 RELEASE_JOBS ?= 6
+B_JOBS ?= 2
 
-.PHONY: signoff-a0 signoff-checks release-a0 release-b0 release-run-fault
+.PHONY: signoff-a0 signoff-checks release-a0 release-b release-b0 release-b1 signoff-b1 signoff-b1-command release-run-fault
 
 signoff: eco
-	$(MAKE) --no-print-directory -j2 -k release-a0 release-b0
+	$(MAKE) --no-print-directory -j2 -k release-a0 release-b
 
 release: signoff
 
@@ -289,6 +293,28 @@ signoff-b0:
 signoff-b0-command:
 	signoff run signoff/awka_dtf_b0.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
 
+# Revision B1 from B0's final database, as B0 from A0's: the patched sources,
+# their synthesis and the ECO of change 3, then the spare count and its fault
+# cases, the routing-rule check's fault cases, the XOR against A0 through M1
+# and against B0 on every layer with its fault case, signoff run on B1, the
+# clock report, the floorplan, placement and scan shift checks, and B1's
+# views. B0's ECO is not called here, since release-b has built it and
+# B0's branch checks its stamps at the same time.
+B1_NAMES = $(B0_NAMES) B1_VARIANT=$(ECO_VARIANT)_b0_b1
+
+signoff-b1:
+	@test -f $(FLOW_WORK)/results/asap7/awka_dtf/$(ECO_VARIANT)_b0/6_final.gds || \
+		{ echo "no B0 database: B1 is made on it, so make b0-eco (or signoff-b0) comes first"; exit 1; }
+	$(MAKE) --no-print-directory -j1 -k $(B1_NAMES) b1-src b1-synth b1-eco
+	status=0; \
+	$(MAKE) --no-print-directory -j1 -k $(B1_NAMES) b1-count b1-count-fault b1-drc-fault b1-xor b1-xor-fault || status=1; \
+	$(MAKE) --no-print-directory -j1 -k FLOW_VARIANT=$(ECO_VARIANT)_b0_b1 \
+		signoff-b1-command signoff-clock signoff-floorplan signoff-placed scan-sim views views-check || status=1; \
+	exit $$status
+
+signoff-b1-command:
+	signoff run signoff/awka_dtf_b1.toml -j $(THREADS) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
+
 # A revision whose sign-off or own checks failed cannot meet the release
 # bars, so they are not run for it, and the target fails.
 release-a0:
@@ -297,11 +323,22 @@ release-a0:
 	signoff run signoff/awka_dtf.toml -j $(RELEASE_JOBS) -D variant=$(ECO_VARIANT) --release \
 		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_release
 
+release-b:
+	$(MAKE) --no-print-directory -j1 $(B0_NAMES) b0-eco || \
+		{ echo "B0's ECO failed: neither B0's nor B1's checks and release bars were run"; exit 1; }
+	$(MAKE) --no-print-directory -j$(B_JOBS) -k release-b0 release-b1
+
 release-b0:
 	$(MAKE) --no-print-directory -j1 signoff-b0 THREADS=$(RELEASE_JOBS) || \
 		{ echo "B0 failed its ECO, its sign-off or an own check: its release bars were not run"; exit 1; }
 	signoff run signoff/awka_dtf_b0.toml -j $(RELEASE_JOBS) -D variant=$(ECO_VARIANT)_b0 --release \
 		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_b0_release
+
+release-b1:
+	$(MAKE) --no-print-directory -j1 signoff-b1 THREADS=$(RELEASE_JOBS) || \
+		{ echo "B1 failed its ECO, its sign-off or an own check: its release bars were not run"; exit 1; }
+	signoff run signoff/awka_dtf_b1.toml -j $(RELEASE_JOBS) -D variant=$(ECO_VARIANT)_b0_b1 --release \
+		--out $(SIGNOFF_OUT)/$(ECO_VARIANT)_b0_b1_release
 
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -319,5 +356,5 @@ signoff-floorplan:
 signoff-placed:
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -threads $(THREADS) -exit scripts/check_placed.tcl
 
-# Revision B0, hand-off views and CI, each in a file of its own
+# Revisions B0 and B1, hand-off views and CI, each in a file of its own
 include $(sort $(wildcard mk/*.mk))

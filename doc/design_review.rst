@@ -462,3 +462,114 @@ plan, the flow or the integration notes; CR-6 confirmed the plan's claim.
      - low
      - Corrected in the plan.
      - the plan, Clock tree and Timing closure
+
+Revision B1
+-----------
+
+Revision B1 adds ``REVISION`` at 0x03 by a metal-only change on B0's
+database (Awka-DTF plan, Revision B1). Its plan had two reviews by reading.
+The first found B1R-1 to B1R-5 before the plan was written out, and the
+second read the written plan, its RTL patch and release 1.1's B0 netlist and
+found B1R-6 to B1R-12. B1R-7 changed where the data terms go, and B1R-6,
+B1R-9, B1R-10 and B1R-11 changed the testbench, the configuration and the
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1R-1
+     - The locked testbench's ``ring`` run expects the error bit and data 0
+       at 0x03, so B1 fails it (``read of 0x03 answered status 0x00 data
+       0xb1``).
+     - high
+     - ``eco/b1_tb.patch`` on top of B0's expects 0xB1 at 0x03 in B1 and the
+       error in A0 and B0, inside the ``ring`` run, since the bench allows
+       twelve runs.
+     - bench on B1 (12 runs pass); ``make b1-bench-fault`` (the patched run fails on B0's RTL with ``+rev=b1``, passes with ``+rev=b0``)
+   * - B1R-2
+     - A0 and B0 both answer 0x03 with the error, so ``REVISION`` cannot
+       tell B0, which allows abort and begin together, from A0.
+     - medium
+     - The interface says so: firmware that gets the error must treat the
+       block as A0.
+     - Awka-DTF interface, Registers and Transactions; bench ``ring`` with no ``+rev`` and ``+rev=b0`` expects the error
+   * - B1R-3
+     - The data terms end on the D pins of ``read_value_q[7,5,4,0]``, which
+       also end the status crossing paths from ``u_regs.snapshot_q*`` under
+       the 800 ps bound.
+     - medium
+     - The paths are timed before and after the edit at SS and FF; one gate
+       is added on each.
+     - B1's ECO timing and sign-off on its database (run record r36: 330.6 ps of setup left at SS; slack and crossings pass)
+   * - B1R-4
+     - ``address_q`` holds the previous frame's address at the byte-2 edge,
+       and an ungated decode would answer frames for other nodes or writes.
+     - low
+     - The decode takes ``in_data_q`` at byte 2, every term is gated by the
+       byte-2 take and the own frame, and the decode by a read.
+     - bench ``ring`` (requests for hops 1 to 127 with 0x03 pass unchanged, writes to 0x03 get the error); sign-off on B1 (equiv)
+   * - B1R-5
+     - One island may not hold the change.
+     - low
+     - The gates come from the island nearest the read path and its
+       neighbours, at most 30 cells.
+     - ``make b1-count`` and its fault cases (run record r36: 15 cells on three islands, the three faults fail)
+   * - B1R-6
+     - With ``+rev=b1`` the bench ran in A0 mode, so ``txn``, ``overflow``
+       and ``random`` failed on ``STATE`` bit 2, and ``random`` never sent
+       abort and begin together.
+     - high
+     - ``+rev=b1`` sets the B0 expectations too.
+     - bench on B1 (12 runs pass)
+   * - B1R-7
+     - ``read_value_q`` has a synchronous clear on a refusal in the last gate
+       before each D pin, where the status word also enters. A term ahead of
+       that gate is masked at 0x03, which the map refuses, and the read
+       returns 0.
+     - medium
+     - Each data term goes on the D net. r31 leaves 381 to 470 ps of slack
+       at SS and 579 to 626 ps at FF on the four crossing endpoints.
+     - B1's ECO (run record r36: no net ahead of the D pin exists, the OR sits on it); equivalence in sign-off on B1 passes; gatesim with B1's testbench not run yet
+   * - B1R-8
+     - The plan used RTL names that the netlist does not have
+       (``in_data_q`` is ``u_ring_node.reg_write_data[*]``,
+       ``command_write_q`` is ``reg_command_write``) and gave no query
+       table, and the taps lie 40 um apart, so "the nearest island" was
+       ambiguous.
+     - low
+     - The plan lists every query with its value on the database, and a
+       query that matches nothing stops the script.
+     - the plan, Revision B1; ``make b1-eco``
+   * - B1R-9
+     - The [frozen] exceptions copied from B0 do not cover B1's new nets.
+     - low
+     - B1's nets are named ``b1_*`` and listed with their reason.
+     - sign-off on B1 (frozen): in r36 it named one more router VIA12 (``net11222``), since listed, not run again yet
+   * - B1R-10
+     - An XOR of B0 and B1 that only lists the layers that differ cannot
+       fail.
+     - low
+     - It fails on any difference outside M2 to M7 and V1 to V6, and has a
+       fault case.
+     - ``make b1-xor`` and ``b1-xor-fault``, not run yet
+   * - B1R-11
+     - ``mk/b1.mk`` took the testbench patch by wildcard, so a missing patch
+       gave B0's bench without a message, and the verification plan had no
+       B1 section.
+     - low
+     - The patch is a plain prerequisite, and Verification has a Revision B1
+       section with the cases.
+     - ``make b1-src``; Verification, Revision B1
+   * - B1R-12
+     - ``make signoff`` had no branch for B1, and the plan named only part of
+       the own checks that B0's branch runs.
+     - low
+     - B1 has a branch of its own that starts once B0's database exists and
+       runs B0's own checks on B1.
+     - ``make signoff``, whose B1 branch has not run yet

@@ -1266,6 +1266,120 @@ expected: a NAND and NOR tree for the eleven decode inputs, an OR gate for
 each data bit (an AO22x1 with both pairs tied together serves as one) and an
 AND gate for the error bit. Spare cells that B0 took are not used again.
 
+The ECO script of B1
+~~~~~~~~~~~~~~~~~~~~
+
+Both revisions share one ECO script, ``flow/scripts/b0_eco.tcl``: the wire
+surgery, the route input, the splice of the new wires, the M2 patch, the M1
+compare, the instance check and the timing of the changed paths. A change
+script of each revision (``b0_change.tcl``, ``b1_change.tcl``) finds its
+objects by query, rewires the spare cells and writes its spare cells by
+change (``b0_changes.txt``, ``b1_changes.txt``). ``make b1-eco`` copies B0's
+final results into the variant ``$(B0_VARIANT)_b1`` and runs B0's rounds
+there. The routing-rule check compares with B0's database, kept beside as
+``b0_final.odb``, while the M1 compare and sign-off's frozen check compare
+with A0's, kept as ``a0_final.odb``, so what B0 left in M1 is judged again.
+
+Synthesis names the port flops ``in_data_q`` ``reg_write_data`` and the command flop
+``reg_command_write``, after the ring node's outputs that they drive. The
+scan flops have only QN, so the address bits enter as their QN nets: bits 2
+to 7 must be clear, so their QN nets go in pairs to NAND2x1, and bits 0 and
+1 enter NOR2x1 on their QN, one with the own-frame QN and one with the hold
+enable of the byte-2 registers, which is the complement of the byte-2 take.
+The command's true net comes from the inverter on its QN. Ten gates make the
+read, each literal on one input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - gate
+     - function
+   * - ``b1_address_3_2_n``, ``b1_address_5_4_n``, ``b1_address_7_6_n``
+     - NAND2x1 of two address QN nets
+     - not both bits clear
+   * - ``b1_address_5_2_clear``
+     - NOR2x1 of the first two
+     - bits 2 to 5 clear
+   * - ``b1_address_7_6_read``
+     - NOR2x1 of ``b1_address_7_6_n`` and the true command
+     - bits 6 and 7 clear, a read
+   * - ``b1_own_address_0``
+     - NOR2x1 of the own-frame QN and bit 0's QN
+     - own frame, bit 0 set
+   * - ``b1_take_address_1``
+     - NOR2x1 of bit 1's QN and the hold enable
+     - byte-2 take, bit 1 set
+   * - ``b1_revision_upper_n``, ``b1_revision_lower_n``
+     - NAND2x1 of the two pairs above
+     - the inverted read, in two halves
+   * - ``b1_revision_read``
+     - NOR2x1 of the two halves
+     - the read
+
+An AO22x1 with A1 and A2 on one net and B1 and
+B2 on another is the OR. The error bit's AO22x1 takes B0's D on A1 and B1
+and the two halves of the inverted read on A2 and B2.
+
+The script queries these objects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - query
+     - on release 1.1's B0 (r31)
+   * - port data flops
+     - registers ``u_ring_node.in_data_q[0..7]`` or
+       ``u_ring_node.reg_write_data[0..7]``, each tapped at its QN net
+     - ``reg_write_data[0..7]``
+   * - data flops
+     - registers ``u_ring_node.read_value_q[b]`` for the bits set in 0xB1
+     - bits 0, 4, 5 and 7
+   * - error flop
+     - register ``u_ring_node.ring_out_data[0]``
+     -
+   * - own frame and command
+     - registers ``u_ring_node.own_frame_q*`` and
+       ``u_ring_node.*command_write*``, the true command from the inverter on
+       its QN
+     - ``reg_command_write``
+   * - hold enable
+     - the input paired with the flop's own Q (an inverter on its QN) in an
+       AO22 load mux at the D pin of a ``read_value_q`` or ``address_q``
+       register, followed back through buffers; every register that shows
+       such a mux must give the same net
+     - ``_054910_`` (NAND2x1), from 5 registers
+   * - read island
+     - island nearest the four data flops with two free NAND2x1 and NOR2x1
+     - ``spare_25``, 59.8 um from the four flops in all
+   * - OR and AND cells
+     - for each data flop and then the error flop, the free AO22x1 on the
+       island nearest that flop
+     - ``spare_25_ao22x1_0``, ``_1`` (bits 0, 4), ``spare_17_ao22x1_0``,
+       ``_1`` (bits 5, 7), ``spare_24_ao22x1_0`` (error bit)
+   * - decode cells
+     - free NAND2x1 and NOR2x1 of the read island, then of the islands
+       nearest the middle of the data flops, the own-frame and command flops
+       and the hold enable's driver
+     - ``spare_25``, ``spare_17``, ``spare_24``
+   * - free spare cells
+     - as for B0, at most two of a kind from one island
+     -
+
+At most two cells of a kind come from one island, because an island's cells
+sit in a few rows and every pin that a change uses needs a VIA12 on the M2
+tracks over them. A first trial that took all four NAND2x1 of ``spare_25``
+crowded those tracks, and one output found no place for its VIA12.
+
+Run r36 applied the script to release 1.1's B0 database (``make
+A0_VARIANT=base_eco B0_VARIANT=base_eco_b0 b1-eco``). Change 3 took 15 spare
+cells (5 NAND2x1, 5 NOR2x1, 5 AO22x1) on ``spare_25``, ``spare_17`` and
+``spare_24``, and the crossing paths into the four D pins kept at least
+330 ps of setup slack at SS (381 ps before the edit). The rounds did not end
+clean: after the eighth, the routing check still found 5 markers that B0
+does not have, all on the rerouted tie net of ``spare_17`` (run record r36).
+
 Checks of B1
 ~~~~~~~~~~~~
 

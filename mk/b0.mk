@@ -66,7 +66,7 @@ b0-force:
 
 # Checksums of the B0 scripts, rewritten only when one changes, so that a
 # fresh checkout of the same scripts does not start the ECO again
-B0_SCRIPTS := flow/scripts/b0_eco.tcl flow/scripts/b0_route.tcl flow/scripts/b0_drc.tcl
+B0_SCRIPTS := flow/scripts/b0_eco.tcl flow/scripts/b0_change.tcl flow/scripts/b0_route.tcl flow/scripts/b0_drc.tcl
 B0_SCRIPTS_STAMP := $(B0_WORK)/b0_scripts.md5
 
 $(B0_SCRIPTS_STAMP): b0-force
@@ -75,61 +75,72 @@ $(B0_SCRIPTS_STAMP): b0-force
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Metal-only ECO in a variant of its own, then the flow's final report and GDS
-# The ECO script edits A0's database twice. The first pass writes the DEF
-# for the route of the changed nets alone, and the second takes the new
+# The ECO script edits the start database twice. The first pass writes the
+# DEF for the route of the changed nets alone, and the second takes the new
 # wires from that route, and b0_drc.tcl checks the routing rules where wires
-# came or went, against A0 in the same windows. Where the route or that
-# check finds violations against held nets, those nets join the route in
-# another round; where the route leaves a violation between two routed
-# nets, or the check finds a corner-spacing marker or one that names no net
-# to route again, the next round keeps its box clear (at most eight rounds).
-# a0_final.odb keeps A0's database beside B0's for the frozen comparison.
+# came or went, against the comparison database in the same windows. Where
+# the route or that check finds violations against held nets, those nets
+# join the route in another round; where the route leaves a violation
+# between two routed nets, or the check finds a corner-spacing marker or one
+# that names no net to route again, the next round keeps its box clear (at
+# most eight rounds). The arguments are the variant, its results and
+# reports, the stem of the logs, the comparison revision in lower case (its
+# database is NAME_final.odb in the variant) and as the messages name it.
+# ECO_CALL holds the variables of the ECO script for the revision.
 B0_ROUNDS := 1 2 3 4 5 6 7 8
+ECO_SCRIPTS := $(CURDIR)/flow/scripts
+
+define eco_rounds
+	ok=0; for round in $(B0_ROUNDS); do \
+		rm -f $(2)/7_b0_rip_next.txt $(2)/7_b0_blocks_next.txt $(2)/6_1_fill.odb; \
+		$(B0_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/b0_eco.tcl \
+			RUN_LOG_NAME_STEM=$(4)_prepare_$$round B0_STEP=prepare $(ECO_CALL) || exit 1; \
+		$(B0_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/b0_route.tcl \
+			RUN_LOG_NAME_STEM=$(4)_route_$$round || exit 1; \
+		if [ -f $(2)/7_b0_rip_next.txt ]; then \
+			mv $(2)/7_b0_rip_next.txt $(2)/7_b0_rip.txt; \
+			if [ -f $(2)/7_b0_blocks_next.txt ]; then \
+				mv $(2)/7_b0_blocks_next.txt $(2)/7_b0_blocks.txt; \
+			fi; \
+			continue; \
+		fi; \
+		again=0; \
+		if [ -f $(2)/7_b0_blocks_next.txt ]; then \
+			mv $(2)/7_b0_blocks_next.txt $(2)/7_b0_blocks.txt; again=1; \
+		fi; \
+		$(B0_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/b0_eco.tcl \
+			RUN_LOG_NAME_STEM=$(4)_eco_$$round B0_STEP=finish $(ECO_CALL); finish=$$?; \
+		test -f $(2)/6_1_fill.odb || exit 1; \
+		$(B0_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/b0_drc.tcl \
+			RUN_LOG_NAME_STEM=$(4)_drc_$(5)_$$round B0_DRC_DB=$(2)/$(5)_final.odb \
+			B0_DRC_REPORT=$(3)/$(4)_drc_$(5).rpt || exit 1; \
+		$(B0_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/b0_drc.tcl \
+			RUN_LOG_NAME_STEM=$(4)_drc_$$round B0_DRC_DB=$(2)/6_1_fill.odb B0_DRC_BASE_NAME=$(6) \
+			B0_DRC_REPORT=$(3)/$(4)_drc.rpt B0_DRC_BASE=$(3)/$(4)_drc_$(5).rpt; drc=$$?; \
+		if [ -f $(2)/7_b0_rip_next.txt ]; then \
+			mv $(2)/7_b0_rip_next.txt $(2)/7_b0_rip.txt; again=1; \
+		fi; \
+		if [ -f $(2)/7_b0_blocks_next.txt ]; then \
+			mv $(2)/7_b0_blocks_next.txt $(2)/7_b0_blocks.txt; again=1; \
+		fi; \
+		[ $$again -eq 1 ] && continue; \
+		[ $$finish -eq 0 ] && [ $$drc -eq 0 ] && ok=1; break; \
+	done; [ $$ok -eq 1 ]
+	test -f $(2)/6_1_fill.odb
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+	$(B0_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+# a0_final.odb keeps A0's database beside B0's for the frozen comparison.
 b0-eco: $(B0_RESULTS)/6_final.gds
 
+$(B0_RESULTS)/6_final.gds: ECO_CALL = ECO_REVISION=B0 ECO_CHANGE_SCRIPT=$(ECO_SCRIPTS)/b0_change.tcl
 $(B0_RESULTS)/6_final.gds: $(B0_STAMP) $(B0_SCRIPTS_STAMP)
 	rm -rf $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	mkdir -p $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	cp $(addprefix $(A0_RESULTS)/,$(A0_FINAL)) $(B0_RESULTS)/
 	cp $(A0_RESULTS)/6_final.odb $(B0_RESULTS)/a0_final.odb
-	ok=0; for round in $(B0_ROUNDS); do \
-		rm -f $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/6_1_fill.odb; \
-		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
-			RUN_LOG_NAME_STEM=7_b0_prepare_$$round B0_STEP=prepare || exit 1; \
-		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_route.tcl \
-			RUN_LOG_NAME_STEM=7_b0_route_$$round || exit 1; \
-		if [ -f $(B0_RESULTS)/7_b0_rip_next.txt ]; then \
-			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; \
-			if [ -f $(B0_RESULTS)/7_b0_blocks_next.txt ]; then \
-				mv $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/7_b0_blocks.txt; \
-			fi; \
-			continue; \
-		fi; \
-		again=0; \
-		if [ -f $(B0_RESULTS)/7_b0_blocks_next.txt ]; then \
-			mv $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/7_b0_blocks.txt; again=1; \
-		fi; \
-		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_eco.tcl \
-			RUN_LOG_NAME_STEM=7_b0_eco_$$round B0_STEP=finish; finish=$$?; \
-		test -f $(B0_RESULTS)/6_1_fill.odb || exit 1; \
-		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_drc.tcl \
-			RUN_LOG_NAME_STEM=7_b0_drc_a0_$$round B0_DRC_DB=$(B0_RESULTS)/a0_final.odb \
-			B0_DRC_REPORT=$(B0_REPORTS)/7_b0_drc_a0.rpt || exit 1; \
-		$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0_drc.tcl \
-			RUN_LOG_NAME_STEM=7_b0_drc_$$round B0_DRC_DB=$(B0_RESULTS)/6_1_fill.odb \
-			B0_DRC_REPORT=$(B0_REPORTS)/7_b0_drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt; drc=$$?; \
-		if [ -f $(B0_RESULTS)/7_b0_rip_next.txt ]; then \
-			mv $(B0_RESULTS)/7_b0_rip_next.txt $(B0_RESULTS)/7_b0_rip.txt; again=1; \
-		fi; \
-		if [ -f $(B0_RESULTS)/7_b0_blocks_next.txt ]; then \
-			mv $(B0_RESULTS)/7_b0_blocks_next.txt $(B0_RESULTS)/7_b0_blocks.txt; again=1; \
-		fi; \
-		[ $$again -eq 1 ] && continue; \
-		[ $$finish -eq 0 ] && [ $$drc -eq 0 ] && ok=1; break; \
-	done; [ $$ok -eq 1 ]
-	test -f $(B0_RESULTS)/6_1_fill.odb
-	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
-	$(B0_ORFS) FLOW_VARIANT=$(B0_VARIANT) do-6_report do-gds
+	$(call eco_rounds,$(B0_VARIANT),$(B0_RESULTS),$(B0_REPORTS),7_b0,a0,A0)
 	test -f $@
 
 # Spare cells that each change takes, against the final database
@@ -159,52 +170,59 @@ b0-count-fault: $(B0_RESULTS)/6_final.gds
 			echo "spare count did not fail against A0's database"; exit 1; \
 		fi
 
-# The routing check of the ECO (flow/scripts/b0_drc.tcl) must fail on B0's
-# database with one wire of a new net laid across its window, and name that
-# net for another round; it must fail when no window is listed; and the same
-# call on B0's own database must pass. Each case runs in a folder of its own
-# with copies of the ECO's lists, since the check writes its rip list there.
+# The routing check of the ECO (flow/scripts/b0_drc.tcl) must fail on the
+# revision's database with one wire of a new net laid across its window, and
+# name that net for another round; it must fail when no window is listed;
+# and the same call on the revision's own database must pass. Each case runs
+# in a folder of its own with copies of the ECO's lists, since the check
+# writes its rip list there. The arguments are the revision, its results and
+# reports, the fault folder, the stem of the ECO's logs, the comparison
+# revision in lower case and as the messages name it.
 B0_DRC_FAULT := $(B0_WORK)/drc_fault
 B0_DRC_CALL = openroad -exit -no_splash -threads $(B0_THREADS) $(CURDIR)/flow/scripts/b0_drc.tcl
 
-b0-drc-fault:
-	@test -f $(B0_RESULTS)/6_final.gds || { echo "no B0 database: run make b0-eco first"; exit 1; }
-	rm -rf $(B0_DRC_FAULT)
+define eco_drc_fault
+	@test -f $(2)/6_final.gds || { echo "no $(1) database: run make $(shell echo $(1) | tr A-Z a-z)-eco first"; exit 1; }
+	rm -rf $(4)
 	for case in own short nowindow; do \
-		mkdir -p $(B0_DRC_FAULT)/$$case; \
-		cp $(addprefix $(B0_RESULTS)/,7_b0_windows.txt 7_b0_changed.txt 7_b0_reducible.txt) $(B0_DRC_FAULT)/$$case/; \
-		if [ -f $(B0_RESULTS)/7_b0_rip.txt ]; then cp $(B0_RESULTS)/7_b0_rip.txt $(B0_DRC_FAULT)/$$case/; fi; \
+		mkdir -p $(4)/$$case; \
+		cp $(addprefix $(2)/,7_b0_windows.txt 7_b0_changed.txt 7_b0_reducible.txt) $(4)/$$case/; \
+		if [ -f $(2)/7_b0_rip.txt ]; then cp $(2)/7_b0_rip.txt $(4)/$$case/; fi; \
 	done
-	: > $(B0_DRC_FAULT)/nowindow/7_b0_windows.txt
-	FAULT_DB_IN=$(B0_RESULTS)/6_1_fill.odb FAULT_WINDOWS=$(B0_RESULTS)/7_b0_windows.txt \
-		FAULT_DB_OUT=$(B0_DRC_FAULT)/short/fault.odb \
-		openroad -exit -no_splash tests/cases/b0_drc_fault.tcl > $(B0_DRC_FAULT)/short/inject.log 2>&1 || \
-		{ cat $(B0_DRC_FAULT)/short/inject.log; exit 1; }
-	@RESULTS_DIR=$(B0_DRC_FAULT)/own B0_DRC_DB=$(B0_RESULTS)/6_1_fill.odb \
-		B0_DRC_REPORT=$(B0_DRC_FAULT)/own/drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt \
-		$(B0_DRC_CALL) > $(B0_DRC_FAULT)/own.log 2>&1; status=$$?; grep "FLW-105" $(B0_DRC_FAULT)/own.log; \
-		if [ $$status -eq 0 ] && grep -q "FLW-1056" $(B0_DRC_FAULT)/own.log; then \
-			echo "B0 routing check passed on B0's database, as it must"; \
+	: > $(4)/nowindow/7_b0_windows.txt
+	FAULT_DB_IN=$(2)/6_1_fill.odb FAULT_WINDOWS=$(2)/7_b0_windows.txt \
+		FAULT_DB_OUT=$(4)/short/fault.odb \
+		openroad -exit -no_splash tests/cases/b0_drc_fault.tcl > $(4)/short/inject.log 2>&1 || \
+		{ cat $(4)/short/inject.log; exit 1; }
+	@RESULTS_DIR=$(4)/own B0_DRC_DB=$(2)/6_1_fill.odb B0_DRC_BASE_NAME=$(7) \
+		B0_DRC_REPORT=$(4)/own/drc.rpt B0_DRC_BASE=$(3)/$(5)_drc_$(6).rpt \
+		$(B0_DRC_CALL) > $(4)/own.log 2>&1; status=$$?; grep "FLW-105" $(4)/own.log; \
+		if [ $$status -eq 0 ] && grep -q "FLW-1056" $(4)/own.log; then \
+			echo "$(1) routing check passed on $(1)'s database, as it must"; \
 		else \
-			echo "B0 routing check did not pass on B0's database"; exit 1; \
+			echo "$(1) routing check did not pass on $(1)'s database"; exit 1; \
 		fi
-	@RESULTS_DIR=$(B0_DRC_FAULT)/short B0_DRC_DB=$(B0_DRC_FAULT)/short/fault.odb \
-		B0_DRC_REPORT=$(B0_DRC_FAULT)/short/drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt \
-		$(B0_DRC_CALL) > $(B0_DRC_FAULT)/short.log 2>&1; status=$$?; grep "FLW-105" $(B0_DRC_FAULT)/short.log | cut -c1-300; \
-		if [ $$status -ne 0 ] && grep -q "FLW-1055" $(B0_DRC_FAULT)/short.log \
-			&& grep -qx "b0_drc_fault" $(B0_DRC_FAULT)/short/7_b0_rip_next.txt; then \
-			echo "B0 routing check failed on the added wire and named its net, as it must"; \
+	@RESULTS_DIR=$(4)/short B0_DRC_DB=$(4)/short/fault.odb B0_DRC_BASE_NAME=$(7) \
+		B0_DRC_REPORT=$(4)/short/drc.rpt B0_DRC_BASE=$(3)/$(5)_drc_$(6).rpt \
+		$(B0_DRC_CALL) > $(4)/short.log 2>&1; status=$$?; grep "FLW-105" $(4)/short.log | cut -c1-300; \
+		if [ $$status -ne 0 ] && grep -q "FLW-1055" $(4)/short.log \
+			&& grep -qx "b0_drc_fault" $(4)/short/7_b0_rip_next.txt; then \
+			echo "$(1) routing check failed on the added wire and named its net, as it must"; \
 		else \
-			echo "B0 routing check did not fail on the added wire"; exit 1; \
+			echo "$(1) routing check did not fail on the added wire"; exit 1; \
 		fi
-	@RESULTS_DIR=$(B0_DRC_FAULT)/nowindow B0_DRC_DB=$(B0_RESULTS)/6_1_fill.odb \
-		B0_DRC_REPORT=$(B0_DRC_FAULT)/nowindow/drc.rpt B0_DRC_BASE=$(B0_REPORTS)/7_b0_drc_a0.rpt \
-		$(B0_DRC_CALL) > $(B0_DRC_FAULT)/nowindow.log 2>&1; status=$$?; grep "FLW-105" $(B0_DRC_FAULT)/nowindow.log; \
-		if [ $$status -ne 0 ] && grep -q "FLW-1050" $(B0_DRC_FAULT)/nowindow.log; then \
-			echo "B0 routing check failed with no window listed, as it must"; \
+	@RESULTS_DIR=$(4)/nowindow B0_DRC_DB=$(2)/6_1_fill.odb B0_DRC_BASE_NAME=$(7) \
+		B0_DRC_REPORT=$(4)/nowindow/drc.rpt B0_DRC_BASE=$(3)/$(5)_drc_$(6).rpt \
+		$(B0_DRC_CALL) > $(4)/nowindow.log 2>&1; status=$$?; grep "FLW-105" $(4)/nowindow.log; \
+		if [ $$status -ne 0 ] && grep -q "FLW-1050" $(4)/nowindow.log; then \
+			echo "$(1) routing check failed with no window listed, as it must"; \
 		else \
-			echo "B0 routing check did not fail with no window listed"; exit 1; \
+			echo "$(1) routing check did not fail with no window listed"; exit 1; \
 		fi
+endef
+
+b0-drc-fault:
+	$(call eco_drc_fault,B0,$(B0_RESULTS),$(B0_REPORTS),$(B0_DRC_FAULT),7_b0,a0,A0)
 
 # Probe of the ECO's M2 patch on small kept VIA12 pads, on A0's final
 # database: it must pass, and fail when any side is taken as clear

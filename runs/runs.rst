@@ -36,7 +36,8 @@ trials of the ECO stage's route of its changed nets on r31's database, which
 found why that route lost pin access and then routed them clean. r34 names
 the pin and cause of release 1.1's worst slew at FF and tries the ECO stage's
 new slew repair, whose route did not finish. r35 finds why B0's route needs
-five rounds and tries a route session that sees the held wiring. Cells are placed standard cells without
+five rounds and tries a route session that sees the held wiring. r36 is
+B1's ECO on r31's B0, whose rounds did not end clean. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -400,6 +401,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (frozen, lvs, routing and drc pass)
      -
      - 83,149 (A0's placement, kept)
+   * - r36
+     - 12
+     - B1's ECO on copies of r31's A0 and B0: change 3 in 15 spare cells on three islands; eight rounds, and the check after the last still found 5 markers that B0 lacks, all on ``spare_17_tie_lo``; sign-off on the last round's database: SIGNOFF FAIL, 24 checks pass (equiv, rtl, drc, lvs, routing, slack among them), bench and its kin fail without B1's testbench, frozen names one router VIA12 (run record r36)
+     - +14.8 (sign-off)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off's DRC passes)
+     -
+     - 83,149 (A0's placement, kept)
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -433,7 +444,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

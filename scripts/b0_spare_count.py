@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-# Spare cells taken by each B0 change, from the ECO's list and, with --odb, the database
-# (plain python3 for the list alone; openroad -python with --odb)
+# Spare cells taken by each change of B0 and B1, from the ECOs' lists and, with
+# --odb, the database (plain python3 for the lists alone; openroad -python with --odb)
 import argparse
 import collections
 import os
 import re
 import sys
 
-CHANGE_LIMITS = {1: 30}
+CHANGE_LIMITS = {1: 30, 3: 30}
 SPARE_KINDS = ("nand2x1", "nor2x1", "invx1", "aoi21x1", "oai21x1", "ao22x1", "xor2x1", "bufx2", "sdfhx1")
 SPARE_NAME = re.compile(r"^(spare_\d+)_(" + "|".join(SPARE_KINDS) + r")_\d+$")
 TIE_NAME = re.compile(r"^(spare_\d+)_tie$")
@@ -46,8 +46,11 @@ def check_list(changes):
         elif not master.lower().startswith(match.group(2) + "_asap7_75t_"):
             fail(f"{cell} (change {change}) is listed as {master}, which is not its spare type")
 
+    # A revision carries every change before its own, so each limited change
+    # up to the last one listed must have cells
+    last = max((item[0] for item in changes), default=0)
     for change in sorted(CHANGE_LIMITS):
-        if not any(item[0] == change for item in changes):
+        if change <= last and not any(item[0] == change for item in changes):
             fail(f"no cell is listed for change {change}")
 
 
@@ -122,13 +125,16 @@ def check_database(changes, path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("changes", help="b0_changes.txt from the ECO's results")
+    parser.add_argument("changes", nargs="+", help="b0_changes.txt, and b1_changes.txt for B1, from the ECO's results")
     parser.add_argument("--odb", help="database whose spare cells are held against the list")
     arguments = parser.parse_args()
 
-    changes = read_changes(arguments.changes)
-    if not changes:
-        fail(f"{arguments.changes} lists no cell")
+    changes = []
+    for path in arguments.changes:
+        listed = read_changes(path)
+        if not listed:
+            fail(f"{path} lists no cell")
+        changes += listed
     check_list(changes)
     report(changes)
     if arguments.odb:

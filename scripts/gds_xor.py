@@ -31,9 +31,12 @@ BASE_LAYERS = {
 LISTED_PLACES = 50
 
 
-def layer_class(layer):
+def layer_class(layer, may_differ=None):
     if layer in UPPER_LAYERS:
-        return "upper", UPPER_LAYERS[layer]
+        name = UPPER_LAYERS[layer]
+        if may_differ is not None and name not in may_differ:
+            return "fixed", name
+        return "upper", name
     if layer in BASE_LAYERS:
         return "base", BASE_LAYERS[layer]
     # A layer that the table does not name is held to the base rule, since
@@ -91,7 +94,17 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--tile-um", type=float, default=20.0)
+    # Upper layers that may differ, for example the routing layers and vias
+    # of an ECO between two revisions; any other upper layer that differs
+    # fails as a base layer does
+    parser.add_argument("--may-differ", help="comma-separated upper layer names, for example M2,V1,M3")
     args = parser.parse_args()
+    may_differ = None
+    if args.may_differ is not None:
+        may_differ = set(name for name in args.may_differ.split(",") if name)
+        unknown = may_differ - set(UPPER_LAYERS.values())
+        if unknown:
+            raise SystemExit(f"XOR ERROR: --may-differ names no upper layer: {', '.join(sorted(unknown))}")
 
     start = time.time()
     layout_a, top_a = read(args.a_gds)
@@ -109,21 +122,34 @@ def main():
     rows = []
     places = {}
     for key in sorted(set(layers_a) | set(layers_b)):
-        kind, name = layer_class(key[0])
+        kind, name = layer_class(key[0], may_differ)
         input_a = shapes_of(layout_a, top_a, layers_a.get(key))
         input_b = shapes_of(layout_b, top_b, layers_b.get(key))
         difference = xor_layer(input_a, input_b, dbu, args.tile_um, args.threads)
         count = difference.count()
         area = difference.area() * dbu * dbu
         rows.append((kind, key, name, count, area))
-        if kind == "base" and count:
+        if kind in ("base", "fixed") and count:
             boxes = sorted((polygon.bbox() for polygon in difference.each()), key=lambda box: (box.left, box.bottom))
             places[key] = [box.to_dtype(dbu) for box in boxes[:LISTED_PLACES]]
         print(f"{kind:5} {key[0]}/{key[1]:<4} {name:10} {count:8d} shapes {area:12.4f} um2", flush=True)
 
-    base_failures = [row for row in rows if row[0] == "base" and row[3]]
+    base_failures = [row for row in rows if row[0] in ("base", "fixed") and row[3]]
     unlisted = [row for row in rows if row[2] == "unlisted"]
     verdict = "FAIL" if base_failures else "PASS"
+
+    # Layers that differ, by name with their shape counts, each layer's
+    # datatypes together
+    differing = {}
+    for kind, key, name, count, area in rows:
+        if count:
+            label = name if name != "unlisted" else f"{key[0]}/{key[1]}"
+            differing[label] = differing.get(label, 0) + count
+    listing = ", ".join(f"{label} {count}" for label, count in differing.items()) or "none"
+    if may_differ is None:
+        summary = f"{len(base_failures)} base layers differ"
+    else:
+        summary = f"{len(base_failures)} layers differ that may not"
 
     # Report
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
@@ -133,8 +159,14 @@ def main():
         report.write(f"B: {os.path.abspath(args.b_gds)}\n")
         report.write(f"top cell {top_a.name}, {dbu} um per database unit, {args.tile_um:g} um tiles, "
                      f"{args.threads} threads, {time.time() - start:.0f} s\n\n")
-        report.write("Base layers (through M1) must not differ. Upper layers (V1 and M2 up) are listed for the "
-                     "record. Shapes are counted after merging, and text labels are not compared.\n\n")
+        if may_differ is None:
+            report.write("Base layers (through M1) must not differ. Upper layers (V1 and M2 up) are listed for the "
+                         "record. Shapes are counted after merging, and text labels are not compared.\n\n")
+        else:
+            report.write("Base layers (through M1) must not differ, and of the upper layers only "
+                         + ", ".join(name for name in UPPER_LAYERS.values() if name in may_differ)
+                         + " may (class upper); the others are class fixed. Shapes are counted after merging, "
+                         "and text labels are not compared.\n\n")
         report.write(f"{'class':6}{'layer':10}{'name':12}{'differing shapes':>18}{'area um2':>14}\n")
         for kind, key, name, count, area in rows:
             report.write(f"{kind:6}{f'{key[0]}/{key[1]}':10}{name:12}{count:18d}{area:14.4f}\n")
@@ -145,12 +177,14 @@ def main():
             report.write(f"\nDifferences on {key[0]}/{key[1]} (first {LISTED_PLACES}, in um)\n")
             for box in boxes:
                 report.write(f"  diff {key[0]}/{key[1]} {box.left:.4f} {box.bottom:.4f} {box.right:.4f} {box.top:.4f}\n")
-        report.write(f"\nXOR {verdict}: {len(base_failures)} base layers differ\n")
+        report.write(f"\nLayers that differ, with shapes: {listing}\n")
+        report.write(f"\nXOR {verdict}: {summary}\n")
 
     print(f"report: {args.report}")
+    print(f"XOR LAYERS: {listing}")
     for kind, key, name, count, area in base_failures:
         print(f"XOR FAIL on {key[0]}/{key[1]} ({name}): {count} shapes, {area:.4f} um2")
-    print(f"XOR {verdict}: {len(base_failures)} base layers differ, {time.time() - start:.0f} s")
+    print(f"XOR {verdict}: {summary}, {time.time() - start:.0f} s")
     return 1 if base_failures else 0
 
 

@@ -1,8 +1,10 @@
-# Routing DRC of B0 where its wires came or went, against A0 in the same windows
+# Routing DRC of an ECO where its wires came or went, against the database it
+# started from in the same windows (A0 for B0, B0 for B1)
 #
 # B0_DRC_DB is the database to check and B0_DRC_REPORT the report to write.
-# With B0_DRC_BASE, the report of A0's database in the same windows, every
-# marker that A0 does not have fails the step. The nets that such markers
+# With B0_DRC_BASE, the report of the start database in the same windows,
+# every marker that it does not have fails the step (B0_DRC_BASE_NAME names
+# that revision in the messages, A0 by default). The nets that such markers
 # name go to 7_b0_rip_next.txt, with those of earlier rounds, so that make
 # routes them in another round from the vias on their pins: held nets, and
 # changed nets that kept more of their A0 wire than those vias. The route
@@ -85,6 +87,7 @@ if { ![info exists ::env(B0_DRC_BASE)] } {
 }
 
 set base [read_lines $::env(B0_DRC_BASE)]
+set base_name [expr { [info exists ::env(B0_DRC_BASE_NAME)] ? $::env(B0_DRC_BASE_NAME) : "A0" }]
 set new [lmap marker $all { expr { $marker in $base ? [continue] : $marker } }]
 set file [open $::env(B0_DRC_REPORT).new w]
 puts $file [join $new "\n"]
@@ -179,6 +182,6 @@ if { $new_blocks != {} } {
   close $file
 }
 if { $new != {} } {
-  utl::error FLW 1055 "[llength $new] markers that A0 does not have, listed in [file tail $::env(B0_DRC_REPORT)].new: [lrange $new 0 2]"
+  utl::error FLW 1055 "[llength $new] markers that $base_name does not have, listed in [file tail $::env(B0_DRC_REPORT)].new: [lrange $new 0 2]"
 }
-utl::info FLW 1056 "no marker that A0 does not have"
+utl::info FLW 1056 "no marker that $base_name does not have"

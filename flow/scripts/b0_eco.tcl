@@ -1,7 +1,8 @@
-# Revision B0 on the routed A0 database: spare cells rewired, new wires on M2 to M7
+# Metal-only ECO on a routed database: spare cells rewired by a change script, new wires on M2 to M7
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set start_db [expr { [info exists ::env(ECO_START_DB)] ? $::env(ECO_START_DB) : "6_final.odb" }]
+load_design $start_db 6_final.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC_FILE)
@@ -44,6 +45,10 @@ proc distance { a b } {
 
 proc microns { value } {
   return [format %.1f [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]]
+}
+
+proc pin_name { inst pin } {
+  return "[$inst getName]/$pin"
 }
 
 proc is_buffer { inst } {
@@ -224,126 +229,6 @@ proc nearest_island { points needs } {
   return $best
 }
 
-# Change 1 objects
-# The scan flops have only QN, so each accepted event has an inverter that
-# forms its true net.
-set begin_flop [find_register u_txn_ctrl.begin_accepted_q*]
-set abort_flop [find_register u_txn_ctrl.abort_accepted_q*]
-set begin_n [[$begin_flop findITerm QN] getNet]
-set begin_net [inverted_net $begin_n]
-set abort_net [inverted_net [[$abort_flop findITerm QN] getNet]]
-
-set capture_d {}
-foreach flop [find_instances u_txn_ctrl.stream_drive*capture_drive_q* 1] {
-  lappend capture_d [$flop findITerm D]
-}
-if { $capture_d == {} } {
-  utl::error FLW 1007 "No capture drive register found"
-}
-
-# Entry pins: loads of the true begin net whose buffered fan-out holds only
-# capture drive D pins
-set entry_pins {}
-set reached 0
-foreach iterm [$begin_net getITerms] {
-  if { ![$iterm isInputSignal] } {
-    continue
-  }
-  set loads [buffered_loads $iterm]
-  if { [llength [lmap load $loads { expr { $load in $capture_d ? [continue] : $load } }]] == 0 } {
-    lappend entry_pins $iterm
-    incr reached [llength $loads]
-  }
-}
-if { $reached != [llength $capture_d] } {
-  utl::error FLW 1008 "The capture entry pins reach $reached of [llength $capture_d] capture drive D pins"
-}
-
-set root [list [expr { ([lindex [centre $begin_flop] 0] + [lindex [centre $abort_flop] 0]) / 2 }] \
-  [expr { ([lindex [centre $begin_flop] 1] + [lindex [centre $abort_flop] 1]) / 2 }]]
-lassign [nearest_island [list $root] { nor2x1 1 }] root_island root_distance
-if { $root_island == "" } {
-  utl::error FLW 1009 "No island has a free NOR2x1 for the capture select"
-}
-set select_gate [lindex [free_spares $root_island nor2x1] 0]
-
-# Change 2 objects
-# set = (keep[0] | .. | keep[3]) & !admit_ok & records_in_txn_q, built on
-# the QN side of the source flops, and the flag holds until core reset.
-set keep_flops {}
-foreach flop [find_instances g_lane*.u_filter.keep\$* 1] {
-  regexp {g_lane\\?\[(\d+)\\?\]} [$flop getName] -> lane
-  lappend keep_flops [list $lane $flop]
-}
-set keep_flops [lmap item [lsort -integer -index 0 $keep_flops] { lindex $item 1 }]
-if { [llength $keep_flops] != 4 } {
-  utl::error FLW 1011 "[llength $keep_flops] lane keep registers found, where 4 were expected"
-}
-set admit_flop [find_register u_packer.admit_ok*]
-set records_flop [find_register u_txn_ctrl.records_in_txn_q*]
-set hold_flop [find_register u_regs.txn_loss_q*]
-set tie_cell [[[[$hold_flop findITerm D] getNet] getFirstOutput] getInst]
-if { ![string match TIELO* [[$tie_cell getMaster] getName]] } {
-  utl::error FLW 1012 "[$hold_flop getName]/D is driven by [$tie_cell getName], not by a TIELO cell"
-}
-
-set flag_points [lmap flop [list {*}$keep_flops $admit_flop $records_flop $hold_flop] { centre $flop }]
-lassign [nearest_island $flag_points { nand2x1 2 oai21x1 2 ao22x1 1 sdfhx1 1 }] flag_island flag_sum
-if { $flag_island == "" } {
-  utl::error FLW 1013 "No island has the free cells for the loss flag"
-}
-lassign [free_spares $flag_island nand2x1] lanes_01_gate lanes_23_gate
-lassign [free_spares $flag_island oai21x1] refused_gate loss_gate
-set next_gate [lindex [free_spares $flag_island ao22x1] 0]
-set flag_flop [lindex [free_spares $flag_island sdfhx1] 0]
-set flag_n [[$flag_flop findITerm QN] getNet]
-if { $flag_n == "NULL" } {
-  utl::error FLW 1015 "[$flag_flop getName]/QN is open, so the flop is on no scan chain"
-}
-
-# Each source is tapped at its QN net or a buffered copy of it, whichever
-# has more setup slack, because the keep and admit QN nets are near-critical.
-set taps [dict create]
-foreach flop [list {*}$keep_flops $admit_flop $records_flop] {
-  set best ""
-  foreach net [buffered_copies [[$flop findITerm QN] getNet]] {
-    set slack [driver_slack $net]
-    if { $best == "" || $slack > [lindex $best 1] } {
-      set best [list $net $slack]
-    }
-  }
-  dict set taps [$flop getName] [lindex $best 0]
-  utl::info FLW 1025 "[$flop getName] tapped at [[lindex $best 0] getName], [format %.1f [lindex $best 1]] ps of setup slack"
-}
-
-# Active-low copy of the synchronised core reset nearest the island
-set reset_flop [find_register u_core_reset_sync.q*]
-set island_at [lindex [dict get $islands $flag_island] 0]
-set queue [list [list [[$reset_flop findITerm QN] getNet] 1]]
-set visited {}
-set reset_net ""
-while { $queue != {} } {
-  set queue [lassign $queue item]
-  lassign $item net active_high
-  if { [$net getName] in $visited } {
-    continue
-  }
-  lappend visited [$net getName]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { !$active_high && ($reset_net == "" || [distance [centre $inst] $island_at] < $reset_distance) } {
-      set reset_net $net
-      set reset_distance [distance [centre $inst] $island_at]
-    }
-    if { [$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst]) } {
-      lappend queue [list [[$inst findITerm Y] getNet] [expr { [is_inverter $inst] ? !$active_high : $active_high }]]
-    }
-  }
-}
-if { $reset_net == "" } {
-  utl::error FLW 1014 "No active-low copy of the core reset found"
-}
-
 # Rewiring
 # Spare gates and tie nets carry dont_touch from the spare placement, which
 # blocks any change of connection. It is lifted where needed and set again
@@ -378,72 +263,15 @@ proc new_net { name } {
   return $net
 }
 
-# Change 1: the NOR2x1 gives begin and not abort
-set select_net [new_net b0_capture_select]
-connect $select_gate A $begin_n
-connect $select_gate B $abort_net
-connect $select_gate Y $select_net
-foreach iterm $entry_pins {
-  connect [$iterm getInst] [[$iterm getMTerm] getName] $select_net
-}
-utl::info FLW 1010 "Change 1: [$select_gate getName] on island $root_island,\
-  [microns $root_distance] um from the capture root, drives [join [lmap iterm $entry_pins { $iterm getName }] {, }]"
-
-# Change 2: set or hold, cleared by reset
-set kept_01 [new_net b0_kept_lanes_0_1]
-set kept_23 [new_net b0_kept_lanes_2_3]
-set refused_n [new_net b0_kept_refused_n]
-set loss_or_flag [new_net b0_loss_or_flag]
-set flag_next [new_net b0_flag_next]
-
-connect $lanes_01_gate A [dict get $taps [[lindex $keep_flops 0] getName]]
-connect $lanes_01_gate B [dict get $taps [[lindex $keep_flops 1] getName]]
-connect $lanes_01_gate Y $kept_01
-connect $lanes_23_gate A [dict get $taps [[lindex $keep_flops 2] getName]]
-connect $lanes_23_gate B [dict get $taps [[lindex $keep_flops 3] getName]]
-connect $lanes_23_gate Y $kept_23
-
-connect $refused_gate A1 $kept_01
-connect $refused_gate A2 $kept_23
-connect $refused_gate B [dict get $taps [$admit_flop getName]]
-connect $refused_gate Y $refused_n
-
-connect $loss_gate A1 $refused_n
-connect $loss_gate A2 [dict get $taps [$records_flop getName]]
-connect $loss_gate B $flag_n
-connect $loss_gate Y $loss_or_flag
-
-# B1 and B2 stay on the island's tie net
-connect $next_gate A1 $loss_or_flag
-connect $next_gate A2 $reset_net
-connect $next_gate Y $flag_next
-
-# The spare flop and the holding flop load the same next state at the same
-# edge, so that STATE bit 2 moves with REFUSED_IN. CLK, SI and SE of the
-# spare flop are left alone, so it stays clocked and on its chain. The tie
-# keeps its net, which is left with no load.
-connect $flag_flop D $flag_next
-connect $hold_flop D $flag_next
-
-utl::info FLW 1016 "Change 2: island $flag_island, [microns $flag_sum] um to the six sources and the holding flop,\
-  reset copy [$reset_net getName] [microns $reset_distance] um from the island"
-
-set changes [list [list 1 $select_gate]]
-foreach inst [list $lanes_01_gate $lanes_23_gate $refused_gate $loss_gate $next_gate $flag_flop] {
-  lappend changes [list 2 $inst]
-}
+# Changes
+# The change script (ECO_CHANGE_SCRIPT) finds its objects by query, rewires
+# spare cells with connect and new_net, writes its spare cells by change
+# and sets changed_paths and changed_reports for the timing at the end.
+set revision $::env(ECO_REVISION)
+source $::env(ECO_CHANGE_SCRIPT)
 
 # Nothing placed may differ from the start
 check_instances $block $start_instances
-
-# Spare cells by change
-set file [open $::env(RESULTS_DIR)/b0_changes.txt w]
-puts $file "# change cell master"
-foreach change $changes {
-  lassign $change number inst
-  puts $file "$number [$inst getName] [[$inst getMaster] getName]"
-}
-close $file
 
 # Wire shapes
 # A wire is read as a list of shapes, {segment LAYER X1 Y1 X2 Y2 EXT1 EXT2 WIDTH},
@@ -959,6 +787,36 @@ proc corner_near { box others clearance } {
   }
   return 0
 }
+
+# The same test against the corners of the union of the others: a box of
+# others whose corner faces the box but continues in another box of the
+# same layer (a wire made of a via pad and a segment, say) has no convex
+# corner there
+proc convex_corner_near { box others clearance } {
+  lassign $box layer xl yl xh yh
+  set same [lsearch -all -inline -index 0 $others $layer]
+  foreach other $same {
+    lassign $other - other_xl other_yl other_xh other_yh
+    set dx [expr { max($other_xl - $xh, $xl - $other_xh) }]
+    set dy [expr { max($other_yl - $yh, $yl - $other_yh) }]
+    if { $dx <= 0 || $dy <= 0 || $dx >= $clearance || $dy >= $clearance } {
+      continue
+    }
+    set step_x [expr { $other_xh < $xl ? 1 : -1 }]
+    set step_y [expr { $other_yh < $yl ? 1 : -1 }]
+    set corner_x [expr { $other_xh < $xl ? $other_xh : $other_xl }]
+    set corner_y [expr { $other_yh < $yl ? $other_yh : $other_yl }]
+    set past_x [expr { $corner_x + $step_x }]
+    set past_y [expr { $corner_y + $step_y }]
+    set inside_x [expr { $corner_x - $step_x }]
+    set inside_y [expr { $corner_y - $step_y }]
+    if { ![touching [list [list $layer $past_x $inside_y $past_x $inside_y]] $same]
+         && ![touching [list [list $layer $inside_x $past_y $inside_x $past_y]] $same] } {
+      return 1
+    }
+  }
+  return 0
+}
 set placed_vias {}
 foreach name $changed {
   set obstacles {}
@@ -1041,52 +899,74 @@ foreach name $changed {
                          + [tcl::mathfunc::max {*}[lmap box $pin_at { lindex $box 3 }]] }]
     set middle_y [expr { [tcl::mathfunc::min {*}[lmap box $pin_at { lindex $box 2 }]]
                          + [tcl::mathfunc::max {*}[lmap box $pin_at { lindex $box 4 }]] }]
+    # The corner test goes box by box, so it also refuses a place beside a
+    # wire built of several boxes. Where that leaves no place (B1 on release
+    # 1.1's B0: spare_25_nand2x1_0/Y beside the via pad of a held net whose
+    # wire runs on past it), the places are judged again against convex
+    # corners only.
     set candidates {}
-    foreach box $pin_at {
-      lassign $box - xl yl xh yh
-      set x [expr { ($xl + $xh) / 2 }]
-      foreach y $m2_tracks {
-        if { $y < $yl || $y > $yh } {
-          continue
-        }
-        set candidate [list via tech VIA12 $x $y]
-        set clear 1
-        set roomy 1
-        foreach via_box [shape_boxes $candidate] {
-          lassign $via_box layer via_xl via_yl via_xh via_yh
-          if { $layer == "M1" && ![covered $via_box $pin_at] } {
-            set clear 0
+    set refused {}
+    foreach corner_test { corner_near convex_corner_near } {
+      if { $candidates != {} } {
+        break
+      }
+      foreach box $pin_at {
+        lassign $box - xl yl xh yh
+        set x [expr { ($xl + $xh) / 2 }]
+        foreach y $m2_tracks {
+          if { $y < $yl || $y > $yh } {
+            continue
           }
-          # M2 keeps the kit's end-to-end spacing along its track (run r28:
-          # the M2 of a new wire of net9181 26 nm from the VIA12 placed for
-          # b0_loss_or_flag, which the route session could not mend), and
-          # its corner spacing, as for VIA12s taken over above
-          set clearances [expr { $layer == "M2" ? [list [list $m2_end_to_end $spacing]] : [list [list $spacing $spacing]] }]
-          if { $layer == "M2" && [corner_near $via_box $obstacles $m2_corner] } {
-            set clear 0
-          }
-          foreach clearance $clearances {
-            lassign $clearance clear_x clear_y
-            set grown [list $layer [expr { $via_xl - $clear_x + 1 }] [expr { $via_yl - $clear_y + 1 }] \
-                         [expr { $via_xh + $clear_x - 1 }] [expr { $via_yh + $clear_y - 1 }]]
-            if { $layer != "M1" && [touching [list $grown] $obstacles] } {
+          set candidate [list via tech VIA12 $x $y]
+          set clear 1
+          set roomy 1
+          foreach via_box [shape_boxes $candidate] {
+            lassign $via_box layer via_xl via_yl via_xh via_yh
+            if { $layer == "M1" && ![covered $via_box $pin_at] } {
               set clear 0
+              lappend refused "$x,$y M1 outside the pin"
+            }
+            # M2 keeps the kit's end-to-end spacing along its track (run r28:
+            # the M2 of a new wire of net9181 26 nm from the VIA12 placed for
+            # b0_loss_or_flag, which the route session could not mend), and
+            # its corner spacing, as for VIA12s taken over above
+            set clearances [expr { $layer == "M2" ? [list [list $m2_end_to_end $spacing]] : [list [list $spacing $spacing]] }]
+            if { $layer == "M2" && [$corner_test $via_box $obstacles $m2_corner] } {
+              set clear 0
+              lappend refused "$x,$y M2 corner"
+            }
+            foreach clearance $clearances {
+              lassign $clearance clear_x clear_y
+              set grown [list $layer [expr { $via_xl - $clear_x + 1 }] [expr { $via_yl - $clear_y + 1 }] \
+                           [expr { $via_xh + $clear_x - 1 }] [expr { $via_yh + $clear_y - 1 }]]
+              if { $layer != "M1" && [touching [list $grown] $obstacles] } {
+                set clear 0
+                lappend refused "$x,$y $layer spacing"
+              }
+            }
+            set along [list $layer [expr { $via_xl - 2 * $m2_pitch + 1 }] [expr { $via_yl - $spacing + 1 }] \
+                         [expr { $via_xh + 2 * $m2_pitch - 1 }] [expr { $via_yh + $spacing - 1 }]]
+            if { $layer == "M2" && [touching [list $along] $obstacles] } {
+              set roomy 0
             }
           }
-          set along [list $layer [expr { $via_xl - 2 * $m2_pitch + 1 }] [expr { $via_yl - $spacing + 1 }] \
-                       [expr { $via_xh + 2 * $m2_pitch - 1 }] [expr { $via_yh + $spacing - 1 }]]
-          if { $layer == "M2" && [touching [list $along] $obstacles] } {
-            set roomy 0
+          if { $clear } {
+            set cost [expr { abs(2 * $y - $middle_y) + abs(2 * $x - $middle_x) + ($roomy ? 0 : 1000000) }]
+            lappend candidates [list $cost $candidate]
           }
-        }
-        if { $clear } {
-          set cost [expr { abs(2 * $y - $middle_y) + abs(2 * $x - $middle_x) + ($roomy ? 0 : 1000000) }]
-          lappend candidates [list $cost $candidate]
         }
       }
     }
     if { $candidates == {} } {
-      utl::error FLW 1028 "$pin has no place for a VIA12 inside its M1 and clear of other nets"
+      set pin_xl [expr { [tcl::mathfunc::min {*}[lmap box $pin_at { lindex $box 1 }]] - 100 }]
+      set pin_yl [expr { [tcl::mathfunc::min {*}[lmap box $pin_at { lindex $box 2 }]] - 100 }]
+      set pin_xh [expr { [tcl::mathfunc::max {*}[lmap box $pin_at { lindex $box 3 }]] + 100 }]
+      set pin_yh [expr { [tcl::mathfunc::max {*}[lmap box $pin_at { lindex $box 4 }]] + 100 }]
+      set close [lmap box $obstacles {
+        expr { [touching [list $box] [list [list [lindex $box 0] $pin_xl $pin_yl $pin_xh $pin_yh]]] ? $box : [continue] }
+      }]
+      utl::error FLW 1028 "$pin has no place for a VIA12 inside its M1 and clear of other nets: [lsort -unique $refused];\
+        other nets' shapes near it: [lsort -unique $close]"
     }
     set access [lindex [lsort -integer -index 0 $candidates] 0 1]
     dict lappend incoming $name $access
@@ -1637,6 +1517,19 @@ proc cell_m1 { box } {
 }
 
 set end_m1 [lindex [wire_scan $block {}] 0]
+
+# A revision made on another revision's database (ECO_M1_DB, A0's final
+# database for B1) compares its M1 with A0's, so that what each revision
+# left in M1 is judged again
+if { [info exists ::env(ECO_M1_DB)] } {
+  set m1_db [odb::dbDatabase_create]
+  odb::read_db $m1_db $::env(ECO_M1_DB)
+  set own_block $block
+  set block [[$m1_db getChip] getBlock]
+  set start_m1 [lindex [wire_scan $block {}] 0]
+  set block $own_block
+  utl::info FLW 1045 "M1 compared with [file tail $::env(ECO_M1_DB)]"
+}
 set differences {}
 set outside {}
 foreach box [lsort -unique [concat [dict keys $start_m1] [dict keys $end_m1]]] {
@@ -1645,7 +1538,7 @@ foreach box [lsort -unique [concat [dict keys $start_m1] [dict keys $end_m1]]] {
   if { $after == $before } {
     continue
   }
-  set line "$box: $before in A0, $after in B0"
+  set line "$box: $before in A0, $after in $revision"
   if { ![covered $box [cell_m1 $box]] } {
     append line ", outside the cells' M1"
     lappend outside $box
@@ -1691,36 +1584,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/7_b0_eco.spef
 
-proc pin_name { inst pin } {
-  return "[$inst getName]/$pin"
-}
-
-set capture_names [lmap iterm $capture_d { $iterm getName }]
-set paths [list \
-  "begin flop to capture drive D" [list -from [pin_name $begin_flop CLK] -to $capture_names] \
-  "abort flop to capture drive D" [list -from [pin_name $abort_flop CLK] -to $capture_names] \
-  "other loads of the begin QN" [list -through [pin_name $begin_flop QN]]]
-foreach flop $keep_flops {
-  lappend paths "[$flop getName] to the flag flop" [list -from [pin_name $flop CLK] -to [pin_name $flag_flop D]]
-}
-lappend paths \
-  "admit_ok to the flag flop" [list -from [pin_name $admit_flop CLK] -to [pin_name $flag_flop D]] \
-  "records_in_txn_q to the flag flop" [list -from [pin_name $records_flop CLK] -to [pin_name $flag_flop D]] \
-  "core reset to the flag flop" [list -through [pin_name $next_gate A2] -to [pin_name $flag_flop D]] \
-  "core reset to the holding flop" [list -through [pin_name $next_gate A2] -to [pin_name $hold_flop D]] \
-  "flag flop to itself" [list -from [pin_name $flag_flop CLK] -to [pin_name $flag_flop D]] \
-  "flag flop to the holding flop" [list -from [pin_name $flag_flop CLK] -to [pin_name $hold_flop D]]
-foreach flop [list {*}$keep_flops $admit_flop $records_flop] {
-  lappend paths "other loads of [$flop getName]" [list -through [pin_name $flop QN]]
-}
 set file [open $::env(RESULTS_DIR)/7_b0_eco_paths.tcl w]
-puts $file "# Changed paths of B0, written by flow/scripts/b0_eco.tcl for b0_timing.tcl"
-puts $file [list set ::b0_paths $paths]
-puts $file [list set ::b0_reports [list \
-  [list max slow -through [pin_name $select_gate Y]] \
-  [list max slow -to [pin_name $flag_flop D]] \
-  [list min fast -to [pin_name $flag_flop D]] \
-  [list max slow -to [pin_name $hold_flop D]]]]
+puts $file "# Changed paths of $revision, written by flow/scripts/b0_eco.tcl for b0_timing.tcl"
+puts $file [list set ::b0_paths $changed_paths]
+puts $file [list set ::b0_reports $changed_reports]
 close $file
 
 set timing_failed {}
@@ -1749,7 +1616,7 @@ if { $timing_failed != {} } {
     close $log
   }
   set index 0
-  foreach { label arguments } $paths {
+  foreach { label arguments } $changed_paths {
     if { ![dict exists $columns slow $index] || ![dict exists $columns fast $index] } {
       lappend failures "no timing for path $label"
       incr index
@@ -1759,7 +1626,7 @@ if { $timing_failed != {} } {
     lassign [dict get $columns fast $index] - hold_ff
     set line [format "%-64s %10s %10s %10s" $label $setup_ss $hold_ss $hold_ff]
     puts $report $line
-    puts "B0 timing (ps): $line"
+    puts "$revision timing (ps): $line"
     incr index
   }
   close $report
@@ -1770,5 +1637,5 @@ if { $timing_failed != {} } {
 }
 
 if { $failures != {} } {
-  utl::error FLW 1030 "B0 failed its checks: [join $failures {; }]"
+  utl::error FLW 1030 "$revision failed its checks: [join $failures {; }]"
 }

@@ -72,6 +72,16 @@ typical-only view and are estimates.
 
 ## Open items
 
+- Release 1.2 (revisions A0, B0 and B1 by one `make signoff`) is not made
+  yet. B1's RTL, testbench, change script and sign-off configuration are in
+  place, and its bench passes twelve runs (`make bench-revisions`), but its
+  ECO on 1.1's B0 ended its eight rounds with 5 markers that B0 lacks, all on
+  the rerouted tie net of `spare_17`, and sign-off on that database fails
+  (run record r36). B0's ECO script is now shared with B1 (a change script
+  of each revision), and no run has yet shown that it gives 1.1's B0 again.
+  The flow changes below (placement, the ECO stage's route and slew repair)
+  have not run together on a full flow; a trial of the flow was stopped
+  twice in detailed routing by the machine's memory limit.
 - B0's ECO needs five route rounds on 1.1's A0 (about 75 minutes). The
   router and its check skip corner spacing wherever one net is special
   wiring, as every held net is in the route session, so each round's check
@@ -129,8 +139,8 @@ own checks with their fault cases (logs in `build/ci/`).
 
 | target | what it does |
 |---|---|
-| `make signoff` (or `release`) | from a clean checkout: the flow to GDS and the ECO stage, then A0 and B0 side by side, each with `signoff run`, every own check and the views, then `signoff run --release` of each revision whose checks passed |
-| `make signoff-a0`, `signoff-b0` | A0 alone, without release bars; B0 alone on the ECO stage's database |
+| `make signoff` (or `release`) | from a clean checkout: the flow to GDS and the ECO stage, then A0 beside B0's ECO and then B0 and B1 side by side, each with `signoff run`, every own check and the views, then `signoff run --release` of each revision whose checks passed |
+| `make signoff-a0`, `signoff-b0`, `signoff-b1` | A0 alone, without release bars; B0 alone on the ECO stage's database; B1 alone on B0's, once B0 is built |
 | `make synth` ... `finish`, `eco` | the flow up to a stage in `build/flow`; the ECO stage in the variant `FLOW_VARIANT_eco` |
 | `make bench`, `packer-bounds` | sign-off's design, bench, coverage and mutants checks; the bench with the packer's window bounds checked |
 | `make model`, `model-test`, `vectors` | the Murphi models, the reference model's tests, `tests/cases/vectors_*.hex` |
@@ -138,6 +148,7 @@ own checks with their fault cases (logs in `build/ci/`).
 | `make check-floorplan`, `check-placed`, `early` | the floorplan and scan check, the placement and supply check, sign-off's early run |
 | `make views`, `views-check` | GDS, LEF, pin order, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode, and their check |
 | `make b0-src`, `b0-synth`, `b0-eco`, `b0-count`, `xor` | B0's sources, synthesis, metal-only ECO, spare count, GDS XOR against A0 through M1 (`b0-count-fault`, `b0-drc-fault`: fault cases) |
+| `make b1-src`, `b1-synth`, `b1-eco`, `b1-count`, `b1-xor` | the same for B1 on B0's final database; the XOR against A0 through M1 and against B0 on every layer, listing the layers that differ (`b1-count-fault`, `b1-drc-fault`, `b1-xor-fault`: fault cases) |
 | `make place-image`, `final-image`, `unit-size` | layout pictures; cells and area by unit |
 | `make clock-levels`, `power-split`, `port-arrival` | the clock tree by level with its capacitance; the power split at TT on a sign-off run's activity; the clock's arrival at the port registers at each corner (each with a `-fault` case) |
 | `make clock-rule-spacing` | wires of other nets closer to the nets of the clock spacing rule than the rule's spacing, new against a base database (`CLOCK_RULE_DB`, by default the ECO hold step's, against `CLOCK_RULE_BASE`, the setup step's); `clock-rule-spacing-fault`: its fault cases |
@@ -149,7 +160,7 @@ own checks with their fault cases (logs in `build/ci/`).
 | `rtl/`, `tb/` | SystemVerilog, one module a file, top `awka_dtf`; the self-checking testbench (eleven runs, twelve in B0) |
 | `model/`, `tests/` | Python reference model and decoder, Murphi models, vector generator; the model's tests, and in `tests/cases` the test inputs that the project writes |
 | `constraints/`, `flow/`, `designs/`, `mk/` | SDC by mode (`func`, `shift`) and for the flow; ORFS configuration and scripts; source lists; make fragments |
-| `eco/` | B0's RTL and testbench patches |
-| `scripts/`, `signoff/` | own checks and reports; sign-off configurations of A0 and B0 with the locked limits |
+| `eco/` | the RTL and testbench patches of B0 and B1 |
+| `scripts/`, `signoff/` | own checks and reports; sign-off configurations of A0, B0 and B1 with the locked limits |
 | `doc/` | plan, interface, integration notes, verification, design review |
 | `runs/` | run table, run records, recorded figures, layout pictures |
