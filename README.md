@@ -109,14 +109,14 @@ typical-only view and are estimates.
   worse (the integration notes (doc/integration.rst), Port budgets).
 - The packer's window bounds are checked in `make packer-bounds`, in CI but
   not in sign-off; the two mutants that they concern survive.
-- CI is not yet measured under the aim of 20 minutes. Global placement now
-  runs with the SE pins off `scan_en`, which halved its time at 8 threads
-  (17 min 1 s to 8 min 9 s, run r32). CI then took 23 min 59 s (CI PASS) on
-  a busy machine, where the other parts ran 30% to 165% longer than in the
-  24 min 45 s of d30776c's run on an idle machine, of which placement took
-  18 min 8 s. The change moves A0's placement. Its tree and global route
-  were run, but not detailed routing, the ECO stage or sign-off, so the
-  figures above are r31's.
+- CI is near the aim of 20 minutes but not shown under it: 21 min 44 s
+  (CI PASS) on a clean clone of ee57ead beside flow runs (load 11 to 16),
+  with placement 13 min 6 s. Global placement now runs with the SE pins off
+  `scan_en`, which halved its time at 8 threads (17 min 1 s to 8 min 9 s, run
+  r32). It had not grown since release 1.0; the machine's load moved it. The
+  change moves A0's placement. Its tree and global route were run, but not
+  detailed routing, the ECO stage or sign-off, so the figures above are
+  r31's.
 - The size is about 50% over the requirements' estimate, with the stream
   count at 12, the setting nearest it (the plan (doc/plan.rst), Size).
 - Power recovery in timing repair (downsizing, SLVT back to LVT) was not
@@ -134,8 +134,10 @@ that the other tools are present and runs the test command `make ci
 THREADS=8`: the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, `make packer-bounds`, the four-state
 reset check, the flow through placement with its floorplan, scan, placement
-and supply checks, the scan shift simulation and `signoff run --early`, the
-own checks with their fault cases (logs in `build/ci/`).
+and supply checks, the scan shift simulation and `signoff run --early`,
+B0's and B1's design and bench checks (`make bench-revisions`), B1's ring
+run on B0's RTL (`make b1-bench-fault`), the release run's fault cases, and
+the own checks with their fault cases (logs in `build/ci/`).
 
 | target | what it does |
 |---|---|
