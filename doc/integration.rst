@@ -18,7 +18,7 @@ the release bars. A0's final database is equal by md5 to those of runs r27 and
 r29, so the figures first read on those runs hold for release 1.1. Every
 measured figure on this page is A0's in r31, unless it is marked as release
 1.0's. B0 is a metal-only change with the same ports, pins, clocks and timing
-budgets (see Revisions A0 and B0).
+budgets (see Revisions A0, B0 and B1).
 
 Release 1.0 was run r19 at commit f75d18b, one ``make release`` from a clean
 checkout, whose A0 database is equal by md5 to that of run r17. The page keeps
@@ -478,8 +478,8 @@ of the SRAMs at SS and FF, which sign-off takes with a 10% derate on the macro
 in place of corner views. The port arcs of the timing models do not pass
 through an SRAM, because every port lands on or leaves a flop.
 
-Revisions A0 and B0
--------------------
+Revisions A0, B0 and B1
+-----------------------
 
 B0 is the metal-only revision. It is built from the routed A0 database with
 new wires on M2 to M7 and spare cells, and placement, filler cells and
@@ -500,24 +500,46 @@ A0's.
    * - case
      - A0
      - B0
+     - B1
    * - ``txn_abort`` and ``txn_begin`` in one cycle
      - not allowed, because the new checkpoint still holds the aborted
        records
      - allowed, and the new checkpoint equals the restored state
+     - allowed, as in B0
    * - ``STATE`` bit 2 (register 0x9E)
      - reads 0
      - transaction-loss flag, set when a record is refused inside a
        transaction and cleared only by a core reset
+     - as in B0
+   * - read of ring address 0x03
+     - error bit, data 0
+     - error bit, data 0, as A0
+     - ``REVISION``, reads 0xB1 without the error bit
+   * - write of ring address 0x03
+     - error bit, data 0
+     - error bit, data 0
+     - error bit, data 0, as a write to ``ID``
 
 The load-store unit must therefore never send abort and begin together to an
-A0 block.
+A0 block. A0 and B0 answer at 0x03 alike, so firmware that needs abort and
+begin together can tell the revisions apart only from B1 on: a read of
+``REVISION`` that returns the error bit means the block must be treated as
+A0. The rest of the ring answers in B1 exactly as in B0.
+
+B1 is the second metal-only revision. It is built from B0's routed database
+in the same way, with spare cells and M2 to M7 only, so its outline, pins,
+supply pins, clocks and timing budgets are A0's. Its flow variant is
+``base_eco_b0_b1``, and its GDS is compared with A0's through M1 and with
+B0's on every layer (``make b1-xor``). B1 is not signed off yet: no release
+has built it.
 
 Hand-off views
 --------------
 
 ``make views FLOW_VARIANT=<variant>`` writes the views of a routed variant
 into ``build/views/<variant>/``, from the variant's final flow results. For
-r31 the variants are ``base_eco`` (A0) and ``base_eco_b0`` (B0). A README in
+r31 the variants are ``base_eco`` (A0) and ``base_eco_b0`` (B0), and B1's
+variant is ``base_eco_b0_b1``, with the same set of files. A README in
 the same folder lists the files with their sizes.
 
 .. list-table:: Hand-off views
