@@ -293,24 +293,26 @@ if { $route_mode == "all" } {
   utl::info FLW 1060 "Wires of $taken more nets taken up; the block is routed again along its guides"
 }
 
-# Clock spacing rule off while the changed nets are routed
+# Clock spacing rule at the minimum on M2 while the changed nets are routed
 # Reloaded from the database, the vias and stubs by which the flow's route
 # reaches the clock buffers' pins keep only the minimum spacing to the M2
-# supply rails and to nearby wires, so the router reads them against the
-# rule's double spacing: about 540 M2 spacing markers on the trunk nets that
-# it cannot clear (run r33). Those wires stay as routed, new wires keep the
-# minimum spacing to them, and the rule is put back before the database is
+# supply rails, so the router reads them against the rule's double spacing:
+# about 540 M2 spacing markers on the trunk nets that it cannot clear (run
+# r33). Taking the whole rule off instead let new wires run at the minimum
+# spacing along the trunk on M3 to M5 (runs r33 and r37). The rule keeps its
+# spacing on M3 to M7, and its M2 spacing is put back before the database is
 # written.
-set ruled {}
+set relaxed {}
 if { $route_mode == "changed" } {
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if { $rule != "NULL" } {
-      lappend ruled $net $rule
-      $net setNonDefaultRule NULL
+  set m2 [[ord::get_db_tech] findLayer M2]
+  foreach rule [$block getNonDefaultRules] {
+    set layer_rule [$rule getLayerRule $m2]
+    if { $layer_rule != "NULL" && [$layer_rule getSpacing] > [$m2 getSpacing] } {
+      lappend relaxed $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [$m2 getSpacing]
+      utl::info FLW 1094 "Rule [$rule getName] at M2's minimum spacing for the route"
     }
   }
-  utl::info FLW 1094 "Clock spacing rule off on [expr { [llength $ruled] / 2 }] nets for the route"
 }
 
 set stem [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "7_2_hold" }]
@@ -325,8 +327,8 @@ if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/7_2_hold_drc.rpt -o
   }
   utl::error FLW 999 "Detailed routing failed: $message [join $failed]"
 }
-foreach {net rule} $ruled {
-  $net setNonDefaultRule $rule
+foreach {layer_rule spacing} $relaxed {
+  $layer_rule setSpacing $spacing
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_2_hold_antennas.log
 
