@@ -202,7 +202,7 @@ eco: finish
 	@# route the whole block again along its guides (ECO_HOLD_ROUTE=all). So
 	@# does a route of the changed nets that brings other nets closer to the
 	@# clock rule's nets than the rule's spacing on M3 to M7, since that route
-	@# takes the rule off the trunk (scripts/clock_rule_spacing.py).
+	@# relaxes the rule on M2 (scripts/clock_rule_spacing.py).
 	lost=$(ECO_RESULTS)/7_2_hold_lost_pins.txt; mode=$(ECO_HOLD_ROUTE); \
 	for attempt in $$(seq 1 $(ECO_HOLD_ATTEMPTS)); do \
 		before=$$(cat $$lost 2>/dev/null | wc -l); \

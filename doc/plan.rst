@@ -819,18 +819,22 @@ obstacle is the clock spacing rule: reloaded from the database, the vias by
 which the trunk reaches its buffers' pins sit at the minimum spacing from
 the M2 rails, and the router reads about 540 of them as spacing markers that
 it cannot clear. The hold step therefore
-routes the nets with such an end together with the changed ones, and takes
-the clock rule off for the route only, so that the trunk keeps its wires and
-the new wires keep the minimum spacing to it. On release 1.1 it routed 148
+routes the nets with such an end together with the changed ones, and for
+that route sets the rule's M2 spacing to the kit's minimum, so that the
+trunk keeps its wires and the rule still holds on M3 to M7. The first form of
+the step took the whole rule off for the route. On release 1.1 it routed 148
 nets clean in 18 minutes at 4 threads, and left +4.64 ps of hold at FF and
 +15.01 ps of setup at SS, against +4.52 and +13.88 ps after the whole-block
-route (run r33). This is the default from release 1.2 on
-(``ECO_HOLD_ROUTE=changed``). Where its attempts fail, the stage routes the
-whole block again as before. It does the same where the route of the changed
-nets leaves another net closer to a net of the clock rule than the rule's
-spacing on M3 to M7 (``make clock-rule-spacing``). On release 1.1 that route
-did so in 15 nets, at the kit's minimum spacing, while the whole-block route
-with the rule on left no such place above M2 (run r33).
+route (run r33), but new wires then ran at the minimum spacing along the
+trunk on M3 to M5 (23 places in r33, 83 in r37 with the slew repair's
+nets). With the rule kept on M3 to M7, r37's hold step routed its 146 nets
+clean in 34 minutes with no such place and +4.66 ps of hold at FF. This is
+the default from release 1.2 on (``ECO_HOLD_ROUTE=changed``). Where its
+attempts fail, the stage routes the whole block again as before, and it does
+the same where the route of the changed nets leaves another net closer to a
+net of the clock rule than the rule's spacing on M3 to M7 (``make
+clock-rule-spacing``). The whole-block route with the rule on left no such
+place above M2 on release 1.1 (run r33).
 
 What hold is
 still short after routing is taken by SLVT to LVT
