@@ -90,33 +90,31 @@ typical-only view and are estimates.
   route then took 27 minutes, so no time was saved, and that script is not
   in the flow (run record r35).
 - The ECO stage now routes only its changed nets and those whose wires end
-  on a pin at a routing cell line, with a whole-block route as fallback. On
-  1.1's database it routed 148 nets in 18 minutes at 4 threads against the
-  whole block's 60 minutes, hold +4.64 ps at FF and setup +15.01 ps at SS
-  after the step (run record r33). The clock rule is off on the trunk for
-  that route, and on that database 15 routed nets ran at the kit's minimum
-  spacing along trunk wires on M3 to M5 (`make clock-rule-spacing`), so the
-  stage routes the whole block again whenever that check finds such a place.
-  That database has not been through sign-off.
+  on a pin at a routing cell line, with the clock rule's M2 spacing at the
+  minimum for that route, and falls back on a whole-block route if the route
+  fails or leaves a wire closer to the trunk than the rule's spacing on M3
+  to M7 (`make clock-rule-spacing`). On a copy of 1.1's flow database the
+  stage took 52 minutes at 4 threads against 77 for 1.1's (run r37); with
+  the whole rule off its route left 83 such places, and with the rule kept
+  on M3 to M7 it routed 146 nets clean in 34 minutes with none. No release
+  has used the stage yet.
 - Slew at FF was 305.4 ps against 320 in release 1.1, on `net9026`, whose
   slew is mostly wire and which the FF Liberty loads 18% more (run record
   r34). The ECO stage now repairs every net within 25% of its limit at SS
-  and at FF, by `repair_design` or by splitting its loads. On 1.1's database
-  it split 6 nets, `net9026` among them, but the route after it did not
-  finish, so the figures after the repair are not measured.
+  and at FF, by `repair_design` or by splitting its loads. On 1.1's flow
+  database sign-off's electrical check then read 239.3 ps at SS and 239.4 ps
+  at FF (run r37), 25% under the limit at both corners.
 - Hold at FF has 4.5 ps of margin, and SRAM paths are timed on the SRAM's
   typical-only view. A top that times the block flat may read hold a few ps
   worse (the integration notes (doc/integration.rst), Port budgets).
 - The packer's window bounds are checked in `make packer-bounds`, in CI but
   not in sign-off; the two mutants that they concern survive.
-- CI is near the aim of 20 minutes but not shown under it: 21 min 44 s
-  (CI PASS) on a clean clone of ee57ead beside flow runs (load 11 to 16),
-  with placement 13 min 6 s. Global placement now runs with the SE pins off
-  `scan_en`, which halved its time at 8 threads (17 min 1 s to 8 min 9 s, run
-  r32). It had not grown since release 1.0; the machine's load moved it. The
-  change moves A0's placement. Its tree and global route were run, but not
-  detailed routing, the ECO stage or sign-off, so the figures above are
-  r31's.
+- Global placement now runs with the SE pins off `scan_en`, which halved its
+  time at 8 threads (17 min 1 s to 8 min 9 s, run r32). It had not grown
+  since release 1.0; the machine's load moved it. CI passed in 14 min 41 s
+  on a clean clone of 25e18cf with an empty HOME. The change moves A0's
+  placement, so release 1.2's A0 is a new layout of the same netlist and
+  constraints, and no release has built it yet.
 - The size is about 50% over the requirements' estimate, with the stream
   count at 12, the setting nearest it (the plan (doc/plan.rst), Size).
 - Power recovery in timing repair (downsizing, SLVT back to LVT) was not
