@@ -37,7 +37,8 @@ found why that route lost pin access and then routed them clean. r34 names
 the pin and cause of release 1.1's worst slew at FF and tries the ECO stage's
 new slew repair, whose route did not finish. r35 finds why B0's route needs
 five rounds and tries a route session that sees the held wiring. r36 is
-B1's ECO on r31's B0, whose rounds did not end clean. Cells are placed standard cells without
+B1's ECO on r31's B0, whose rounds did not end clean. r37 is the ECO stage
+with slew repair and the route of changed nets on r31's flow database. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -411,6 +412,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (sign-off's DRC passes)
      -
      - 83,149 (A0's placement, kept)
+   * - r37
+     - 12
+     - the ECO stage with slew repair and ``ECO_HOLD_ROUTE=changed`` on a copy of r31's flow database: 62 nets repaired, worst slew 239.3 ps at SS and 239.4 ps at FF by sign-off's electrical check; the route of 146 nets left 83 wires at the minimum spacing along the trunk (rule off); trial b, with the rule kept on M3 to M7, routed them clean in 34 min with none (run record r37)
+     - +21.57 (ECO stage, SS)
+     - 0
+     - +4.27, trial b +4.66 (ECO stage, FF)
+     -
+     - 0 (the router's)
+     -
+     -
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -428,7 +439,7 @@ ECO stage's extraction of the routed database before its swaps, since
 neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
 r26, r27, r29, r30 and r31 sign-off's. The timing of r32 is the flow's own after detailed
 placement, with placement parasitics and ideal clocks, as for r01 to r05.
-r33's is the ECO stage's extraction.
+r33's and r37's are the ECO stage's extraction, and r37's slew sign-off's.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -444,7 +455,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
