@@ -296,9 +296,9 @@ signoff-b0-command:
 # Revision B1 from B0's final database, as B0 from A0's: the patched sources,
 # their synthesis and the ECO of change 3, then the spare count and its fault
 # cases, the routing-rule check's fault cases, the XOR against A0 through M1
-# and against B0 on every layer with its fault case, signoff run on B1, the
-# clock report, the floorplan, placement and scan shift checks, and B1's
-# views. B0's ECO is not called here, since release-b has built it and
+# and against B0 on every layer with its fault case, the picture of its
+# changed nets, signoff run on B1, the clock report, the floorplan,
+# placement and scan shift checks, and B1's views. B0's ECO is not called here, since release-b has built it and
 # B0's branch checks its stamps at the same time.
 B1_NAMES = $(B0_NAMES) B1_VARIANT=$(ECO_VARIANT)_b0_b1
 
@@ -307,7 +307,7 @@ signoff-b1:
 		{ echo "no B0 database: B1 is made on it, so make b0-eco (or signoff-b0) comes first"; exit 1; }
 	$(MAKE) --no-print-directory -j1 -k $(B1_NAMES) b1-src b1-synth b1-eco
 	status=0; \
-	$(MAKE) --no-print-directory -j1 -k $(B1_NAMES) b1-count b1-count-fault b1-drc-fault b1-xor b1-xor-fault || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(B1_NAMES) b1-count b1-count-fault b1-drc-fault b1-xor b1-xor-fault b1-image || status=1; \
 	$(MAKE) --no-print-directory -j1 -k FLOW_VARIANT=$(ECO_VARIANT)_b0_b1 \
 		signoff-b1-command signoff-clock signoff-floorplan signoff-placed scan-sim views views-check || status=1; \
 	exit $$status

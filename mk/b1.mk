@@ -10,7 +10,7 @@ B1_LOGS := $(FLOW_WORK)/logs/asap7/awka_dtf/$(B1_VARIANT)
 B1_REPORTS := $(FLOW_WORK)/reports/asap7/awka_dtf/$(B1_VARIANT)
 B1_SYNTH_RESULTS := $(FLOW_WORK)/results/asap7/awka_dtf/$(B1_SYNTH_VARIANT)
 
-.PHONY: b1-src b1-synth b1-eco b1-count b1-count-fault b1-drc-fault b1-xor b1-xor-a0 b1-xor-b0 b1-xor-fault
+.PHONY: b1-src b1-synth b1-eco b1-count b1-count-fault b1-drc-fault b1-xor b1-xor-a0 b1-xor-b0 b1-xor-fault b1-image
 
 b1-src: $(B1_SRC)/patched
 
@@ -82,6 +82,14 @@ $(B1_RESULTS)/6_final.gds: $(B1_STAMP) $(B1_SCRIPTS_STAMP)
 	cp $(B0_RESULTS)/6_final.odb $(B1_RESULTS)/b0_final.odb
 	$(call eco_rounds,$(B1_VARIANT),$(B1_RESULTS),$(B1_REPORTS),7_b1,b0,B0)
 	test -f $@
+
+# Picture of B1 with only the wires of the nets that its ECO routed
+b1-image: $(B1_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(B1_RESULTS) IMAGE_STAGE=6_final IMAGE_NETS=$(B1_RESULTS)/7_b0_changed.txt \
+		IMAGE=$(FLOW_WORK)/awka_dtf_$(B1_VARIANT)_changed.png \
+		openroad -no_init -threads $(THREADS) -exit flow/scripts/place_image.tcl > $(B1_LOGS)/changed_image.log 2>&1 || \
+		{ cat $(B1_LOGS)/changed_image.log; exit 1; }
+	grep "FLW-1122" $(B1_LOGS)/changed_image.log
 
 # Spare cells of change 3 with B0's, against the final database (limit 30 a change)
 b1-count: $(B1_RESULTS)/6_final.gds

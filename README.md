@@ -148,7 +148,7 @@ the own checks with their fault cases (logs in `build/ci/`).
 | `make check-floorplan`, `check-placed`, `early` | the floorplan and scan check, the placement and supply check, sign-off's early run |
 | `make views`, `views-check` | GDS, LEF, pin order, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode, and their check |
 | `make b0-src`, `b0-synth`, `b0-eco`, `b0-count`, `xor` | B0's sources, synthesis, metal-only ECO, spare count, GDS XOR against A0 through M1 (`b0-count-fault`, `b0-drc-fault`: fault cases) |
-| `make b1-src`, `b1-synth`, `b1-eco`, `b1-count`, `b1-xor` | the same for B1 on B0's final database; the XOR against A0 through M1 and against B0 on every layer, listing the layers that differ (`b1-count-fault`, `b1-drc-fault`, `b1-xor-fault`: fault cases) |
+| `make b1-src`, `b1-synth`, `b1-eco`, `b1-count`, `b1-xor` | the same for B1 on B0's final database; the XOR against A0 through M1 and against B0 on every layer, listing the layers that differ (`b1-count-fault`, `b1-drc-fault`, `b1-xor-fault`: fault cases); `b1-image`: B1's layout with only the wires of the nets that its ECO routed |
 | `make place-image`, `final-image`, `unit-size` | layout pictures; cells and area by unit |
 | `make clock-levels`, `power-split`, `port-arrival` | the clock tree by level with its capacitance; the power split at TT on a sign-off run's activity; the clock's arrival at the port registers at each corner (each with a `-fault` case) |
 | `make clock-rule-spacing` | wires of other nets closer to the nets of the clock spacing rule than the rule's spacing, new against a base database (`CLOCK_RULE_DB`, by default the ECO hold step's, against `CLOCK_RULE_BASE`, the setup step's); `clock-rule-spacing-fault`: its fault cases |
