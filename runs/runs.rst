@@ -38,7 +38,8 @@ the pin and cause of release 1.1's worst slew at FF and tries the ECO stage's
 new slew repair, whose route did not finish. r35 finds why B0's route needs
 five rounds and tries a route session that sees the held wiring. r36 is
 B1's ECO on r31's B0, whose rounds did not end clean. r37 is the ECO stage
-with slew repair and the route of changed nets on r31's flow database. Cells are placed standard cells without
+with slew repair and the route of changed nets on r31's flow database, and
+r41 B0's ECO with the script shared with B1 on r31's A0. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -422,6 +423,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (the router's)
      -
      -
+   * - r41
+     - 12
+     - B0's ECO at f4652c7, with the script shared with B1, on a copy of r31's A0: markers 4, 2, 1, 0 in rounds 2 to 5 as in r31, and ``6_final.odb`` equal by md5 to release 1.1's B0 (2214e227); 82 min at 4 threads (run record r41)
+     - +14.8 (r31's sign-off, same database)
+     - 0
+     - +4.5 (r31's sign-off, same database)
+     - 0
+     - 0 (the ECO's check against A0)
+     -
+     - 83,149 (A0's placement, kept)
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -455,7 +466,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r41_b0_refactor.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

@@ -78,7 +78,8 @@ typical-only view and are estimates.
   ECO on 1.1's B0 ended its eight rounds with 5 markers that B0 lacks, all on
   the rerouted tie net of `spare_17`, and sign-off on that database fails
   (run record r36). B0's ECO script is now shared with B1 (a change script
-  of each revision), and no run has yet shown that it gives 1.1's B0 again.
+  of each revision); on 1.1's A0 it gives 1.1's B0 again, equal by md5
+  (run r41).
   The flow changes below (placement, the ECO stage's route and slew repair)
   have not run together on a full flow; a trial of the flow was stopped
   twice in detailed routing by the machine's memory limit.
