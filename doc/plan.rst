@@ -1088,16 +1088,29 @@ or went, and of A0's database in the same windows. A marker that A0 does not
 have fails the step (run record r18), and the nets that it names are routed
 again in another round.
 
-The route session does not check corner spacing against special wiring or
-terminals, since neither the router nor its check looks at corner spacing
-where one of the two nets is special wiring (run r35): on release 1.1's A0 the check after the splice found Corner
-Spacing markers where the router's min-area patches stood 18 nm by 3 nm from
-a held via, which check_drc on the route session's own database did not
-report, and routing the named nets again only moved the markers (run
-record r28). Each such marker's box, the gap between the two shapes, is
-therefore an obstruction in the next round's route session, which keeps its
-new wires clear of it; a held net that a corner marker names is routed
-again too. So is the box of any marker that names no net to route again.
+Neither the router nor its check looks at corner spacing where one of the
+two shapes is special wiring, but both do against an obstruction (runs r35
+and r39). Without help, the check after the splice found Corner Spacing
+markers where the router's min-area patches stood 18 nm by 3 nm from a held
+via, which check_drc on the route session's own database did not report
+(run record r28). The route session therefore also lays the M2 to M7 metal
+of every held shape within 1 um of a routed net's guide as obstructions, and
+a marker against them names the held nets whose boxes touch it. The router's
+wires of release 1.1's B0 came at most 0.62 um outside their guides. On
+release 1.1's A0 this is 92,000 to 106,000 boxes of 4,800 to 5,300 held
+nets, and each detailed route took 2 to 6 minutes on a busy machine (run
+r39), against about 2.5 minutes without them in r31. Held wiring made regular FIXED wiring
+would be seen too, but the router takes every such net into each worker that
+its wire crosses, and a route then took 27 minutes (run r35).
+
+A kept shape and a held shape are both fixed in the route session, so the
+router does not check the corners between them. Each Corner Spacing marker
+that the check after the splice finds has its box, the gap between the two
+shapes, made an obstruction in the next round's route session, which keeps
+its new wires clear of it. A held net that such a marker names is routed
+again when the marker touches a kept shape of a routed net, or when it stays
+where an earlier round kept the gap clear. The box of any marker that names
+no net to route again is kept clear too.
 The route session does not check the area of a terminal either, so a kept
 VIA12 that it joins by vias straight up keeps only the via's own M2, 504
 nm2 against the kit's 666 (run r29: net9181). The finish pass therefore
@@ -1360,21 +1373,38 @@ The script queries these objects:
    * - OR and AND cells
      - for each data flop and then the error flop, the free AO22x1 on the
        island nearest that flop
-     - ``spare_25_ao22x1_0``, ``_1`` (bits 0, 4), ``spare_17_ao22x1_0``,
-       ``_1`` (bits 5, 7), ``spare_24_ao22x1_0`` (error bit)
+     - ``spare_25_ao22x1_1`` (bit 0), ``spare_26_ao22x1_1`` (bit 4),
+       ``spare_24_ao22x1_0`` (bit 5), ``spare_29_ao22x1_1`` (bit 7),
+       ``spare_28_ao22x1_1`` (error bit)
    * - decode cells
      - free NAND2x1 and NOR2x1 of the read island, then of the islands
        nearest the middle of the data flops, the own-frame and command flops
        and the hold enable's driver
-     - ``spare_25``, ``spare_17``, ``spare_24``
+     - ``spare_25``, ``spare_26``, ``spare_17``, ``spare_24``
    * - free spare cells
-     - as for B0, at most two of a kind from one island
+     - as for B0, at most two of a kind from one island, and only cells that
+       the island's tie net can lose as described below
      -
 
 At most two cells of a kind come from one island, because an island's cells
 sit in a few rows and every pin that a change uses needs a VIA12 on the M2
 tracks over them. A first trial that took all four NAND2x1 of ``spare_25``
 crowded those tracks, and one output found no place for its VIA12.
+
+A cell is taken only where the island's tie net, cut as the wire surgery
+cuts a net that loses pins, still joins its other pins by its own wire and
+keeps no piece of metal under the minimum area. The tie wire runs along the
+rows on M2 and passes over most input pins on its way to the next cell, and
+the surgery cuts every shape that touches a pin that leaves, or that pin's
+vias. In run r36 this split ``spare_17_tie_lo``, which was then routed again
+in every round and carried the last markers. Only 3 of the 11 free NAND2x1,
+NOR2x1 and AO22x1 of ``spare_17`` pass this test on release 1.1's B0, so
+change 3 now takes its cells from six islands, and every tie net keeps its
+wire less the branches to the taken pins and is not routed. A cell is also
+passed over where two of its pins go to different nets while their tie
+vias, with any patch on them, stand closer than the kit's M2 rules allow,
+since each via goes with its pin (run r40: a patch on the VIA12 of
+``spare_17_ao22x1_2/B2`` left A2 no place for its own).
 
 Run r36 applied the script to release 1.1's B0 database (``make
 A0_VARIANT=base_eco B0_VARIANT=base_eco_b0 b1-eco``). Change 3 took 15 spare
@@ -1383,6 +1413,12 @@ cells (5 NAND2x1, 5 NOR2x1, 5 AO22x1) on ``spare_25``, ``spare_17`` and
 330 ps of setup slack at SS (381 ps before the edit). The rounds did not end
 clean: after the eighth, the routing check still found 5 markers that B0
 does not have, all on the rerouted tie net of ``spare_17`` (run record r36).
+Run r40 took the cells by the test above. Change 3 took 15 spare cells on
+``spare_25``, ``spare_26``, ``spare_17``, ``spare_24``, ``spare_29`` and
+``spare_28``, no tie net was routed, and the fourth round's check found no
+marker that B0 does not have. The ORs stand up to about 39 um from their
+flops, and the crossing paths keep at least 320.9 ps of setup slack at SS
+(run record r40).
 
 Checks of B1
 ~~~~~~~~~~~~

@@ -38,8 +38,11 @@ the pin and cause of release 1.1's worst slew at FF and tries the ECO stage's
 new slew repair, whose route did not finish. r35 finds why B0's route needs
 five rounds and tries a route session that sees the held wiring. r36 is
 B1's ECO on r31's B0, whose rounds did not end clean. r37 is the ECO stage
-with slew repair and the route of changed nets on r31's flow database, and
-r41 B0's ECO with the script shared with B1 on r31's A0. Cells are placed standard cells without
+with slew repair and the route of changed nets on r31's flow database, r39
+B0 on r31's A0 with the held metal near the route laid as obstructions in
+the route session, r40 B1 on r31's B0 with spare cells that leave their
+island's tie wire joined, and r41 B0's ECO with the script shared with B1
+on r31's A0. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -423,6 +426,26 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (the router's)
      -
      -
+   * - r39
+     - 12
+     - B0 by ``make b0-eco`` on a copy of r31's A0 with held metal within 1 um of the guides as obstructions in the route session, and a corner marker at a kept shape routing its held net again at once: 4 route sessions and 2 checks after the splice against 5 and 4, markers that A0 lacks 1 and 0; rounds 51.6 min against 75.9, ``make b0-eco`` 60 min; b0-count, b0-drc-fault and xor pass (run record r39)
+     - +22.1 (B0's changed paths, SS)
+     - 0
+     - +17.6 (B0's changed paths, FF)
+     - 0
+     - 0 (no marker that A0 lacks)
+     -
+     - 83,149 (A0's placement, kept)
+   * - r40
+     - 12
+     - B1's ECO on copies of r31's A0 and B0 with change 3's cells taken only where the island's tie net stays joined by its own wire: 15 spare cells on six islands, no tie net routed; four rounds in 69 min, the last check with no marker that B0 lacks; crossing paths into ``read_value_q`` keep 320.9 ps (run record r40)
+     - +320.9 (B1's changed paths, SS)
+     - 0
+     - +84.2 (B1's changed paths, FF)
+     - 0
+     - 0 (ECO check against B0)
+     -
+     - 83,149 (A0's placement, kept)
    * - r41
      - 12
      - B0's ECO at f4652c7, with the script shared with B1, on a copy of r31's A0: markers 4, 2, 1, 0 in rounds 2 to 5 as in r31, and ``6_final.odb`` equal by md5 to release 1.1's B0 (2214e227); 82 min at 4 threads (run record r41)
@@ -466,7 +489,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r41_b0_refactor.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r39_b0_rounds.rst``, ``r40_b1_converge.rst``, ``r41_b0_refactor.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed

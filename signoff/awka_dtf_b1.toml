@@ -20,25 +20,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["M1"]
 # B0's nets, for the reasons given in B0's configuration, and B1's: the
 # VIA12 that the ECO script places on each spare output that change 3 uses
-# (the b1_ nets); the VIA12s of pins that leave an island's tie net where
-# the one they bring stands boxed in on its M2 track, moved within the same
-# pin (the old D nets _014324_, _014329_ and _015277_ of read_value_q[5, 0,
-# 7], which take over the A inputs of their OR, and the tie nets
-# spare_17_tie_lo, spare_24_tie_lo and spare_25_tie_lo, which lose the old
-# ones); and a VIA12 that the router put inside a pin's own M1 on net11222,
-# a held net routed again in the ECO's rounds. Each such VIA12's M1 lies
+# (the b1_ nets), and the tie nets of the spare islands, whose VIA12s stay
+# on the pins that keep the tie or move with a pin that leaves it. Change 3
+# takes a cell only where its island's tie net stays joined by its own wire,
+# so no other held net is routed again (run r40). Each such VIA12's M1 lies
 # inside the pin's own M1, so the mask keeps A0's M1: the ECO's M1 compare
 # against A0 finds every box that came or went inside the cells' own M1,
 # and the GDS XOR of A0 and B1 (make b1-xor-a0) is the mask-level check of
-# every layer through M1.
+# every layer through M1. The islands that the change script picks follow
+# the layout, so the tie nets are named by pattern.
 except = ["b0_capture_select", "b0_flag_next", "b0_kept_lanes_0_1", "b0_kept_lanes_2_3",
-          "b0_kept_refused_n", "b0_loss_or_flag", "spare_18_tie_lo",
+          "b0_kept_refused_n", "b0_loss_or_flag", "spare_*_tie_lo",
           "b1_address_3_2_n", "b1_address_5_4_n", "b1_address_7_6_n", "b1_address_5_2_clear",
           "b1_address_7_6_read", "b1_own_address_0", "b1_take_address_1", "b1_revision_upper_n",
           "b1_revision_lower_n", "b1_revision_read", "b1_read_value_0", "b1_read_value_4",
-          "b1_read_value_5", "b1_read_value_7", "b1_status_error",
-          "_014324_", "_014329_", "_015277_", "spare_17_tie_lo", "spare_24_tie_lo", "spare_25_tie_lo",
-          "net11222"]
+          "b1_read_value_5", "b1_read_value_7", "b1_status_error"]
 reason = "VIA12 placed or moved inside a pin's own M1 at the spare islands of B0 and B1; the GDS XOR of A0 and B1 is clean through M1"
 
 [[macro]]

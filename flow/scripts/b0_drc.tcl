@@ -103,6 +103,11 @@ set blocks {}
 if { [file exists $::env(RESULTS_DIR)/7_b0_blocks.txt] } {
   set blocks [read_lines $::env(RESULTS_DIR)/7_b0_blocks.txt]
 }
+# Metal of the routed nets' kept shapes, from the route session
+set kept_boxes {}
+if { [file exists $::env(RESULTS_DIR)/7_b0_kept_boxes.txt] } {
+  set kept_boxes [read_lines $::env(RESULTS_DIR)/7_b0_kept_boxes.txt]
+}
 set dbu [$block getDbUnitsPerMicron]
 set new_blocks {}
 set in_way {}
@@ -143,16 +148,28 @@ foreach marker $new {
       set layer [$above getName]
     }
     set box "$layer $xl $yl $xh $yh"
-    if { $box ni $blocks && $box ni $new_blocks } {
+    set seen [expr { $box in $blocks || $box in $new_blocks }]
+    if { !$seen } {
       lappend new_blocks $box
-    } elseif { $corner } {
-      # A Corner Spacing marker that stays where an earlier round kept the
-      # gap clear stands between two shapes that the route session does not
-      # move (run r28: the VIA12 that u_txn_ctrl.abort_accepted_q takes over
-      # from spare_44_tie_lo, whose M2 ran on in A0, 8 nm by 18 nm from a
-      # corner of held net8300), so its held nets are routed again. Routing
-      # them at a marker's first sight made the rounds grow (run r29: 19, 23
-      # and 31 nets in rounds 2 to 4).
+    }
+    # A Corner Spacing marker that stays where an earlier round kept the
+    # gap clear stands between two shapes that the route session does not
+    # move (run r28: the VIA12 that u_txn_ctrl.abort_accepted_q takes over
+    # from spare_44_tie_lo, whose M2 ran on in A0, 8 nm by 18 nm from a
+    # corner of held net8300), so its held nets are routed again. So does
+    # one at a kept shape of a routed net, at first sight (run r39). Routing
+    # them at the first sight of any marker made the rounds grow (run r29:
+    # 19, 23 and 31 nets in rounds 2 to 4).
+    set named [lmap { - name } [regexp -all -inline {net:(\S+)} $marker] { set name }]
+    set at_kept 0
+    foreach kept $kept_boxes {
+      lassign $kept name kept_layer kxl kyl kxh kyh
+      if { $kept_layer == $layer && $kxl <= $xh && $xl <= $kxh && $kyl <= $yh && $yl <= $kyh && $name in $named } {
+        set at_kept 1
+        break
+      }
+    }
+    if { $corner && ($seen || $at_kept) } {
       foreach name $rippable {
         if { $name ni $changed && $name ni $in_way } {
           lappend in_way $name

@@ -263,16 +263,6 @@ proc new_net { name } {
   return $net
 }
 
-# Changes
-# The change script (ECO_CHANGE_SCRIPT) finds its objects by query, rewires
-# spare cells with connect and new_net, writes its spare cells by change
-# and sets changed_paths and changed_reports for the timing at the end.
-set revision $::env(ECO_REVISION)
-source $::env(ECO_CHANGE_SCRIPT)
-
-# Nothing placed may differ from the start
-check_instances $block $start_instances
-
 # Wire shapes
 # A wire is read as a list of shapes, {segment LAYER X1 Y1 X2 Y2 EXT1 EXT2 WIDTH},
 # {via tech|block NAME X Y} and {patch LAYER X Y DX1 DY1 DX2 DY2}, and
@@ -524,76 +514,6 @@ proc wire_scan { block windows } {
   return [list $m1 $nearby]
 }
 
-# Wire surgery
-# The router moves the VIA12 of a pin whose net it takes up, and a third of
-# the VIA12 enclosures reach outside the cell's own M1. Each changed net
-# therefore keeps the vias on its pins, with any patch on them, and loses
-# the rest of its wire. A net that only gains pins keeps its whole wire, and
-# a net that only loses pins keeps what still joins the pins that stay (see
-# prune_wire). A pin that leaves a net takes its vias to the new net. The
-# router then joins what is kept on M2 and above.
-set now_pins [net_pins $block]
-# Nets that an earlier route of the changed nets found in its way, one a
-# line, written by b0_route.tcl: they are routed again, from the vias on
-# their pins, like nets that lose pins
-set ripped {}
-if { [file exists $::env(RESULTS_DIR)/7_b0_rip.txt] } {
-  set file [open $::env(RESULTS_DIR)/7_b0_rip.txt]
-  set ripped [split [string trim [read $file]] "\n"]
-  close $file
-  foreach name $ripped {
-    if { [$block findNet $name] == "NULL" } {
-      utl::error FLW 1037 "Net $name of 7_b0_rip.txt is not in the database"
-    }
-  }
-  utl::info FLW 1038 "[llength $ripped] nets in the way of the changed nets are routed again: $ripped"
-}
-
-set changed {}
-set windows {}
-dict for { name pins } $now_pins {
-  if { [dict exists $start_pins $name] && [dict get $start_pins $name] == $pins && $name ni $ripped } {
-    continue
-  }
-  lappend changed $name
-  foreach pin $pins {
-    if { ![dict exists $start_pins $name] || $pin ni [dict get $start_pins $name] } {
-      set box [[[$block findITerm $pin] getInst] getBBox]
-      lappend windows [list M2 [expr { [$box xMin] - $dbu }] [expr { [$box yMin] - $dbu }] \
-                         [expr { [$box xMax] + $dbu }] [expr { [$box yMax] + $dbu }]]
-    }
-  }
-}
-lassign [wire_scan $block $windows] start_m1 nearby
-
-# M2 of the cells in those windows, pins and obstructions
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if { ![touching [list [list M2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $windows] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set owner [expr { [$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName] }]
-    foreach pin_box [pin_boxes $iterm] {
-      if { [lindex $pin_box 0] == "M2" } {
-        lappend nearby [list $owner $pin_box]
-      }
-    }
-  }
-  foreach obstruction [[$inst getMaster] getObstructions] {
-    if { [$obstruction getTechLayer] != "NULL" && [[$obstruction getTechLayer] getName] in { M2 V1 } } {
-      lappend nearby [list "" [placed_box $inst $obstruction]]
-    }
-  }
-}
-
-set shapes [dict create]
-foreach name $changed {
-  set wire [[$block findNet $name] getWire]
-  dict set shapes $name [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
-}
-set a0_shapes $shapes
-
 # A net that only loses pins keeps the part of its wire that still joins
 # the pins that stay. Every shape that touches a pin that left, or that
 # pin's vias, goes first, since such a pin often lies under a wire that
@@ -686,6 +606,111 @@ proc wire_joins { shapes pins } {
   }
   return 1
 }
+
+# Area of the union of boxes on one layer
+proc union_area { boxes } {
+  set xs [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+  set ys [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 2] [lindex $box 4] }]]]
+  set area 0
+  for { set i 1 } { $i < [llength $xs] } { incr i } {
+    set x0 [lindex $xs [expr { $i - 1 }]]
+    set x1 [lindex $xs $i]
+    for { set j 1 } { $j < [llength $ys] } { incr j } {
+      set y0 [lindex $ys [expr { $j - 1 }]]
+      set y1 [lindex $ys $j]
+      foreach box $boxes {
+        lassign $box - xl yl xh yh
+        if { $xl <= $x0 && $x1 <= $xh && $yl <= $y0 && $y1 <= $yh } {
+          incr area [expr { ($x1 - $x0) * ($y1 - $y0) }]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Changes
+# The change script (ECO_CHANGE_SCRIPT) finds its objects by query, rewires
+# spare cells with connect and new_net, writes its spare cells by change
+# and sets changed_paths and changed_reports for the timing at the end. It
+# runs after the wire procedures above, so that it can judge what the wire
+# surgery below will leave of a net.
+set revision $::env(ECO_REVISION)
+source $::env(ECO_CHANGE_SCRIPT)
+
+# Nothing placed may differ from the start
+check_instances $block $start_instances
+
+# Wire surgery
+# The router moves the VIA12 of a pin whose net it takes up, and a third of
+# the VIA12 enclosures reach outside the cell's own M1. Each changed net
+# therefore keeps the vias on its pins, with any patch on them, and loses
+# the rest of its wire. A net that only gains pins keeps its whole wire, and
+# a net that only loses pins keeps what still joins the pins that stay (see
+# prune_wire). A pin that leaves a net takes its vias to the new net. The
+# router then joins what is kept on M2 and above.
+set now_pins [net_pins $block]
+# Nets that an earlier route of the changed nets found in its way, one a
+# line, written by b0_route.tcl: they are routed again, from the vias on
+# their pins, like nets that lose pins
+set ripped {}
+if { [file exists $::env(RESULTS_DIR)/7_b0_rip.txt] } {
+  set file [open $::env(RESULTS_DIR)/7_b0_rip.txt]
+  set ripped [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $ripped {
+    if { [$block findNet $name] == "NULL" } {
+      utl::error FLW 1037 "Net $name of 7_b0_rip.txt is not in the database"
+    }
+  }
+  utl::info FLW 1038 "[llength $ripped] nets in the way of the changed nets are routed again: $ripped"
+}
+
+set changed {}
+set windows {}
+dict for { name pins } $now_pins {
+  if { [dict exists $start_pins $name] && [dict get $start_pins $name] == $pins && $name ni $ripped } {
+    continue
+  }
+  lappend changed $name
+  foreach pin $pins {
+    if { ![dict exists $start_pins $name] || $pin ni [dict get $start_pins $name] } {
+      set box [[[$block findITerm $pin] getInst] getBBox]
+      lappend windows [list M2 [expr { [$box xMin] - $dbu }] [expr { [$box yMin] - $dbu }] \
+                         [expr { [$box xMax] + $dbu }] [expr { [$box yMax] + $dbu }]]
+    }
+  }
+}
+lassign [wire_scan $block $windows] start_m1 nearby
+
+# M2 of the cells in those windows, pins and obstructions
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { ![touching [list [list M2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $windows] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set owner [expr { [$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName] }]
+    foreach pin_box [pin_boxes $iterm] {
+      if { [lindex $pin_box 0] == "M2" } {
+        lappend nearby [list $owner $pin_box]
+      }
+    }
+  }
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if { [$obstruction getTechLayer] != "NULL" && [[$obstruction getTechLayer] getName] in { M2 V1 } } {
+      lappend nearby [list "" [placed_box $inst $obstruction]]
+    }
+  }
+}
+
+set shapes [dict create]
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  dict set shapes $name [expr { $wire == "NULL" ? {} : [wire_shapes $wire] }]
+}
+set a0_shapes $shapes
 
 set incoming [dict create]
 set pruned {}
@@ -1219,29 +1244,6 @@ utl::info FLW 1020 "$restored kept shapes joined to the new wires"
 # choice here, since it keeps the design that it read at its first call in a
 # session; the routing check after this step (b0_drc.tcl) judges the result.
 # A pad for which no side serves keeps its marker, which that check reports.
-
-# Area of the union of boxes on one layer
-proc union_area { boxes } {
-  set xs [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
-  set ys [lsort -integer -unique [concat {*}[lmap box $boxes { list [lindex $box 2] [lindex $box 4] }]]]
-  set area 0
-  for { set i 1 } { $i < [llength $xs] } { incr i } {
-    set x0 [lindex $xs [expr { $i - 1 }]]
-    set x1 [lindex $xs $i]
-    for { set j 1 } { $j < [llength $ys] } { incr j } {
-      set y0 [lindex $ys [expr { $j - 1 }]]
-      set y1 [lindex $ys $j]
-      foreach box $boxes {
-        lassign $box - xl yl xh yh
-        if { $xl <= $x0 && $x1 <= $xh && $yl <= $y0 && $y1 <= $yh } {
-          incr area [expr { ($x1 - $x0) * ($y1 - $y0) }]
-          break
-        }
-      }
-    }
-  }
-  return $area
-}
 
 # Whether a patch of M2 keeps the rules above to the boxes of other nets
 proc patch_clear { box others } {

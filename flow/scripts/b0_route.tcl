@@ -21,6 +21,119 @@ foreach net $routed_nets {
   }
 }
 
+# Held metal near the guides as obstructions
+# Neither the router nor its check looks at corner spacing against special
+# wiring, but both do against an obstruction (run r39). Every held shape
+# within 1 um of a routed net's guide therefore also puts its metal on M2 to
+# M7 into obstructions, which the router checks with every spacing rule. The
+# router's wires of release 1.1's B0 came at most 0.62 um outside their
+# guides. The held nets stay special wiring: held wiring as regular FIXED
+# nets is taken into every worker that it crosses, and a route took 27
+# minutes that way (run r35), and 9 minutes with only the shapes near the
+# guides (run r39).
+set near_start [clock seconds]
+set dbu [$block getDbUnitsPerMicron]
+set reach $dbu
+set guide_boxes {}
+set bins [dict create]
+foreach net $routed_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set grown [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+                 [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+    lassign $grown xl yl xh yh
+    for { set x [expr { $xl / $dbu }] } { $x <= $xh / $dbu } { incr x } {
+      for { set y [expr { $yl / $dbu }] } { $y <= $yh / $dbu } { incr y } {
+        dict lappend bins "$x $y" [llength $guide_boxes]
+      }
+    }
+    lappend guide_boxes $grown
+  }
+}
+
+proc near_guides { xl yl xh yh } {
+  global bins guide_boxes dbu
+  for { set x [expr { $xl / $dbu }] } { $x <= $xh / $dbu } { incr x } {
+    for { set y [expr { $yl / $dbu }] } { $y <= $yh / $dbu } { incr y } {
+      if { ![dict exists $bins "$x $y"] } {
+        continue
+      }
+      foreach index [dict get $bins "$x $y"] {
+        lassign [lindex $guide_boxes $index] gxl gyl gxh gyh
+        if { $xl <= $gxh && $xh >= $gxl && $yl <= $gyh && $yh >= $gyl } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The obstructions by 1 um bin with their held nets, to name those nets in
+# the router's markers
+set near_boxes {}
+set near_bins [dict create]
+set near_nets 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] || [$net getSigType] in { POWER GROUND } } {
+    continue
+  }
+  set count [llength $near_boxes]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![near_guides [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] } {
+        continue
+      }
+      if { [$sbox isVia] } {
+        set via [$sbox getTechVia]
+        if { $via == "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        set x [expr { [$sbox xMin] - [[$via getBBox] xMin] }]
+        set y [expr { [$sbox yMin] - [[$via getBBox] yMin] }]
+        set boxes [lmap box [$via getBoxes] { list [$box getTechLayer] [expr { [$box xMin] + $x }] \
+          [expr { [$box yMin] + $y }] [expr { [$box xMax] + $x }] [expr { [$box yMax] + $y }] }]
+      } else {
+        set boxes [list [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+      }
+      foreach box $boxes {
+        lassign $box layer xl yl xh yh
+        if { [$layer getType] != "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7 } {
+          continue
+        }
+        odb::dbObstruction_create $block $layer $xl $yl $xh $yh
+        for { set x [expr { $xl / $dbu }] } { $x <= $xh / $dbu } { incr x } {
+          for { set y [expr { $yl / $dbu }] } { $y <= $yh / $dbu } { incr y } {
+            dict lappend near_bins "$x $y" [llength $near_boxes]
+          }
+        }
+        lappend near_boxes [list [$net getName] [$layer getName] $xl $yl $xh $yh]
+      }
+    }
+  }
+  if { [llength $near_boxes] > $count } {
+    incr near_nets
+  }
+}
+utl::info FLW 1097 "[llength $near_boxes] metal boxes of $near_nets held nets within [expr { $reach / $dbu }] um of the\
+  guides as obstructions in [expr { [clock seconds] - $near_start }] s"
+
+# Metal of the kept shapes, for the check after the splice (b0_drc.tcl)
+set file [open $::env(RESULTS_DIR)/7_b0_kept_boxes.txt w]
+foreach net $routed_nets {
+  foreach bterm [$net getBTerms] {
+    if { ![string match b0_terminal_* [$bterm getName]] } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $file [list [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+close $file
+
 # A new VIA12 must lie inside the pin's M1, so that the base layers keep
 # their shapes. Note that the router's via-in-pin rule still lets a VIA12
 # sit on a short horizontal stub of a pin, with its enclosure outside, which
@@ -30,6 +143,49 @@ set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/7_b0_eco_drc.rpt -via_in_pin_bottom_layer M1 \
   -via_in_pin_top_layer M1 -droute_end_iter 16 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+set route_seconds [expr { [clock seconds] - $start }]
+
+# A marker against those obstructions also names the held nets whose
+# boxes there touch it, as one against their special wiring would
+if { [file exists $::env(REPORTS_DIR)/7_b0_eco_drc.rpt] } {
+  set file [open $::env(REPORTS_DIR)/7_b0_eco_drc.rpt]
+  set lines [split [read $file] "\n"]
+  close $file
+  set named 0
+  for { set index 0 } { $index < [llength $lines] } { incr index } {
+    set line [lindex $lines $index]
+    if { ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+           -> x1 y1 x2 y2 layer] || ![string match *obstruction:* [lindex $lines $index-1]] } {
+      continue
+    }
+    lassign [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }] xl yl xh yh
+    set held {}
+    for { set x [expr { $xl / $dbu }] } { $x <= $xh / $dbu } { incr x } {
+      for { set y [expr { $yl / $dbu }] } { $y <= $yh / $dbu } { incr y } {
+        if { ![dict exists $near_bins "$x $y"] } {
+          continue
+        }
+        foreach near [dict get $near_bins "$x $y"] {
+          lassign [lindex $near_boxes $near] name near_layer nxl nyl nxh nyh
+          if { $near_layer == $layer && $xl <= $nxh && $xh >= $nxl && $yl <= $nyh && $yh >= $nyl
+               && $name ni $held } {
+            lappend held $name
+          }
+        }
+      }
+    }
+    if { $held != {} } {
+      lset lines $index-1 "[lindex $lines $index-1] [join [lmap name $held { string cat net: $name }]]"
+      incr named
+    }
+  }
+  set file [open $::env(REPORTS_DIR)/7_b0_eco_drc.rpt w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  if { $named > 0 } {
+    utl::info FLW 1098 "$named markers against the held obstructions name their held nets"
+  }
+}
 
 # A new via of a routed net that lands exactly on a kept cut of the same net
 # is no violation of the layout: the route session sees the kept cut only as
@@ -101,7 +257,7 @@ if { $violations > 0 } {
   set violations [expr { $violations - $own_cuts }]
 }
 set file [open $::env(RESULTS_DIR)/7_b0_route.txt w]
-puts $file "$violations [expr { [clock seconds] - $start }]"
+puts $file "$violations $route_seconds"
 close $file
 
 # Held signal nets that the violations name are in the way. They go to

@@ -117,12 +117,148 @@ set write_command [inverted_net $read_command]
 # NAND2x1 of one island left a NAND2x1 output no place for its VIA12).
 set per_island 2
 set taken {}
+
+# Metal of a wire above M1 as pieces of touching boxes on one layer, each
+# {LAYER BOXES} with its boxes sorted
+proc metal_pieces { shapes } {
+  set pieces {}
+  set boxes [lsearch -all -inline -regexp -index 0 [concat {*}[lmap shape $shapes { shape_boxes $shape }]] {^M[2-9]$}]
+  while { $boxes != {} } {
+    set boxes [lassign $boxes first]
+    set piece [list $first]
+    set growing 1
+    while { $growing } {
+      set growing 0
+      set rest {}
+      foreach box $boxes {
+        if { [touching [list $box] $piece] } {
+          lappend piece $box
+          set growing 1
+        } else {
+          lappend rest $box
+        }
+      }
+      set boxes $rest
+    }
+    lappend pieces [list [lindex $first 0] [lsort -unique $piece]]
+  }
+  return $pieces
+}
+
+# An island gives only cells that its tie net can lose and stay joined by
+# its own wire, cut as the wire surgery cuts a net that loses pins, with no
+# piece of its metal left under the minimum area. Where the tie wire passes
+# over a taken pin on its way to others, the surgery cuts it there and the
+# tie net has to be routed again (run r36: spare_17_tie_lo, rerouted in
+# every round and the last markers on it), and the surgery does not patch
+# the wire of a net that it does not route (run r40: the VIA12 pad of
+# spare_44_tie_lo whose M2 wire went with a taken pin).
+proc tie_stays_joined { island cells } {
+  set tie [lindex [dict get $::islands $island] 1]
+  set shapes [wire_shapes [$tie getWire]]
+  set lost {}
+  set staying {}
+  foreach iterm [$tie getITerms] {
+    if { [$iterm getInst] in $cells } {
+      lappend lost {*}[pin_boxes $iterm]
+    } else {
+      lappend staying [pin_boxes $iterm]
+    }
+  }
+  set cut $lost
+  foreach shape $shapes {
+    if { [lindex $shape 0] == "via" && [touching [shape_boxes $shape] $lost] } {
+      lappend cut {*}[shape_boxes $shape]
+    }
+  }
+  set rest [lmap shape $shapes { expr { [touching [shape_boxes $shape] $cut] ? [continue] : $shape } }]
+  set kept [prune_wire $rest $staying]
+  if { ![wire_joins $kept $staying] } {
+    return 0
+  }
+  set before [metal_pieces $shapes]
+  foreach piece [metal_pieces $kept] {
+    lassign $piece layer boxes
+    set minimum [expr { round([[$::tech findLayer $layer] getArea] * $::dbu * $::dbu) }]
+    if { $piece ni $before && [union_area $boxes] < $minimum } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The vias that a cell's pins bring from the tie net go to the nets of
+# those pins, so where two pins go to different nets (A and B of a NAND2x1,
+# the pairs of an AO22x1) their vias, with any patch on them, must keep the
+# kit's M2 rules: 31 nm end to end, 18 nm side by side and 20 nm at
+# corners. In B0 they were one net (run r40: a patch on spare_17_ao22x1_2/B2
+# stood 17 nm by 18 nm off the VIA12 of A2, which then had no place left).
+set m2_end_to_end [expr { round(0.031 * $dbu) }]
+set m2_spacing [[$tech findLayer M2] getSpacing]
+set m2_corner [expr { round(0.020 * $dbu) }]
+
+proc vias_apart { inst } {
+  set tie [lindex [dict get $::islands [regsub {_[a-z0-9]+_\d+$} [$inst getName] {}]] 1]
+  set shapes [wire_shapes [$tie getWire]]
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != $tie } {
+      continue
+    }
+    set group [regsub {\d+$} [[$iterm getMTerm] getName] {}]
+    set vias {}
+    foreach shape $shapes {
+      if { [lindex $shape 0] == "via" && [touching [lsearch -all -inline -index 0 [shape_boxes $shape] M1] [pin_boxes $iterm]] } {
+        lappend vias {*}[shape_boxes $shape]
+      }
+    }
+    foreach shape $shapes {
+      if { [lindex $shape 0] == "patch" && [touching [shape_boxes $shape] $vias] } {
+        lappend vias {*}[shape_boxes $shape]
+      }
+    }
+    foreach box [lsearch -all -inline -index 0 $vias M2] {
+      lappend boxes [list $group {*}[lrange $box 1 end]]
+    }
+  }
+  foreach first $boxes {
+    lassign $first group xl yl xh yh
+    foreach second $boxes {
+      lassign $second other other_xl other_yl other_xh other_yh
+      if { $other == $group } {
+        continue
+      }
+      set dx [expr { max($other_xl - $xh, $xl - $other_xh) }]
+      set dy [expr { max($other_yl - $yh, $yl - $other_yh) }]
+      if { ($dy <= 0 && $dx < $::m2_end_to_end) || ($dx <= 0 && $dy < $::m2_spacing)
+           || ($dx > 0 && $dy > 0 && $dx < $::m2_corner && $dy < $::m2_corner) } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set passed_over {}
+set tie_bound {}
 proc take_spare { island kind } {
   if { [llength [lsearch -all -glob [lmap inst $::taken { $inst getName }] ${island}_${kind}_*]] >= $::per_island } {
     return ""
   }
+  set island_taken [lmap inst $::taken { expr { [string match ${island}_* [$inst getName]] ? $inst : [continue] } }]
   foreach inst [free_spares $island $kind] {
-    if { $inst ni $::taken } {
+    if { $inst in $::taken || [$inst getName] in $::passed_over } {
+      continue
+    }
+    if { ![vias_apart $inst] } {
+      lappend ::passed_over [$inst getName]
+      utl::info FLW 1119 "[$inst getName] passed over: the vias on its pins stand too close for two nets"
+    } elseif { ![tie_stays_joined $island [concat $island_taken [list $inst]]] } {
+      if { [$inst getName] ni $::tie_bound } {
+        lappend ::tie_bound [$inst getName]
+        utl::info FLW 1120 "[$inst getName] passed over: the tie wire of $island would fall apart or leave a piece under the minimum area"
+      }
+    } else {
       lappend ::taken $inst
       return $inst
     }
