@@ -142,7 +142,17 @@ Sign-off
 ``signoff run signoff/awka_dtf_b0.toml -j 4 -D variant=base_eco_b0`` on the
 result, with the netlist of the patched RTL copied from r31's
 ``base_eco_b0_synth`` (the RTL, the patches and the synthesis settings are
-unchanged since r31): see the verdict below.
+unchanged since r31), passed every check against release 1.1's recorded
+figures:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS awka_dtf_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup is +14.8 ps at SS and hold +4.5 ps at FF, as in r31, and power
+83.311 mW. The own checks of B0's sign-off branch (clock report,
+floorplan, placement, scan shift, views) were not run on this database.
 
 Not checked
 -----------

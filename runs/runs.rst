@@ -38,7 +38,8 @@ the pin and cause of release 1.1's worst slew at FF and tries the ECO stage's
 new slew repair, whose route did not finish. r35 finds why B0's route needs
 five rounds and tries a route session that sees the held wiring. r36 is
 B1's ECO on r31's B0, whose rounds did not end clean. r37 is the ECO stage
-with slew repair and the route of changed nets on r31's flow database, r39
+with slew repair and the route of changed nets on r31's flow database, r38
+the flow of release 1.2 through A0's release bars, r39
 B0 on r31's A0 with the held metal near the route laid as obstructions in
 the route session, r40 B1 on r31's B0 with spare cells that leave their
 island's tie wire joined, and r41 B0's ECO with the script shared with B1
@@ -426,6 +427,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (the router's)
      -
      -
+   * - r38
+     - 12
+     - the flow with the placement of r32, the slew repair and the ECO stage of r37 (f4652c7, hold step of bcf2936), synthesis to A0's release bars at 8 threads: A0 SIGNOFF PASS with ``--record`` (28 checks) and the release bars (29), every own check passing, power 83.31 mW; ECO stage 38 min; B0's ECO killed for memory in round 3 (run record r38)
+     - +16.9 (sign-off)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off's DRC passes)
+     - 15,766
+     - 83,315
    * - r39
      - 12
      - B0 by ``make b0-eco`` on a copy of r31's A0 with held metal within 1 um of the guides as obstructions in the route session, and a corner marker at a kept shape routing its held net again at once: 4 route sessions and 2 checks after the splice against 5 and 4, markers that A0 lacks 1 and 0; rounds 51.6 min against 75.9, ``make b0-eco`` 60 min; b0-count, b0-drc-fault and xor pass (run record r39)
@@ -473,7 +484,7 @@ ECO stage's extraction of the routed database before its swaps, since
 neither reached sign-off; r23 to r25 give the ECO stage's extraction, and
 r26, r27, r29, r30 and r31 sign-off's. The timing of r32 is the flow's own after detailed
 placement, with placement parasitics and ideal clocks, as for r01 to r05.
-r33's and r37's are the ECO stage's extraction, and r37's slew sign-off's.
+r33's and r37's are the ECO stage's extraction, and r37's slew sign-off's, as is r38's timing.
 
 Run r04 was the trial of 12 streams in a variant of its own. Its RTL turned
 out to equal that of r05, and its figures are the same to the last cell and
@@ -489,10 +500,10 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r39_b0_rounds.rst``, ``r40_b1_converge.rst``, ``r41_b0_refactor.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r38_trial_flow.rst``, ``r39_b0_rounds.rst``, ``r40_b1_converge.rst``, ``r41_b0_refactor.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
 database of release 1.0, ``r29_final.png`` A0's routed database of
 release 1.1 (equal by md5 to r31's), and ``r31_b0_final.png`` B0's routed
-database of release 1.1.
+database of release 1.1; ``r38_final.png`` is A0's routed database of run r38.
