@@ -470,7 +470,7 @@ Revision B1 adds ``REVISION`` at 0x03 by a metal-only change on B0's
 database (Awka-DTF plan, Revision B1). Its plan had two reviews by reading.
 The first found B1R-1 to B1R-5 before the plan was written out, and the
 second read the written plan, its RTL patch and release 1.1's B0 netlist and
-found B1R-6 to B1R-12. B1R-7 changed where the data terms go, and B1R-6,
+found B1R-6 to B1R-12. B1R-13 came from the first run of B1's ECO. B1R-7 changed where the data terms go, and B1R-6,
 B1R-9, B1R-10 and B1R-11 changed the testbench, the configuration and the
 checks.
 
@@ -506,7 +506,7 @@ checks.
      - medium
      - The paths are timed before and after the edit at SS and FF; one gate
        is added on each.
-     - B1's ECO timing and sign-off on its database (run record r36: 330.6 ps of setup left at SS; slack and crossings pass)
+     - B1's ECO timing and sign-off on its database (run record r36: 330.6 ps of setup left at SS; run record r40: 320.9 ps with the ORs on islands up to 39 um from their flops; slack and crossings pass)
    * - B1R-4
      - ``address_q`` holds the previous frame's address at the byte-2 edge,
        and an ungated decode would answer frames for other nodes or writes.
@@ -519,7 +519,7 @@ checks.
      - low
      - The gates come from the island nearest the read path and its
        neighbours, at most 30 cells.
-     - ``make b1-count`` and its fault cases (run record r36: 15 cells on three islands, the three faults fail)
+     - ``make b1-count`` and its fault cases (run record r36: 15 cells on three islands; run record r40: 15 cells on six islands; the three faults fail)
    * - B1R-6
      - With ``+rev=b1`` the bench ran in A0 mode, so ``txn``, ``overflow``
        and ``random`` failed on ``STATE`` bit 2, and ``random`` never sent
@@ -557,7 +557,7 @@ checks.
      - low
      - It fails on any difference outside M2 to M7 and V1 to V6, and has a
        fault case.
-     - ``make b1-xor`` and ``b1-xor-fault``, not run yet
+     - ``make b1-xor`` and ``b1-xor-fault`` (run record r40: B1 against B0 differs on M2 to M7 and V1 to V6 only, and an added M8 box fails the XOR)
    * - B1R-11
      - ``mk/b1.mk`` took the testbench patch by wildcard, so a missing patch
        gave B0's bench without a message, and the verification plan had no
@@ -573,3 +573,14 @@ checks.
      - B1 has a branch of its own that starts once B0's database exists and
        runs B0's own checks on B1.
      - ``make signoff``, whose B1 branch has not run yet
+   * - B1R-13
+     - A spare cell whose island's tie wire runs over its pins on M2 splits
+       the tie net when its pins leave it, and the tie net is then routed
+       again among change 3's own wires: in r36 the rounds ended with 5
+       markers on ``spare_17_tie_lo``.
+     - medium
+     - The change script takes a cell only where the tie net, cut as the
+       wire surgery cuts it, stays joined by its own wire and leaves no
+       piece under the minimum area, and where its pins' tie vias keep the
+       M2 spacing once they go to different nets.
+     - ``make b1-eco`` (run record r40: no tie net routed, clean in four rounds)

@@ -72,54 +72,56 @@ typical-only view and are estimates.
 
 ## Open items
 
-- Release 1.2 (revisions A0, B0 and B1 by one `make signoff`) is not made
-  yet. B1's RTL, testbench, change script and sign-off configuration are in
-  place, and its bench passes twelve runs (`make bench-revisions`), but its
-  ECO on 1.1's B0 ended its eight rounds with 5 markers that B0 lacks, all on
-  the rerouted tie net of `spare_17`, and sign-off on that database fails
-  (run record r36). B0's ECO script is now shared with B1 (a change script
-  of each revision); on 1.1's A0 it gives 1.1's B0 again, equal by md5
-  (run r41).
-  The flow changes below (placement, the ECO stage's route and slew repair)
-  have not run together on a full flow; a trial of the flow was stopped
-  twice in detailed routing by the machine's memory limit.
-- B0's ECO needs five route rounds on 1.1's A0 (about 75 minutes). The
-  router and its check skip corner spacing wherever one net is special
-  wiring, as every held net is in the route session, so each round's check
-  after the splice finds such markers (4, 2, 1, 0 in r31). Held nets near the
-  route as regular FIXED nets gave two rounds with no new marker, but each
-  route then took 27 minutes, so no time was saved, and that script is not
-  in the flow (run record r35).
-- The ECO stage now routes only its changed nets and those whose wires end
-  on a pin at a routing cell line, with the clock rule's M2 spacing at the
-  minimum for that route, and falls back on a whole-block route if the route
-  fails or leaves a wire closer to the trunk than the rule's spacing on M3
-  to M7 (`make clock-rule-spacing`). On a copy of 1.1's flow database the
-  stage took 52 minutes at 4 threads against 77 for 1.1's (run r37); with
-  the whole rule off its route left 83 such places, and with the rule kept
-  on M3 to M7 it routed 146 nets clean in 34 minutes with none. No release
-  has used the stage yet.
-- Slew at FF was 305.4 ps against 320 in release 1.1, on `net9026`, whose
-  slew is mostly wire and which the FF Liberty loads 18% more (run record
-  r34). The ECO stage now repairs every net within 25% of its limit at SS
-  and at FF, by `repair_design` or by splitting its loads. On 1.1's flow
-  database sign-off's electrical check then read 239.3 ps at SS and 239.4 ps
-  at FF (run r37), 25% under the limit at both corners.
-- Hold at FF has 4.5 ps of margin, and SRAM paths are timed on the SRAM's
-  typical-only view. A top that times the block flat may read hold a few ps
-  worse (the integration notes (doc/integration.rst), Port budgets).
+- Release 1.2 (revisions A0, B0 and B1 by one `make signoff` on one commit,
+  in a clone of its own by `scripts/release_run.sh`) is not made yet. Its
+  parts have run apart:
+  - A0 on the flow of release 1.2 (run r38): SIGNOFF PASS with `--record`
+    (28 checks) and with the release bars (29), every own check passing,
+    setup +16.9 ps at SS, hold +1.9 ps at FF, worst slew 239.7 ps, 83.31 mW.
+    The flow to GDS took about 1 h 50 min and the ECO stage 38 min at 8
+    threads. That run's B0 was killed for memory in its third round.
+  - B0 on 1.1's A0 with held metal near the guides laid as obstructions in
+    the route session (run r39): 4 route sessions and 2 checks after the
+    splice against 5 and 4, 60 min against 88, SIGNOFF PASS (30 checks).
+    With the script shared with B1 and before that change, B0's ECO gave
+    1.1's B0 again, equal by md5 (run r41).
+  - B1 on 1.1's B0 with spare cells taken only where the island's tie net
+    stays joined (run r40): clean in 4 rounds (69 min), 15 spare cells on
+    six islands, the crossing paths into `read_value_q` keep 320.9 ps at SS.
+    B1_SIGNOFF_LINE
+  - B0 and B1 on r38's A0 with the scripts of r39 and r40 (run r42) had not
+    ended at the time of this README.
+- The frozen exceptions of B0 and B1 name the nets whose VIA12s the ECO
+  places or moves inside a pin's own M1. They follow the layout, so a new A0
+  can call for a new list; B1's names its tie nets by pattern for that
+  reason, and B0's list was last checked on 1.1's A0.
+- Hold at FF is +1.9 ps on r38's A0 (release 1.1: +4.5 ps), on packer paths
+  into the SRAMs' `wd_in`, timed on the SRAM's typical-only view with the
+  constraints' 8 ps hold uncertainty. The route of the ECO stage's changed
+  nets made them up to 3.1 ps faster than its 5 ps repair margin allowed
+  for. A top that times the block flat may read hold a few ps worse (the
+  integration notes (doc/integration.rst), Port budgets).
 - The packer's window bounds are checked in `make packer-bounds`, in CI but
   not in sign-off; the two mutants that they concern survive.
-- Global placement now runs with the SE pins off `scan_en`, which halved its
-  time at 8 threads (17 min 1 s to 8 min 9 s, run r32). It had not grown
-  since release 1.0; the machine's load moved it. CI passed in 14 min 41 s
-  on a clean clone of 25e18cf with an empty HOME. The change moves A0's
-  placement, so release 1.2's A0 is a new layout of the same netlist and
-  constraints, and no release has built it yet.
 - The size is about 50% over the requirements' estimate, with the stream
   count at 12, the setting nearest it (the plan (doc/plan.rst), Size).
 - Power recovery in timing repair (downsizing, SLVT back to LVT) was not
   tried.
+
+What changed for release 1.2 besides B1, each measured in its run record:
+global placement runs with the SE pins off `scan_en` (17 min 1 s to 8 min
+9 s at 8 threads, run r32; it had not grown since release 1.0, the
+machine's load moved it), so A0 of release 1.2 is a new layout of 1.1's
+netlist and constraints; the ECO stage routes only its changed nets and
+those whose wires end on a pin at a routing cell line, with the clock
+rule's M2 spacing at the minimum for that route, and falls back on a
+whole-block route only if that route fails or leaves a wire closer to the
+trunk than the rule's spacing on M3 to M7 (runs r33, r37); and it repairs
+slew at SS and FF (release 1.1's worst, `_107987_/B` on `net9026`, was
+305.4 ps at FF, mostly wire and loaded 18% more by the FF Liberty, run r34;
+on 1.1's flow database the repair left 239.3 ps at SS and 239.4 ps at FF,
+run r37). CI passed in 14 min 41 s on a clean clone of 25e18cf with an
+empty HOME.
 
 ## Building and testing
 
