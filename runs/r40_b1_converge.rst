@@ -154,14 +154,78 @@ crossing path costs 61 to 127 ps and keeps at least 320.9 ps. Hold on
 every path into the four D pins is at least 167.0 ps at SS and 84.5 ps at
 FF, and into ``ring_out_data[0]`` 161.7 and 84.2 ps.
 
-Not run or open
----------------
+Checks and sign-off
+-------------------
 
-The checks on the round-4 database (``b1-count``, its fault cases,
-``b1-drc-fault``, ``b1-xor``, ``b1-xor-fault``) and sign-off on
-``signoff/awka_dtf_b1.toml`` had not finished when this record was written.
-The [frozen] exceptions of B1 name r36's nets. The nets whose VIA12 moved
-within a pin are different now (the tie nets of ``spare_26``, ``spare_28``
-and ``spare_29`` and the nets of the boxed VIA12s), so the frozen check may
-name some until the list follows the new choice. B0's ECO was not run again
-with the new ``b0_eco.tcl``.
+On the round-4 database, at commit 2cdbda6 for sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make b1-count``
+     - change 3: 15 spare cells (AO22x1 5, NAND2x1 5, NOR2x1 5), limit 30;
+       22 spare cells in use with B0's
+   * - ``make b1-count-fault``, ``b1-drc-fault``
+     - each fault fails as it must
+   * - ``make b1-xor-a0``
+     - ``XOR PASS: 0 base layers differ``
+   * - ``make b1-xor-b0``
+     - ``XOR PASS: 0 layers differ that may not``
+   * - ``make b1-xor-fault``
+     - the added M8 box is listed and fails the XOR
+   * - ``signoff run signoff/awka_dtf_b1.toml -j 4 -D variant=base_eco_b0_b1 --record``,
+       with B1's sources and synthesis built
+     - SIGNOFF PASS, 29 checks; not applicable: antenna, rebuilt, levels,
+       faults, record
+
+The masks of B1 against B0, from ``make b1-xor-b0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - V1
+     - V2
+     - M3
+     - V3
+     - M4
+     - V4
+     - M5
+     - V5
+     - M6
+     - V6
+     - M7
+   * - shapes that differ
+     - 258
+     - 17
+     - 471
+     - 405
+     - 349
+     - 248
+     - 148
+     - 121
+     - 94
+     - 49
+     - 4
+     - 2
+
+Twelve masks change. M6, V6 and M7 carry only 55 of the differing shapes,
+and a route of the changed nets capped at M5 could spare three masks, which
+was not tried. Sign-off's figures are setup +14.8 ps at SS, hold +4.0 ps at the worst corner
+and 83.316 mW. The first sign-off, before B1's sources were built in that
+build folder and with r36's frozen exceptions, failed the checks that read
+those sources and named six exceptions that matched no change
+(``_014324_``, ``_014329_``, ``_015277_``, ``spare_17_tie_lo``,
+``spare_25_tie_lo``, ``net11222``). The configuration now lists B1's own
+nets and names the tie nets by pattern. ``runs/r40_b1_changed.png`` shows
+B1's layout with only the wires of the 38 nets that its ECO routed.
+
+Not run
+-------
+
+The own checks of B1's sign-off branch (clock report, floorplan,
+placement, scan shift, views) were not run on this database, and B0's ECO
+was not run again with the new ``b0_eco.tcl`` on 1.1's A0.

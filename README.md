@@ -88,7 +88,11 @@ typical-only view and are estimates.
   - B1 on 1.1's B0 with spare cells taken only where the island's tie net
     stays joined (run r40): clean in 4 rounds (69 min), 15 spare cells on
     six islands, the crossing paths into `read_value_q` keep 320.9 ps at SS.
-    B1_SIGNOFF_LINE
+    On that database B1 passes `signoff run --record` (SIGNOFF PASS, 29
+    checks), the spare count, the routing check's fault cases and the XORs:
+    none through M1 against A0, and twelve masks against B0 (M2 258, V1 17,
+    V2 471, M3 405, V3 349, M4 248, V4 148, M5 121, V5 94, M6 49, V6 4, M7 2
+    shapes). Its own checks were not run there.
   - B0 and B1 on r38's A0 with the scripts of r39 and r40 (run r42) had not
     ended at the time of this README.
 - The frozen exceptions of B0 and B1 name the nets whose VIA12s the ECO
