@@ -22,13 +22,14 @@ layers = ["M1"]
 # M1, so the mask keeps A0's M1: one that the ECO script places on each
 # spare output that B0 uses, and the VIA12s of pins that leave the island's
 # tie net where the one they bring stands boxed in on its M2 track, moved
-# within the same pin (b0_kept_refused_n; the old one leaves
-# spare_18_tie_lo). On release 1.1's A0, net10172 and net9181 keep the
-# VIA12s that they take over (run r30), so their M1 stays as it was and
-# they are not listed. The GDS XOR of A0 and B0 (make xor) is the
-# mask-level check of every layer through M1.
+# within the same pin (b0_kept_refused_n). The rest follow the layout of
+# the A0 that B0 is made on. On release 1.2's A0 (run r38) the router gives
+# net10675, a held net in the way of the changed nets that is routed again,
+# a new VIA12 inside a pin, and spare_18_tie_lo keeps its VIA12s (run r42).
+# On release 1.1's A0 it was spare_18_tie_lo instead (run r30). The GDS XOR
+# of A0 and B0 (make xor) is the mask-level check of every layer through M1.
 except = ["b0_capture_select", "b0_flag_next", "b0_kept_lanes_0_1", "b0_kept_lanes_2_3",
-          "b0_kept_refused_n", "b0_loss_or_flag", "spare_18_tie_lo"]
+          "b0_kept_refused_n", "b0_loss_or_flag", "net10675"]
 reason = "VIA12 placed or moved inside a pin's own M1 at the spare island; the A0 to B0 GDS XOR is clean through M1"
 
 [[macro]]

@@ -18,7 +18,8 @@ gds = "build/flow/results/asap7/awka_dtf/$variant/6_final.gds"
 start = "build/flow/results/asap7/awka_dtf/$variant/a0_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["M1"]
-# B0's nets, for the reasons given in B0's configuration, and B1's: the
+# B0's nets, for the reasons given in B0's configuration and for release
+# 1.2's A0, and B1's: the
 # VIA12 that the ECO script places on each spare output that change 3 uses
 # (the b1_ nets), and the tie nets of the spare islands, whose VIA12s stay
 # on the pins that keep the tie or move with a pin that leaves it. Change 3
@@ -30,7 +31,7 @@ layers = ["M1"]
 # every layer through M1. The islands that the change script picks follow
 # the layout, so the tie nets are named by pattern.
 except = ["b0_capture_select", "b0_flag_next", "b0_kept_lanes_0_1", "b0_kept_lanes_2_3",
-          "b0_kept_refused_n", "b0_loss_or_flag", "spare_*_tie_lo",
+          "b0_kept_refused_n", "b0_loss_or_flag", "net10675", "spare_*_tie_lo",
           "b1_address_3_2_n", "b1_address_5_4_n", "b1_address_7_6_n", "b1_address_5_2_clear",
           "b1_address_7_6_read", "b1_own_address_0", "b1_take_address_1", "b1_revision_upper_n",
           "b1_revision_lower_n", "b1_revision_read", "b1_read_value_0", "b1_read_value_4",

@@ -104,7 +104,25 @@ foreach item $address_flops {
 }
 set own_n [[$own_flop findITerm QN] getNet]
 set read_command [[$write_flop findITerm QN] getNet]
-set write_command [inverted_net $read_command]
+
+# The flow's repair may put a buffer between QN and the inverter (r38's
+# layout), so the inverter is looked for behind buffers as well
+proc buffered_inverted_net { net } {
+  set found {}
+  foreach copy [buffered_copies $net] {
+    foreach iterm [$copy getITerms] {
+      if { [$iterm isInputSignal] && [is_inverter [$iterm getInst]] } {
+        lappend found [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 1123 "[$net getName] and its buffered copies drive [llength $found] inverters,\
+      where exactly one was expected"
+  }
+  return [lindex $found 0]
+}
+set write_command [buffered_inverted_net $read_command]
 
 # Islands
 # The read island is the one nearest the four read_value_q flops with free
