@@ -89,7 +89,7 @@ b1-image: $(B1_RESULTS)/6_final.gds
 		IMAGE=$(FLOW_WORK)/awka_dtf_$(B1_VARIANT)_changed.png \
 		openroad -no_init -threads $(THREADS) -exit flow/scripts/place_image.tcl > $(B1_LOGS)/changed_image.log 2>&1 || \
 		{ cat $(B1_LOGS)/changed_image.log; exit 1; }
-	grep "FLW-1122" $(B1_LOGS)/changed_image.log
+	grep "FLW-1127" $(B1_LOGS)/changed_image.log
 
 # Spare cells of change 3 with B0's, against the final database (limit 30 a change)
 b1-count: $(B1_RESULTS)/6_final.gds

@@ -23,7 +23,7 @@ proc ring_registers { names } {
 
 set address_flops [ring_registers { in_data_q reg_write_data }]
 if { [lsort -integer [lmap item $address_flops { lindex $item 0 }]] != {0 1 2 3 4 5 6 7} } {
-  utl::error FLW 1110 "The ring node's port data registers found are bits\
+  utl::error FLW 1124 "The ring node's port data registers found are bits\
     [lmap item $address_flops { lindex $item 0 }], where bits 0 to 7 were expected"
 }
 set read_flops [ring_registers { read_value_q }]

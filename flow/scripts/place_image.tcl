@@ -25,19 +25,19 @@ if { [info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) != "" } {
   foreach name [dict keys $keep] {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net getWire] == "NULL" } {
-      utl::error FLW 1120 "$name in $::env(IMAGE_NETS) is no routed net of the database"
+      utl::error FLW 1125 "$name in $::env(IMAGE_NETS) is no routed net of the database"
     }
     incr found
   }
   if { $found == 0 } {
-    utl::error FLW 1121 "No net named in $::env(IMAGE_NETS)"
+    utl::error FLW 1126 "No net named in $::env(IMAGE_NETS)"
   }
   foreach net [$block getNets] {
     if { ![$net isSpecial] && ![dict exists $keep [$net getName]] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 1122 "Picture with the wires of $found nets"
+  utl::info FLW 1127 "Picture with the wires of $found nets"
 }
 
 # Supply straps would hide the cells, so only signal layers are drawn
