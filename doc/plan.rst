@@ -1303,7 +1303,8 @@ scan flops have only QN, so the address bits enter as their QN nets: bits 2
 to 7 must be clear, so their QN nets go in pairs to NAND2x1, and bits 0 and
 1 enter NOR2x1 on their QN, one with the own-frame QN and one with the hold
 enable of the byte-2 registers, which is the complement of the byte-2 take.
-The command's true net comes from the inverter on its QN. Ten gates make the
+The command's true net comes from the inverter on its QN, looked for
+behind buffers as well. Ten gates make the
 read, each literal on one input:
 
 .. list-table::
@@ -1358,8 +1359,9 @@ The script queries these objects:
      -
    * - own frame and command
      - registers ``u_ring_node.own_frame_q*`` and
-       ``u_ring_node.*command_write*``, the true command from the inverter on
-       its QN
+       ``u_ring_node.*command_write*``, the true command from the one
+       inverter on its QN or behind buffers on it (r38's layout has a buffer
+       there)
      - ``reg_command_write``
    * - hold enable
      - the input paired with the flop's own Q (an inverter on its QN) in an
