@@ -42,8 +42,8 @@ with slew repair and the route of changed nets on r31's flow database, r38
 the flow of release 1.2 through A0's release bars, r39
 B0 on r31's A0 with the held metal near the route laid as obstructions in
 the route session, r40 B1 on r31's B0 with spare cells that leave their
-island's tie wire joined, and r41 B0's ECO with the script shared with B1
-on r31's A0. Cells are placed standard cells without
+island's tie wire joined, r41 B0's ECO with the script shared with B1
+on r31's A0, and r42 B0 and B1 on r38's A0. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -449,7 +449,7 @@ check), and area is the synthesised cell area with the SRAMs.
      - 83,149 (A0's placement, kept)
    * - r40
      - 12
-     - B1's ECO on copies of r31's A0 and B0 with change 3's cells taken only where the island's tie net stays joined by its own wire: 15 spare cells on six islands, no tie net routed; four rounds in 69 min, the last check with no marker that B0 lacks; crossing paths into ``read_value_q`` keep 320.9 ps (run record r40)
+     - B1's ECO on copies of r31's A0 and B0 with change 3's cells taken only where the island's tie net stays joined by its own wire: 15 spare cells on six islands, no tie net routed; four rounds in 69 min, the last check with no marker that B0 lacks; crossing paths into ``read_value_q`` keep 320.9 ps; SIGNOFF PASS with ``--record`` (29 checks), b1-count, b1-drc-fault and both XORs pass (run record r40)
      - +320.9 (B1's changed paths, SS)
      - 0
      - +84.2 (B1's changed paths, FF)
@@ -467,6 +467,16 @@ check), and area is the synthesised cell area with the SRAMs.
      - 0 (the ECO's check against A0)
      -
      - 83,149 (A0's placement, kept)
+   * - r42
+     - 12
+     - B0 and B1 on a copy of r38's A0 with the scripts of r39 and r40: B0 clean after two route sessions and one check (38 min), XOR clean through M1, frozen failed on the layout's own exceptions (``net10675``, ``spare_18_tie_lo``) and passes with the new list; B1 stopped on the command query behind a flow buffer, fixed, and ran again (run record r42)
+     - +59.7 (B0's changed paths, SS)
+     - 0
+     - +23.7 (B0's changed paths, FF)
+     - 0
+     - 0 (the ECO's check against A0)
+     -
+     - 83,315 (A0's placement, kept)
 
 Runs r06 and r07 are trials of the clock tree stage on r05's database. Their
 timing comes from the flow's own report after repair, with placement
@@ -500,10 +510,11 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r38_trial_flow.rst``, ``r39_b0_rounds.rst``, ``r40_b1_converge.rst``, ``r41_b0_refactor.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r38_trial_flow.rst``, ``r39_b0_rounds.rst``, ``r40_b1_converge.rst``, ``r41_b0_refactor.rst``, ``r42_b_on_new_a0.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
 database of release 1.0, ``r29_final.png`` A0's routed database of
 release 1.1 (equal by md5 to r31's), and ``r31_b0_final.png`` B0's routed
-database of release 1.1; ``r38_final.png`` is A0's routed database of run r38.
+database of release 1.1; ``r38_final.png`` is A0's routed database of run r38, and
+``r40_b1_changed.png`` B1's layout of run r40 with only the wires of its changed nets.

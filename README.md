@@ -93,12 +93,19 @@ typical-only view and are estimates.
     none through M1 against A0, and twelve masks against B0 (M2 258, V1 17,
     V2 471, M3 405, V3 349, M4 248, V4 148, M5 121, V5 94, M6 49, V6 4, M7 2
     shapes). Its own checks were not run there.
-  - B0 and B1 on r38's A0 with the scripts of r39 and r40 (run r42) had not
-    ended at the time of this README.
+  - B0 and B1 on r38's A0 with the scripts of r39 and r40 (run r42): B0
+    clean after two route sessions and one check in 39 min, XOR clean
+    through M1; its frozen check named the layout's own exceptions
+    (`net10675`, a held net routed again with a new VIA12 inside a pin, and
+    `spare_18_tie_lo`, which keeps its VIA12s there) and passes with the
+    list of release 1.2. B1 first stopped on a query that the new layout
+    breaks (a flow buffer between the command flop and its inverter), now
+    fixed, and its second attempt had not ended at the time of this README.
 - The frozen exceptions of B0 and B1 name the nets whose VIA12s the ECO
   places or moves inside a pin's own M1. They follow the layout, so a new A0
   can call for a new list; B1's names its tie nets by pattern for that
-  reason, and B0's list was last checked on 1.1's A0.
+  reason. Both lists are now set for r38's A0, which the flow of release
+  1.2 gives; B1's has not been checked on it.
 - Hold at FF is +1.9 ps on r38's A0 (release 1.1: +4.5 ps), on packer paths
   into the SRAMs' `wd_in`, timed on the SRAM's typical-only view with the
   constraints' 8 ps hold uncertainty. The route of the ECO stage's changed
