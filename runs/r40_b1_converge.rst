@@ -212,6 +212,14 @@ The masks of B1 against B0, from ``make b1-xor-b0``:
      - 4
      - 2
 
+``signoff run ... --release`` then ran in the same clone against the
+figures that ``--record`` had written into its ``runs/signoff.csv``, which
+is not committed, since release 1.2 must record its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS awka_dtf_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Twelve masks change. M6, V6 and M7 carry only 55 of the differing shapes,
 and a route of the changed nets capped at M5 could spare three masks, which
 was not tried. Sign-off's figures are setup +14.8 ps at SS, hold +4.0 ps at the worst corner

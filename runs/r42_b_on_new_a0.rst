@@ -57,3 +57,25 @@ On this layout the flow's repair put a buffer (``place9673``) between the
 QN of ``u_ring_node.reg_command_write`` and the inverter that gives the true
 command. The script now looks for the inverter behind buffers too
 (FLW-1123, commit 75340ea), and the second attempt went on into its rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - route of the changed nets
+   * - 1
+     - 15 violations left, 11 of them against held obstructions, which name
+       their nets; ``_000290_`` in the way
+   * - 2
+     - 4 violations left, 3 of them between routed nets, kept clear in the
+       next round; 4 held nets in the way, ``spare_16_tie_lo`` among them
+   * - 3
+     - 21 violations left; 2 held nets in the way
+   * - 4
+     - running at 07:14 UTC
+
+So on this layout B1 had not reached a check after the splice in three
+rounds, where on 1.1's B0 (run r40) every route from round 2 on was clean.
+The run was still going when this record was written and its end is not
+recorded. B1's frozen exceptions, its sign-off and its own checks have not
+run on this layout.

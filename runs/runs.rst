@@ -449,7 +449,7 @@ check), and area is the synthesised cell area with the SRAMs.
      - 83,149 (A0's placement, kept)
    * - r40
      - 12
-     - B1's ECO on copies of r31's A0 and B0 with change 3's cells taken only where the island's tie net stays joined by its own wire: 15 spare cells on six islands, no tie net routed; four rounds in 69 min, the last check with no marker that B0 lacks; crossing paths into ``read_value_q`` keep 320.9 ps; SIGNOFF PASS with ``--record`` (29 checks), b1-count, b1-drc-fault and both XORs pass (run record r40)
+     - B1's ECO on copies of r31's A0 and B0 with change 3's cells taken only where the island's tie net stays joined by its own wire: 15 spare cells on six islands, no tie net routed; four rounds in 69 min, the last check with no marker that B0 lacks; crossing paths into ``read_value_q`` keep 320.9 ps; SIGNOFF PASS with ``--record`` (29 checks) and with the release bars against those figures (30), b1-count, b1-drc-fault and both XORs pass (run record r40)
      - +320.9 (B1's changed paths, SS)
      - 0
      - +84.2 (B1's changed paths, FF)
@@ -469,7 +469,7 @@ check), and area is the synthesised cell area with the SRAMs.
      - 83,149 (A0's placement, kept)
    * - r42
      - 12
-     - B0 and B1 on a copy of r38's A0 with the scripts of r39 and r40: B0 clean after two route sessions and one check (38 min), XOR clean through M1, frozen failed on the layout's own exceptions (``net10675``, ``spare_18_tie_lo``) and passes with the new list; B1 stopped on the command query behind a flow buffer, fixed, and ran again (run record r42)
+     - B0 and B1 on a copy of r38's A0 with the scripts of r39 and r40: B0 clean after two route sessions and one check (38 min), XOR clean through M1, frozen failed on the layout's own exceptions (``net10675``, ``spare_18_tie_lo``) and passes with the new list; B1 stopped on the command query behind a flow buffer, fixed, and its second attempt left route violations in rounds 1 to 3 (15, 4, 21) and had not ended when recorded (run record r42)
      - +59.7 (B0's changed paths, SS)
      - 0
      - +23.7 (B0's changed paths, FF)

@@ -92,7 +92,9 @@ typical-only view and are estimates.
     checks), the spare count, the routing check's fault cases and the XORs:
     none through M1 against A0, and twelve masks against B0 (M2 258, V1 17,
     V2 471, M3 405, V3 349, M4 248, V4 148, M5 121, V5 94, M6 49, V6 4, M7 2
-    shapes). Its own checks were not run there.
+    shapes), and then the release bars against the figures that its
+    `--record` run wrote (SIGNOFF PASS, 30 checks). Its own checks were not
+    run there.
   - B0 and B1 on r38's A0 with the scripts of r39 and r40 (run r42): B0
     clean after two route sessions and one check in 39 min, XOR clean
     through M1; its frozen check named the layout's own exceptions
@@ -100,7 +102,8 @@ typical-only view and are estimates.
     `spare_18_tie_lo`, which keeps its VIA12s there) and passes with the
     list of release 1.2. B1 first stopped on a query that the new layout
     breaks (a flow buffer between the command flop and its inverter), now
-    fixed, and its second attempt had not ended at the time of this README.
+    fixed. Its second attempt left route violations in each of its first
+    three rounds (15, 4, 21) and had not ended at the time of this README.
 - The frozen exceptions of B0 and B1 name the nets whose VIA12s the ECO
   places or moves inside a pin's own M1. They follow the layout, so a new A0
   can call for a new list; B1's names its tie nets by pattern for that
