@@ -535,7 +535,7 @@ checks.
      - medium
      - Each data term goes on the D net. r31 leaves 381 to 470 ps of slack
        at SS and 579 to 626 ps at FF on the four crossing endpoints.
-     - B1's ECO (run record r36: no net ahead of the D pin exists, the OR sits on it); equivalence in sign-off on B1 passes; gatesim with B1's testbench not run yet
+     - B1's ECO (run record r36: no net ahead of the D pin exists, the OR sits on it); equivalence and gatesim with B1's testbench in sign-off on B1 pass (run record r40)
    * - B1R-8
      - The plan used RTL names that the netlist does not have
        (``in_data_q`` is ``u_ring_node.reg_write_data[*]``,
@@ -550,7 +550,7 @@ checks.
      - The [frozen] exceptions copied from B0 do not cover B1's new nets.
      - low
      - B1's nets are named ``b1_*`` and listed with their reason.
-     - sign-off on B1 (frozen): in r36 it named one more router VIA12 (``net11222``), since listed, not run again yet
+     - sign-off on B1 (frozen): in r36 it named one more router VIA12 (``net11222``); in r40 it passes with B1's own nets and the tie nets by pattern; on release 1.2's A0 B0's list needed ``net10675`` (run record r42), B1's is not checked there yet
    * - B1R-10
      - An XOR of B0 and B1 that only lists the layers that differ cannot
        fail.
