@@ -204,23 +204,29 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 # The boxes that this round keeps clear (b0_eco.tcl), from the checks of
-# earlier rounds. A violation between a routed net and such a box alone is
-# counted out and named: the box is no shape of the layout, and the check
-# after the splice judges the wires that stand next to it.
+# earlier rounds. A violation between a routed net and such boxes alone is
+# counted out and named: the boxes are no shapes of the layout, and the check
+# after the splice judges the wires that stand next to them. Boxes of one
+# gap from several markers overlap, and the route reports each as a source
+# of its own, so a marker may name as many obstructions as kept-clear boxes
+# touch it, and no more (B1 on release 1.2's B0, run r42, round 5: two
+# end-of-line markers of _000290_, each against three boxes of one gap,
+# where the check after the splice found no marker that B0 does not have).
 set blocks {}
 if { [file exists $::env(RESULTS_DIR)/7_b0_blocks.txt] } {
   set file [open $::env(RESULTS_DIR)/7_b0_blocks.txt]
   set blocks [lmap line [split [string trim [read $file]] "\n"] { expr { [string trim $line] == "" ? [continue] : $line } }]
   close $file
 }
-proc at_block { blocks layer xl yl xh yh } {
+proc at_blocks { blocks layer xl yl xh yh } {
+  set count 0
   foreach box $blocks {
     lassign $box block_layer bxl byl bxh byh
     if { $block_layer == $layer && $xl <= $bxh && $xh >= $bxl && $yl <= $byh && $yh >= $byl } {
-      return 1
+      incr count
     }
   }
-  return 0
+  return $count
 }
 set own_cuts 0
 if { $violations > 0 } {
@@ -246,10 +252,11 @@ if { $violations > 0 } {
            && [dict exists $owners $key] && "net:[dict get $owners $key]" == [lindex $nets 0] } {
         incr own_cuts
         utl::info FLW 1057 "Cut Short of [dict get $owners $key] on its own kept cut at $key, not counted"
-      } elseif { [llength $nets] == 1 && [regexp {^\s*net:\S+\s+obstruction:\s*$} $sources] && [at_block $blocks {*}$key] } {
+      } elseif { [llength $nets] == 1 && [regexp {^\s*net:\S+(\s+obstruction:)+\s*$} $sources]
+           && [regexp -all {obstruction:} $sources] <= [at_blocks $blocks {*}$key] } {
         incr own_cuts
-        utl::info FLW 1070 "[string trim $type] of [string range [lindex $nets 0] 4 end] against a box kept clear at $key,\
-          not counted"
+        utl::info FLW 1070 "[string trim $type] of [string range [lindex $nets 0] 4 end] against kept-clear\
+          boxes alone ([regexp -all {obstruction:} $sources] sources) at $key, not counted"
       }
     }
   }
