@@ -72,10 +72,14 @@ command. The script now looks for the inverter behind buffers too
    * - 3
      - 21 violations left; 2 held nets in the way
    * - 4
-     - running at 07:14 UTC
+     - 4 violations left; ``net9323`` in the way
+   * - 5
+     - 2 violations left, both end-of-line keep-outs of ``_000290_``
+       against the kept-clear boxes of round 2, no held net named; the
+       rounds ended and the finish step stopped with FLW-1030, while the
+       check after the splice found no marker that B0 does not have
 
-So on this layout B1 had not reached a check after the splice in three
-rounds, where on 1.1's B0 (run r40) every route from round 2 on was clean.
-The run was still going when this record was written and its end is not
-recorded. B1's frozen exceptions, its sign-off and its own checks have not
-run on this layout.
+So on this layout B1 did not end clean, where on 1.1's B0 (run r40) every
+route from round 2 on was clean. The rounds took 69 min (06:33 to 07:43
+UTC). Run r43 finds the cause of round 5's two markers and takes B1 on from
+there.

@@ -43,7 +43,8 @@ the flow of release 1.2 through A0's release bars, r39
 B0 on r31's A0 with the held metal near the route laid as obstructions in
 the route session, r40 B1 on r31's B0 with spare cells that leave their
 island's tie wire joined, r41 B0's ECO with the script shared with B1
-on r31's A0, and r42 B0 and B1 on r38's A0. Cells are placed standard cells without
+on r31's A0, r42 B0 and B1 on r38's A0, and r43 B1's last round of r42
+again with markers at kept-clear boxes counted out. Cells are placed standard cells without
 taps, fill and decap (``scripts/cell_count.tcl`` or sign-off's placement
 check), and area is the synthesised cell area with the SRAMs.
 
@@ -469,12 +470,22 @@ check), and area is the synthesised cell area with the SRAMs.
      - 83,149 (A0's placement, kept)
    * - r42
      - 12
-     - B0 and B1 on a copy of r38's A0 with the scripts of r39 and r40: B0 clean after two route sessions and one check (38 min), XOR clean through M1, frozen failed on the layout's own exceptions (``net10675``, ``spare_18_tie_lo``) and passes with the new list; B1 stopped on the command query behind a flow buffer, fixed, and its second attempt left route violations in rounds 1 to 3 (15, 4, 21) and had not ended when recorded (run record r42)
+     - B0 and B1 on a copy of r38's A0 with the scripts of r39 and r40: B0 clean after two route sessions and one check (38 min), XOR clean through M1, frozen failed on the layout's own exceptions (``net10675``, ``spare_18_tie_lo``) and passes with the new list; B1 stopped on the command query behind a flow buffer, fixed, and its second attempt left route violations in all five rounds (15, 4, 21, 4, 2) and stopped after round 5 (run record r42)
      - +59.7 (B0's changed paths, SS)
      - 0
      - +23.7 (B0's changed paths, FF)
      - 0
      - 0 (the ECO's check against A0)
+     -
+     - 83,315 (A0's placement, kept)
+   * - r43
+     - 12
+     - B1 on r42's B0 from round 5 again, with route markers against kept-clear boxes alone counted out however many overlapping boxes they name (e903281): clean, check after the splice with no marker that B0 lacks, frozen 8 of 8, XOR clean through M1 against A0 and 12 masks against B0, 15 spare cells; crossing paths keep 264.4 ps (run record r43)
+     - +264.4 (B1's changed paths, SS)
+     - 0
+     - +26.9 (B1's changed paths, FF)
+     - 0
+     - 0 (the ECO's check against B0)
      -
      - 83,315 (A0's placement, kept)
 
@@ -510,7 +521,7 @@ Records: ``r01_synthesis.rst``, ``r02_scan_enable.rst``,
 ``r23_eco_attempts.rst``, ``r24_eco_padding.rst``, ``r25_eco_route.rst``,
 ``r26_release_attempt.rst``, ``r27_slew_repair.rst``, ``r28_b0_blocks.rst``,
 ``r29_release_attempt.rst``, ``r30_b0_patch.rst``, ``r31_release.rst``,
-``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r38_trial_flow.rst``, ``r39_b0_rounds.rst``, ``r40_b1_converge.rst``, ``r41_b0_refactor.rst``, ``r42_b_on_new_a0.rst``. The placement picture of r05 is ``r05_place.png``, r09's
+``r32_ci_placement.rst``, ``r33_eco_route.rst``, ``r34_slew_ff.rst``, ``r35_b0_rounds.rst``, ``r36_b1_eco.rst``, ``r37_eco_stage.rst``, ``r38_trial_flow.rst``, ``r39_b0_rounds.rst``, ``r40_b1_converge.rst``, ``r41_b0_refactor.rst``, ``r42_b_on_new_a0.rst``, ``r43_b1_count_out.rst``. The placement picture of r05 is ``r05_place.png``, r09's
 routed layout and congestion map are ``r09_final.png`` and
 ``r09_congestion.png``, r10's routed layout is ``r10_final.png``, that of r13 is ``r13_final.png``, and that of r17, the signed-off
 database, is ``r17_final.png``; ``r19_release_b0.png`` is B0's routed
