@@ -288,10 +288,13 @@ interface, and BR-4 to BR-7 are cases that the plan passes as it now stands.
        bit 2 against ``REFUSED_IN``); sign-off on B0 (equiv, rtl)
    * - BR-3
      - ``snapshot_q`` and ``core_ready`` clear at the same core edge of a
-       core reset, but the ring learns of it only when ``core_alive`` falls
-       two ring edges later. For up to 20 ns a read of ``STATE`` returns the
-       cleared snapshot, or a byte sampled while it clears, without the code
-       "core unavailable". This is A0 logic and holds in B0 for bit 2.
+       core reset, the third after its assertion, but the ring learns of it
+       only when ``core_alive`` falls two ring edges after its synchroniser
+       first samples that. For up to 25 ns after the assertion (three core
+       cycles, two ring cycles and the 800 ps crossing bound, rounded up) a
+       read of ``STATE`` returns the cleared snapshot, or a byte sampled while
+       it clears, without the code "core unavailable". This is A0 logic and
+       holds in B0 for bit 2.
      - low
      - None in B0, because no metal-only change can tell the ring sooner.
        The interface's Resets section gives the window.

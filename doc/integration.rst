@@ -347,8 +347,9 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously. Each goes through a
-two-flop synchroniser in its own domain, so it takes effect two clock edges
-after assertion and ends two edges after release.
+two-flop synchroniser in its own domain, so it acts on the registers of its
+domain from the third clock edge after assertion up to the second edge after
+release.
 
 .. list-table:: Resets (Awka-DTF interface, Resets)
    :header-rows: 1

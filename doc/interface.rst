@@ -121,8 +121,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and are synchronised inside the block
-by two flip-flops in their own domain, so their effect starts two clock edges
-after assertion and ends two edges after release.
+by two flip-flops in their own domain, so a reset acts on the registers of its
+domain from the third clock edge after its assertion up to the second edge
+after its release.
 
 .. list-table::
    :header-rows: 1
@@ -154,21 +155,29 @@ cycles. The first byte taken starts a new frame.
 A reset of one domain alone leaves the other running:
 
 * During a core reset and its 36 quiet cycles, the ring node still answers.
-  Reads of core status return the error code "core unavailable" and writes
-  to ``APPLY`` and ``SNAPSHOT`` are refused with the same code. An apply or
+  Reads of status registers and writes to ``APPLY`` and ``SNAPSHOT`` are
+  answered with the code "core unavailable" (see Register ring). An apply or
   snapshot that was in flight is dropped, and ``HANDSHAKE`` shows the apply as
-  dropped. The core's status snapshot clears two core edges after the reset
-  is asserted, while the ring learns of the reset two ring edges after that
-  (up to 20 ns at the nominal ring clock). A status read in that window may
-  return the cleared snapshot, or a byte sampled while it clears, without the
-  code "core unavailable", so software that resets the core must not trust
-  status read within 20 ns of the reset's assertion.
+  dropped. The core's status snapshot clears at the third core edge after the
+  reset is asserted, while the ring learns of the reset two ring edges after
+  its synchroniser first samples that. At the nominal clocks this takes up to
+  25 ns from the assertion (three core cycles, two ring cycles and the 800 ps
+  bound of the crossing, rounded up). A status read whose address byte the
+  node takes in that window may return the cleared snapshot, or a byte sampled
+  while it clears, without the code "core unavailable". The node takes a byte
+  one ring cycle after it is on ``ring_in``, so software that resets the core
+  must not trust a status read whose address byte is on ``ring_in`` from one
+  ring cycle before the reset's assertion until 25 ns after it.
 * During a ring reset, the core keeps tracing with its active configuration.
   An apply that was crossing either lands whole or not at all, and a
   half-written frame in the ring node is lost. The staged registers are not
   reset, so they keep their values through a ring reset. Their value after
   power-up is undefined, and software must write every staged register before
   the first apply.
+* ``clk_ring`` may be stopped, or never run from power-up, in which case the
+  ring reset never acts and the ring outputs hold their last or power-up
+  value. The core then keeps tracing with its active configuration, and after
+  a core reset it traces nothing until an apply.
 
 Trace link
 ----------
@@ -195,7 +204,8 @@ Record stream
 The trace is a byte stream. Rows are read in order, and within a row bytes
 are read from 0 to 63. A packet can continue from the end of one row into the
 next row. A byte of 0x00 where a packet would start means padding, and the
-rest of that row is skipped. Padding bytes are always 0x00.
+rest of that row is skipped. Padding bytes are always 0x00. The packets of
+one cycle stand in lane order, 0 to 3, behind the marker when one is due.
 
 Every packet starts with a two-byte header. Bits [1:0] of header byte 0 give
 the kind: 0 for padding, 1 for a record, 2 for a marker.
@@ -369,15 +379,26 @@ Refusals are reported by marker packets:
   adds it to ``lost``, and an abort adds one to ``aborts`` and the held count
   to ``aborted_refused``.
 * The three counts are written as one marker, ahead of the packets of the
-  next cycle that has admitted records outside a transaction, or on its own
-  when the idle time expires outside a transaction. A marker needs room in
-  the row buffer like any packet and waits when there is none. It is never
+  next cycle that has admitted records outside a transaction, or by the idle
+  timer when the idle time expires outside a transaction. A marker needs room
+  in the row buffer like any packet and waits when there is none. It is never
   written inside a transaction, because an abort would discard it.
 
-Outside a transaction, the open row is closed and padded when no packet has
-been added for ``IDLE`` cycles (register ``IDLE``, 0 turns this off). The
-same timer writes a marker on its own when counts are pending and no row is
-open. Rows are never closed on idle inside a transaction.
+Outside a transaction, the open row is closed and padded when ``IDLE`` + 1
+consecutive cycles have brought no packet (register ``IDLE``, 0 turns this
+off), so a gap of ``IDLE`` cycles between two records keeps the row open. When
+the idle time expires with counts pending and room for a marker, the timer
+writes the marker after the last packet of the open row, or at the start of a
+new row when none is open, and closes the row that holds the marker's end,
+padded behind it. Without room the expiry only closes the open row, and the
+counts stay pending. Rows are never closed on idle inside a transaction.
+
+As an example, take ``IDLE`` = 1 after a core reset and a transaction that
+holds one record and aborts, so ``aborts`` is pending. A second transaction
+then takes two records of 7 bytes each in one cycle and commits, and nothing
+follows. Row 0 holds the two records in bytes 0 to 13, the marker with
+``aborts`` = 1 in bytes 14 to 21, and padding from byte 22. If refusals go on
+after that, each later expiry with room writes one marker.
 
 Latency
 -------
@@ -422,11 +443,21 @@ A request with a hop count of zero is for this node, which carries it out and
 replaces it with its response in the same four byte slots. Responses pass
 through unchanged. The status goes in byte 2 rather than byte 0, because byte
 0 has left the node before the address that decides the status has arrived.
-A read returns the register's value when the address byte arrives. An access
-to an unmapped address, a read of a write-only register, a write to a
-read-only one and a refused write are answered with the error bit and data 0.
-Reads of status registers while a snapshot is pending get the error bit, and
-while the core is unavailable the unavailable bit.
+A read returns the register's value when the address byte arrives. A write is
+accepted or refused when its address byte arrives and acts when its data byte
+arrives. An accepted ``APPLY`` or ``SNAPSHOT`` whose data byte arrives once the
+core is unavailable is dropped like one in flight, although its response
+carries no error. An access to an unmapped address, a read of a write-only
+register, a write to a read-only one and a refused write (see Registers) are
+answered with the error bit and data 0.
+Reads of status registers get the error bit from a ``SNAPSHOT`` write until its
+acknowledge arrives.
+
+Reads of status registers and writes to ``APPLY`` and ``SNAPSHOT`` while the
+core is unavailable are answered with the unavailable bit and data 0, and the
+write is ignored. The status is then 0x02, with the error bit set as well when
+a request of the same kind is still pending as the ring sees the core go
+away. Any nonzero status means that the access was not carried out.
 
 Registers
 ---------
@@ -545,16 +576,26 @@ always read consistently.
      - credits in hand
 
 Ranges r run from 0 to 7, so they fill 0x10 to 0x8F. Offsets 13 to 15 of each
-range are unmapped.
+range are unmapped. Bits without a meaning read 0.
 
 An apply is started by a write to ``APPLY`` while the core is available and
 no apply is pending, and ends when the acknowledge from the core has come back
 and gone, which takes six to seven ring cycles after the data byte at the
-nominal clocks. ``HANDSHAKE`` bit 1 is set meanwhile, and bit 2 (apply dropped) is
-cleared by the next accepted apply. A snapshot works
-the same way with bits 3 and 4, and a new snapshot clears bit 4 until it is
-done. Writes to ``APPLY`` or ``SNAPSHOT`` while one of the same kind is
-pending are answered with the error bit and ignored.
+nominal clocks. ``HANDSHAKE`` bit 1 is set meanwhile, and bit 2 (apply
+dropped) is cleared by the next accepted apply. A snapshot works the same way
+with bits 3 and 4, and a new snapshot clears bit 4 until it is done. The
+acknowledge sets bit 4, up to two ring cycles before bit 3 clears, and status
+reads return the new values from then. A core reset clears bit 4 and the
+snapshot, so once the core is available again status reads return 0 until the
+next snapshot.
+
+The ring node refuses these writes:
+
+* a write to ``APPLY`` or ``SNAPSHOT`` while one of the same kind is pending,
+* a write to a staged register while an apply is pending.
+
+A refused write is answered with the error bit and data 0 and has no effect,
+so a staged register keeps its value.
 
 In B0 and B1, ``STATE`` bit 2 is set when a record is refused inside a transaction,
 and is cleared only by a core reset.
@@ -601,7 +642,12 @@ Requests that meet
        them
    * - apply while records are compared
      - every record is compared entirely against the old set or entirely
-       against the new set, and the change takes effect between two cycles
+       against the new set, and the change takes effect between two cycles.
+       ``IDLE`` acts at the packer, four cycles after the compare. If record
+       cycle L is the first compared against the new set, empty record
+       cycles up to L - 5 count against the old value and those from L - 4
+       on against the new one, so the new value can already close a row
+       after records that were compared against the old set.
    * - snapshot while counters move
      - all status registers come from the same core cycle
    * - full store at commit

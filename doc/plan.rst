@@ -44,9 +44,10 @@ The core domain then holds ``core_ready`` low for 34 more cycles, so lanes and
 events sampled at the first 36 edges after ``rst_core_n`` rises are ignored
 (two for the synchroniser, 34 counted). The quiet time is long enough that the
 ring side always sees the core as unavailable, even for the shortest core
-reset: the core's ``core_alive`` flag is low for at least 40 core cycles
-(35.6 ns), which spans three ring cycles and so always passes a two-flop
-synchroniser in the ring domain.
+reset: ``core_ready`` is low for at least 38 core cycles (33.8 ns), from the
+third edge after the assertion to edge 37 after the release. That spans three
+ring cycles, so it always passes the two-flop synchroniser that gives the ring
+its ``core_alive`` flag.
 
 The minimum reset length is four cycles of its own clock. Two cycles carry the
 reset through the synchroniser and the rest reset every register at once. No
