@@ -298,8 +298,10 @@ interface, and BR-4 to BR-7 are cases that the plan passes as it now stands.
      - low
      - None in B0, because no metal-only change can tell the ring sooner.
        The interface's Resets section gives the window.
-     - bench ``+test=b0_loss_flag`` (status read in the ring cycles after
-       ``rst_core_n`` falls)
+     - no bench run reads status inside the window, and RTL simulation has
+       no crossing delay, so the window is derived, not measured. Bench
+       ``+test=resets`` checks that a status read and an ``APPLY`` write
+       during an 80-cycle core reset answer "core unavailable".
    * - BR-4
      - Stream 0 holds address 0x100 (A). Begin at t, record B (0x200) at
        t + 1, abort and begin at t + 2, record C (0x300) at t + 3, abort at

@@ -102,13 +102,20 @@ typical-only view and are estimates.
     `spare_18_tie_lo`, which keeps its VIA12s there) and passes with the
     list of release 1.2. B1 first stopped on a query that the new layout
     breaks (a flow buffer between the command flop and its inverter), now
-    fixed. Its second attempt left route violations in each of its first
-    three rounds (15, 4, 21) and had not ended at the time of this README.
+    fixed. Its second attempt left 15, 4, 21, 4 and 2 route violations in
+    five rounds. The last two were end-of-line markers against three
+    overlapping kept-clear boxes of one gap, which are now counted out, and
+    round 5 again gave a clean B1 (run r43): frozen 8 of 8, no XOR
+    difference through M1 against A0, twelve masks against B0 (M2 573 to M7
+    7 shapes), 15 spare cells, crossing paths +264.4 ps at SS. The rest of
+    B1's sign-off and its own checks were not run on that database.
+  - A release run at e903281 (`scripts/release_run.sh`, 8 threads) ended
+    with its session during the flow's detailed route and left no result.
 - The frozen exceptions of B0 and B1 name the nets whose VIA12s the ECO
   places or moves inside a pin's own M1. They follow the layout, so a new A0
   can call for a new list; B1's names its tie nets by pattern for that
   reason. Both lists are now set for r38's A0, which the flow of release
-  1.2 gives; B1's has not been checked on it.
+  1.2 gives, and both pass sign-off's frozen check there (runs r42, r43).
 - Hold at FF is +1.9 ps on r38's A0 (release 1.1: +4.5 ps), on packer paths
   into the SRAMs' `wd_in`, timed on the SRAM's typical-only view with the
   constraints' 8 ps hold uncertainty. The route of the ECO stage's changed
