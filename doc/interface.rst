@@ -591,8 +591,9 @@ next snapshot.
 
 The ring node refuses these writes:
 
-* a write to ``APPLY`` or ``SNAPSHOT`` while one of the same kind is pending,
-* a write to a staged register while an apply is pending.
+* A write to ``APPLY`` or ``SNAPSHOT`` while one of the same kind is pending.
+* A write to a staged register (``CONTROL``, ``IDLE`` or a range register)
+  while an apply is pending.
 
 A refused write is answered with the error bit and data 0 and has no effect,
 so a staged register keeps its value.
