@@ -142,7 +142,10 @@ slew at SS and FF (release 1.1's worst, `_107987_/B` on `net9026`, was
 305.4 ps at FF, mostly wire and loaded 18% more by the FF Liberty, run r34;
 on 1.1's flow database the repair left 239.3 ps at SS and 239.4 ps at FF,
 run r37). CI passed in 14 min 41 s on a clean clone of 25e18cf with an
-empty HOME, and in 16 min 13 s on 8ddc5c6 beside an ECO run.
+empty HOME, in 16 min 13 s on 8ddc5c6 beside an ECO run, and in 29 min 8 s
+on ae9e638 with no other run beside it, where global placement alone took
+10 min 39 s. No input of CI's flow changed between those commits, and the
+cause of the longer placement was not looked into.
 
 ## Building and testing
 
